@@ -1,0 +1,492 @@
+.. ===========================================================================
+.. interface.rst -- VDIV ports, transfers and registers
+.. ===========================================================================
+
+==========================
+VDIV Interface Description
+==========================
+
+1 Overview
+==========
+
+VDIV is the vector integer divide unit of one core. It accepts divide
+micro-ops on the issue port, takes one 1,024-bit operand beat per cycle from
+the vector register file, and returns one 512-bit result group per cycle on a
+shared writeback port. Each accepted group is followed by a wake-up pulse. A
+register port on its own clock configures and observes the unit, and an
+IEEE 1149.1 TAP selects scan and runs memory BIST.
+
+All signals are active high unless the name ends in ``_n``. Every transfer
+named below takes place at a rising edge of the clock of its port. Cycle
+numbers count rising edges of that clock, and "cycle t" is the clock period
+that ends with edge t.
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The unit has three clocks, asynchronous to one another in operation.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==================================================
+``clk``        in   1      Core clock, 800 MHz (1.25 ns)
+``rst_n``      in   1      Core reset, asynchronous input, active low
+``reg_clk``    in   1      Register port clock, 200 MHz (5.0 ns)
+``reg_rst_n``  in   1      Register port reset, asynchronous input, active low
+``tck``        in   1      Test clock, 50 MHz (20 ns)
+``trst_n``     in   1      Test reset, asynchronous, active low
+=============  ===  =====  ==================================================
+
+2.2 Issue port (west edge)
+--------------------------
+
+The issue port takes one micro-op per cycle.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``issue_valid``    in   1      A micro-op is presented
+``issue_ready``    out  1      The unit can accept a micro-op in this cycle
+``issue_op``       in   2      Operation, see table 3.1
+``issue_sew``      in   2      Element width: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
+``issue_vl``       in   10     Vector length in elements
+``issue_tag``      in   6      Tag, returned with every result group and wake-up
+=================  ===  =====  ==============================================
+
+2.3 Operand port (north edge)
+-----------------------------
+
+One beat carries one group of both operand vectors.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``opnd_valid``     in   1      A beat is presented
+``opnd_tag``       in   6      Tag of the micro-op the beat belongs to
+``opnd_group``     in   3      Group index of the beat within its micro-op
+``opnd_dividend``  in   512    Dividend elements of the group
+``opnd_divisor``   in   512    Divisor elements of the group
+=================  ===  =====  ==============================================
+
+2.4 Writeback port (north edge)
+-------------------------------
+
+One transfer carries one result group.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``wb_valid``       out  1      A result group is presented
+``wb_gnt``         in   1      The register file takes the group in this cycle
+``wb_tag``         out  6      Tag of the micro-op
+``wb_group``       out  3      Group index within the micro-op
+``wb_data``        out  512    Result elements
+``wb_be``          out  64     Byte enables, one per byte of ``wb_data``
+=================  ===  =====  ==============================================
+
+2.5 Wake-up (west edge)
+-----------------------
+
+==================  ===  =====  =============================================
+Port                Dir  Width  Description
+==================  ===  =====  =============================================
+``wake_valid``      out  1      One-cycle pulse for a group written back
+``wake_tag``        out  6      Tag of the micro-op
+``wake_group``      out  3      Group index within the micro-op
+==================  ===  =====  =============================================
+
+2.6 Register port (south edge, ``reg_clk``)
+-------------------------------------------
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``reg_req``        in   1      Request, held until acknowledged
+``reg_we``         in   1      1 = write, 0 = read
+``reg_addr``       in   5      Word address, see section 5
+``reg_wdata``      in   32     Write data
+``reg_ack``        out  1      One-cycle acknowledge
+``reg_rdata``      out  32     Read data, valid while ``reg_ack`` is high
+=================  ===  =====  ==============================================
+
+2.7 Test ports (south edge)
+---------------------------
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``tms``            in   1      TAP mode select, sampled at rising ``tck``
+``tdi``            in   1      TAP data in, sampled at rising ``tck``
+``tdo``            out  1      TAP data out, changes at falling ``tck``
+``scan_en``        in   1      Scan shift enable
+``scan_in``        in   8      Scan chain inputs
+``scan_out``       out  8      Scan chain outputs
+=================  ===  =====  ==============================================
+
+``tdo`` is driven at all times. Outside the Shift-DR and Shift-IR states it
+holds 0, so a chip-level TAP multiplexer may select it without an enable.
+
+3 Micro-ops and Element Layout
+==============================
+
+3.1 Operations
+--------------
+
+The operations follow the RISC-V vector integer divide instructions. The
+results of the two special cases are listed in the second table.
+
+============  ======  ===========================================
+``issue_op``  Name    Result of each element
+============  ======  ===========================================
+0             DIVU    Unsigned quotient, rounded toward zero
+1             DIV     Signed quotient, rounded toward zero
+2             REMU    Unsigned remainder
+3             REM     Signed remainder, with the sign of the dividend
+============  ======  ===========================================
+
+The special cases give these results.
+
+=========================================  ===========  ===========
+Case                                       Quotient     Remainder
+=========================================  ===========  ===========
+Divisor 0 (all operations)                 all ones     dividend
+Signed, dividend -2^(SEW-1), divisor -1    dividend     0
+=========================================  ===========  ===========
+
+3.2 Groups and elements
+-----------------------
+
+A group holds 512 bits of each operand vector, which is 512/SEW elements
+(64, 32, 16 or 8). Element i of a micro-op lies in group i div (512/SEW), at
+bit (i mod (512/SEW)) x SEW of ``opnd_dividend``, ``opnd_divisor`` and
+``wb_data``, least significant bit first. VLMAX is 4096/SEW, so a micro-op
+covers at most eight groups.
+
+The effective length is vl' = min(``issue_vl``, VLMAX). The micro-op covers
+G = max(1, ceil(vl' x SEW / 512)) groups, numbered 0 to G-1. Elements with
+index i < vl' are body elements. All other elements of the G groups are tail
+elements. A micro-op with ``issue_vl`` = 0 covers one group of tail elements
+only.
+
+Body elements are computed whether or not the register file masks them, and
+the register file applies its own mask. ``wb_be[j]`` is 1 exactly when byte j
+of ``wb_data`` belongs to a body element. The register file writes a byte only
+where both ``wb_be`` and its own mask allow it, so a tail byte keeps the old
+value of the destination. The content of ``wb_data`` in a tail byte is
+undefined.
+
+4 Transfers
+===========
+
+4.1 Issue
+---------
+
+A micro-op is accepted at a rising ``clk`` edge where ``issue_valid`` and
+``issue_ready`` are both high. ``issue_valid`` may be high while
+``issue_ready`` is low, and the issue stage may change or withdraw the
+micro-op while it is not accepted. ``issue_ready`` comes from a register. It
+is high only when all of the following hold:
+
+* the core is out of reset (section 6),
+* ``CTRL.enable`` is 1,
+* no BIST run is requested, waiting or active (section 7.3),
+* fewer than 16 micro-ops are in flight, and
+* at least 8 of the 128 result slots are free.
+
+A micro-op is in flight from its acceptance until its last group has been
+written back. Every group of an accepted micro-op takes one slot. The slot is
+freed in the cycle after the group's writeback transfer.
+
+4.2 Operand beats
+-----------------
+
+A beat is presented when ``opnd_valid`` is high at a rising ``clk`` edge.
+There is no ready signal: the unit either takes the beat or drops it.
+
+The unit expects the beats of the micro-ops in flight in issue order, and
+within a micro-op in group order 0 to G-1. A beat is taken when ``opnd_tag``
+and ``opnd_group`` equal the tag and the group index of the next expected
+beat. Every other beat is dropped and counts once in ``BEATS_DROPPED``.
+
+The register file must keep to these rules. The bench checks them with
+assertions.
+
+* The first beat of a micro-op accepted at edge t may be presented at edge
+  t+3 or later.
+* Beats may come back to back, one per cycle, with any gaps.
+* No beat whose micro-op was issued before a core reset may be presented
+  after the first micro-op accepted once that reset has ended. The register
+  file discards such beats. Tags are reused after a reset, so the unit cannot
+  tell such a beat from a beat of the new micro-op.
+
+A beat presented while the core is in reset is dropped and not counted,
+because ``BEATS_DROPPED`` is held at zero during reset.
+
+4.3 Writeback
+-------------
+
+The unit presents result groups in the order of their slots, which is issue
+order and, within a micro-op, group order. ``wb_valid``, ``wb_tag``,
+``wb_group``, ``wb_data`` and ``wb_be`` come from registers. A transfer takes
+place at a rising ``clk`` edge where ``wb_valid`` and ``wb_gnt`` are both
+high. Once ``wb_valid`` is high, it and the other ``wb_`` outputs stay
+unchanged until the transfer. ``wb_gnt`` may be high in any cycle, and is
+ignored while ``wb_valid`` is low. With ``wb_gnt`` high in every cycle and
+complete groups waiting, one group is transferred in every cycle.
+
+A group is complete when every element of it has been written to the result
+banks of all eight lanes. For an idle unit, the drain latency D is the number
+of edges from the edge at which the last element of a group is written to its
+result bank to the first edge at which ``wb_valid`` is high for that group.
+D = 8.
+
+4.4 Wake-up
+-----------
+
+For each writeback transfer at edge t, ``wake_valid`` is high for exactly the
+cycle that follows edge t, with ``wake_tag`` and ``wake_group`` of the group
+transferred. ``wake_valid`` pulses once per group, also for a group that holds
+only tail elements.
+
+4.5 Latency and throughput
+--------------------------
+
+An element with a 64-bit quotient whose beat is presented at edge t is written
+to its result bank at edge t+43, which is 44 cycles counting the beat's own
+cycle, with no contention. For a one-group micro-op on an idle unit,
+``wb_valid`` is therefore first high at edge t+43+D = t+51. Narrower quotients need
+fewer recurrence steps: a quotient of n significant bits takes floor(n/2) + 1
+steps, where n is the bit length of the dividend magnitude less the bit length
+of the divisor magnitude, plus one, and no step when the dividend magnitude
+is below the divisor magnitude. A full-width element holds a divider for 33
+steps, so each lane retires NUM_DIVIDERS such elements per 33 to 34 cycles.
+
+4.6 Register port
+-----------------
+
+A request is started by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable. These must stay unchanged until ``reg_ack`` has been
+high. ``reg_ack`` is high for one ``reg_clk`` cycle per request, and
+``reg_rdata`` is valid in that cycle (0 for a write). The requester lowers
+``reg_req`` in the cycle after ``reg_ack`` and keeps it low for at least one
+cycle before the next request. A request takes about four ``reg_clk`` cycles
+and four ``clk`` cycles, since the request and the acknowledge each pass a
+two-stage synchronizer.
+
+A write takes effect in the core before ``reg_ack`` rises. A read returns the
+register as it was in one ``clk`` cycle between the request and
+``reg_ack``. Reads and writes are served in the order of their requests, and
+each is atomic with respect to the core's own updates: a write to a counter
+in a cycle in which the core also counts clears it, and the count of that
+cycle is lost.
+
+5 Registers
+===========
+
+The registers lie in the ``clk`` domain and are reached through the register
+port. Addresses are word addresses. Reads of an unlisted address return 0, and
+writes to it are ignored.
+
+======  ================  ======  =========================================
+Addr    Name              Access  Description
+======  ================  ======  =========================================
+0x00    ``ID``            RO      Unit identification
+0x01    ``CTRL``          RW      Control
+0x02    ``STATUS``        RO      Occupancy and BIST state
+0x03    ``ISSUED``        RW      Micro-ops accepted; a write clears it
+0x04    ``BEATS_DROPPED`` RW      Operand beats dropped; a write clears it
+0x05    ``GROUPS_DONE``   RW      Groups written back; a write clears it
+0x06    ``BIST_RESULT``   RO      Result of the last BIST run
+======  ================  ======  =========================================
+
+The fields are listed below. Counters are 32 bits and wrap. Bits not listed
+read 0.
+
+=================  =======  ======  ==========================================
+Register           Bits     Reset   Field
+=================  =======  ======  ==========================================
+``ID``             [3:0]    --      NUM_DIVIDERS, dividers per lane
+``ID``             [7:4]    8       Number of lanes
+``ID``             [31:16]  0x0001  Version
+``CTRL``           [0]      1       ``enable``: 0 holds ``issue_ready`` low
+``STATUS``         [0]      0       ``busy``: a micro-op is in flight
+``STATUS``         [1]      0       ``bist_active``: the banks serve BIST
+``STATUS``         [2]      0       ``bist_pending``: BIST waits for idle
+``STATUS``         [15:8]   0       Slots in use, 0 to 128
+``STATUS``         [20:16]  0       Micro-ops in flight, 0 to 16
+``BIST_RESULT``    [0]      0       ``done``: the last run finished
+``BIST_RESULT``    [1]      0       ``pass``: done and no macro failed
+``BIST_RESULT``    [31:8]   0       ``fail``: one bit per macro, see 7.4
+=================  =======  ======  ==========================================
+
+Clearing ``CTRL.enable`` stops acceptance only. Micro-ops in flight finish
+and drain as usual.
+
+6 Resets
+========
+
+6.1 Core reset (``rst_n``)
+--------------------------
+
+``rst_n`` may change at any time. It passes a two-stage synchronizer, and the
+synchronized reset clears the sequencer, the lanes, the writeback buffer, the
+registers of section 5, the register port's ``clk`` side and the BIST
+controller, synchronously. All work in flight is lost: no further result
+group, wake-up or beat acceptance follows for micro-ops accepted before the
+reset. The macros keep their contents, which are never read before being
+written again.
+
+While the synchronized reset is active, ``issue_ready``, ``wb_valid`` and
+``wake_valid`` are 0, beats are dropped, and register requests wait. The
+first edge at which ``rst_n`` is sampled low to the first cycle with
+``issue_ready`` at 0 takes at most 3 cycles. In the meantime the unit keeps
+working as before.
+
+After ``rst_n`` rises, ``issue_ready`` rises within 6 cycles. A micro-op may be
+issued in the first cycle with ``issue_ready`` high, and its beats may follow
+as section 4.2 says. A register request that waited during the reset is
+served after it. The register port's ``reg_clk`` side and the TAP are not
+affected, except that a BIST run in progress is aborted (section 7.3).
+
+6.2 Register port reset (``reg_rst_n``)
+---------------------------------------
+
+``reg_rst_n`` passes a two-stage synchronizer into ``reg_clk`` and clears the
+register port's ``reg_clk`` side only. ``reg_ack`` is 0 during the reset and
+requests are not taken. A request that was in progress when the reset began
+is lost on the ``reg_clk`` side. A write that had already reached the core
+takes effect. The register port takes a new request from the first
+``reg_clk`` cycle after the reset in which ``reg_req`` is high and the
+``clk`` side has finished any request that was in progress. The core and the
+TAP keep working.
+
+6.3 Test reset (``trst_n``)
+---------------------------
+
+``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, as does five
+cycles of ``tms`` high. The reset clears ``test_mode`` and ``bist_mode`` and
+loads IDCODE into the instruction register. Clearing ``bist_mode`` aborts a
+BIST run in progress or waiting (section 7.3). The core and the register port
+keep working. The TAP is out of reset at the first rising ``tck`` edge after
+``trst_n`` rises.
+
+7 Test
+======
+
+7.1 TAP instructions
+--------------------
+
+The TAP follows IEEE 1149.1 in its state machine, instruction register and
+the timing of ``tms``, ``tdi`` and ``tdo``. It has no boundary register, since
+the unit has no pads, so EXTEST and SAMPLE/PRELOAD are not provided. The
+instruction register is 4 bits long and captures 0b0001. The data registers
+are listed below. Codes not listed select BYPASS.
+
+=======  ===============  ======  ==========================================
+Code     Instruction      Length  Data register
+=======  ===============  ======  ==========================================
+0b0001   IDCODE           32      0x00001001 (reset instruction)
+0b0010   SCAN_CFG         1       ``test_mode``
+0b0011   BIST_RUN         1       ``bist_mode``
+0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only
+0b1111   BYPASS           1       Bypass register, captures 0
+=======  ===============  ======  ==========================================
+
+IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
+it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
+[31:28] the version 0. SCAN_CFG and BIST_RUN capture the present value of
+their register and load the shifted value at Update-DR. BIST_STATUS captures
+the values synchronized into ``tck``, with ``done`` in bit 0.
+
+7.2 Scan
+--------
+
+``test_mode`` = 1 selects the scan configuration: the collars return their
+write data in place of the macros' read data, so that scan capture never
+samples an unknown output. ``scan_en`` = 1 shifts every chain by one bit at
+each rising ``clk`` edge. In shift, ``clk`` and ``reg_clk`` are driven in
+phase at 100 MHz. Every flip-flop except the TAP's is on one of the eight
+chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and inverts at
+every scan flip-flop, since the flip-flop's scan output is its inverted
+output. The chain order is delivered with the layout.
+
+7.3 BIST
+--------
+
+Updating ``bist_mode`` from 0 to 1 requests a BIST run. The request passes a
+two-stage synchronizer into ``clk`` and sets ``STATUS.bist_pending``, and
+``issue_ready`` falls. Micro-ops in flight finish and drain as usual. Once no
+micro-op is in flight and no slot is in use, the controller sets
+``bist_active``, which switches all 24 collars to BIST, clears every fail bit
+and ``done``, and runs the algorithm of section 7.5 on all macros in parallel.
+At its end the controller sets ``done``, clears ``bist_active`` and returns
+the collars to the function, and ``issue_ready`` may rise again in the next
+cycle. A run takes about 3,800 cycles.
+
+``bist_mode`` may stay at 1 after a run. A new run needs ``bist_mode`` to be
+written to 0 and then to 1. Clearing ``bist_mode``, by BIST_RUN or by a TAP
+reset, while a run is waiting or active aborts it: the controller returns to
+idle, clears ``bist_active``, ``done`` and every fail bit, and the unit
+accepts micro-ops again. Clearing ``bist_mode`` after a run has finished
+keeps its result. A core reset aborts a run in the same way. A request that
+arrives during a core reset is served once the reset has ended, if
+``bist_mode`` is still 1.
+
+7.4 BIST map
+------------
+
+Each lane has three macros. The fail bit of a macro is bit 3 x lane + bank of
+``fail``, with bank 0 for the dividend bank, 1 for the divisor bank and 2 for
+the result bank. The instance names are given in the specification.
+
+7.5 BIST algorithm
+------------------
+
+The controller runs March C- with a solid background (data 0x00 in every
+byte) and then with a checkerboard background (0x55 in every byte at even
+addresses and 0xAA at odd addresses). Each write is a full write. A third
+pass tests the write mask: every address is written with 0, then each address
+in turn is written with all ones under byte mask 0x55 and read, written with
+all ones under mask 0xAA and read, written with 0 under mask 0x55 and read,
+and written with 0 under mask 0xAA and read. Each read is compared with the
+merged word expected. A mismatch on any read sets the fail bit of that macro,
+which stays set until the next run starts or is aborted.
+
+8 Concurrent Requests
+=====================
+
+Where two requests can meet on one resource in one cycle, the outcome is as
+follows.
+
+================================================  ===========================================
+Case                                              Outcome
+================================================  ===========================================
+A slot is freed and allocated in one cycle        The freed slot becomes free in that cycle
+                                                  and counts toward ``issue_ready`` in the
+                                                  next; allocation takes slots in ring order,
+                                                  so the freed slot is reused only after the
+                                                  127 others.
+Two dividers finish in one cycle                  The writeback arbiter takes the result of
+                                                  the older slot first; the other waits one
+                                                  cycle in its divider. The order is not
+                                                  visible at the ports.
+A bank read and write on one address              Never happens: a slot is read only after all
+                                                  its writes, and rewritten only after it is
+                                                  freed. The macro model returns unknown data
+                                                  if it did.
+Register access during traffic                    Served within the stated latency; counters
+                                                  read are exact for one ``clk`` cycle.
+Register access during core reset                 Waits until the reset ends, then served
+                                                  with the reset values.
+BIST request during traffic                       Waits until the unit is idle (7.3); no
+                                                  result is lost or changed.
+``wb_gnt`` in the cycle a group becomes complete  No transfer of that group: ``wb_valid``
+                                                  rises at least D cycles after its last
+                                                  bank write.
+Issue and writeback in one cycle                  Both take place; the slot freed by the
+                                                  writeback counts from the next cycle.
+A beat for a micro-op issued in the same cycle    Dropped (section 4.2 forbids it).
+================================================  ===========================================
