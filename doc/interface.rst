@@ -260,8 +260,9 @@ cycle, with no contention. For a one-group micro-op on an idle unit,
 ``wb_valid`` is therefore first high at edge t+43+D = t+51. Narrower quotients need
 fewer recurrence steps: a quotient of n significant bits takes floor(n/2) + 1
 steps, where n is the bit length of the dividend magnitude less the bit length
-of the divisor magnitude, plus one, and no step when the dividend magnitude
-is below the divisor magnitude. A full-width element holds a divider for 33
+of the divisor magnitude, plus one. No step is taken when the divisor is zero
+or the dividend magnitude has fewer bits than the divisor magnitude, and every
+element spends at least one cycle in the recurrence. A full-width element holds a divider for 33
 steps, so each lane retires NUM_DIVIDERS such elements per 33 to 34 cycles.
 
 4.6 Register port
