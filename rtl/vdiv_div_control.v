@@ -16,8 +16,7 @@ module vdiv_div_control (
     output wire       recur_advance,
     output wire       final_take,
     output wire       final_advance_second,
-    output wire       final_advance_third,
-    output wire [5:0] stage_valid
+    output wire       final_advance_third
 );
 
     // ------------------------------------------------------------------------
@@ -104,8 +103,5 @@ module vdiv_div_control (
     assign final_take           = handoff;
     assign final_advance_second = second_move;
     assign final_advance_third  = third_move;
-
-    assign stage_valid = {final_third_valid, final_second_valid, final_first_valid,
-                          recur_valid, setup_second_valid, setup_first_valid};
 
 endmodule

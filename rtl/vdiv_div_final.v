@@ -19,8 +19,6 @@ module vdiv_div_final (
     input  wire        force_ones,
     input  wire [1:0]  sew,
     input  wire [9:0]  info,
-    output wire [6:0]  first_slot,
-    output wire [6:0]  second_slot,
     output reg  [63:0] out_result,
     output reg  [9:0]  out_info
 );
@@ -68,8 +66,6 @@ module vdiv_div_final (
         first_info_reg <= info;
     end
 
-    assign first_slot = first_info_reg[9:3];
-
     // ------------------------------------------------------------------------
     // Second cycle: correction and shift back
     // ------------------------------------------------------------------------
@@ -101,8 +97,6 @@ module vdiv_div_final (
         second_sew <= first_sew;
         second_info_reg <= first_info_reg;
     end
-
-    assign second_slot = second_info_reg[9:3];
 
     // ------------------------------------------------------------------------
     // Third cycle: sign, special results, width

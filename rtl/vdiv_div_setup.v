@@ -12,7 +12,6 @@ module vdiv_div_setup (
     input  wire [63:0] in_dividend,
     input  wire [63:0] in_divisor,
     input  wire [9:0]  in_info,
-    output wire [6:0]  first_slot,
     output reg  [64:0] prep_residual,
     output reg  [3:0]  prep_estimate,
     output reg  [63:0] prep_divisor,
@@ -111,8 +110,6 @@ module vdiv_div_setup (
         first_sew <= in_sew;
         first_info_reg <= in_info;
     end
-
-    assign first_slot = first_info_reg[9:3];
 
     // ------------------------------------------------------------------------
     // Second cycle

@@ -16,9 +16,7 @@ module vdiv_divider (
     output wire        out_valid,
     input  wire        out_ready,
     output wire [63:0] out_result,
-    output wire [9:0]  out_info,
-    output wire [5:0]  stage_valid,
-    output wire [41:0] stage_slot
+    output wire [9:0]  out_info
 );
 
     // handshakes
@@ -45,12 +43,10 @@ module vdiv_divider (
         .recur_advance        (recur_advance),
         .final_take           (final_take),
         .final_advance_second (final_advance_second),
-        .final_advance_third  (final_advance_third),
-        .stage_valid          (stage_valid)
+        .final_advance_third  (final_advance_third)
     );
 
     // setup
-    wire [6:0]  setup_first_slot;
     wire [64:0] prep_residual;
     wire [3:0]  prep_estimate;
     wire [63:0] prep_divisor;
@@ -71,7 +67,6 @@ module vdiv_divider (
         .in_dividend     (in_dividend),
         .in_divisor      (in_divisor),
         .in_info         (in_info),
-        .first_slot      (setup_first_slot),
         .prep_residual   (prep_residual),
         .prep_estimate   (prep_estimate),
         .prep_divisor    (prep_divisor),
@@ -125,8 +120,6 @@ module vdiv_divider (
     );
 
     // final stage
-    wire [6:0] final_first_slot;
-    wire [6:0] final_second_slot;
 
     vdiv_div_final u_final (
         .clk            (clk),
@@ -145,14 +138,8 @@ module vdiv_divider (
         .force_ones     (force_ones),
         .sew            (sew),
         .info           (recur_info),
-        .first_slot     (final_first_slot),
-        .second_slot    (final_second_slot),
         .out_result     (out_result),
         .out_info       (out_info)
     );
-
-    // slots held, stage order as stage_valid
-    assign stage_slot = {out_info[9:3], final_second_slot, final_first_slot,
-                         recur_info[9:3], prep_info[9:3], setup_first_slot};
 
 endmodule

@@ -32,6 +32,14 @@ module divider_tb;
     wire [5:0]  stage_valid;
     wire [41:0] stage_slot;
 
+    // stage occupancy, read from inside the unit under test
+    assign stage_valid = {dut.u_control.final_third_valid, dut.u_control.final_second_valid,
+                          dut.u_control.final_first_valid, dut.u_control.recur_valid,
+                          dut.u_control.setup_second_valid, dut.u_control.setup_first_valid};
+    assign stage_slot  = {dut.out_info[9:3], dut.u_final.second_info_reg[9:3],
+                          dut.u_final.first_info_reg[9:3], dut.recur_info[9:3],
+                          dut.prep_info[9:3], dut.u_setup.first_info_reg[9:3]};
+
     vdiv_divider dut (
         .clk         (clk),
         .rst         (rst),
@@ -46,9 +54,7 @@ module divider_tb;
         .out_valid   (out_valid),
         .out_ready   (out_ready),
         .out_result  (out_result),
-        .out_info    (out_info),
-        .stage_valid (stage_valid),
-        .stage_slot  (stage_slot)
+        .out_info    (out_info)
     );
 
     reg [63:0] words [0:6*MAX_VECTORS];

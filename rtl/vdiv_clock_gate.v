@@ -1,0 +1,19 @@
+// ============================================================================
+// vdiv_clock_gate.v -- integrated clock gate with test enable
+// ============================================================================
+
+module vdiv_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
