@@ -241,7 +241,7 @@ A group is complete when every element of it has been written to the result
 banks of all eight lanes. For an idle unit, the drain latency D is the number
 of edges from the edge at which the last element of a group is written to its
 result bank to the first edge at which ``wb_valid`` is high for that group.
-D = 8.
+D = 9.
 
 4.4 Wake-up
 -----------
@@ -257,7 +257,7 @@ only tail elements.
 An element with a 64-bit quotient whose beat is presented at edge t is written
 to its result bank at edge t+43, which is 44 cycles counting the beat's own
 cycle, with no contention. For a one-group micro-op on an idle unit,
-``wb_valid`` is therefore first high at edge t+43+D = t+51. Narrower quotients need
+``wb_valid`` is therefore first high at edge t+43+D = t+52. Narrower quotients need
 fewer recurrence steps: a quotient of n significant bits takes floor(n/2) + 1
 steps, where n is the bit length of the dividend magnitude less the bit length
 of the divisor magnitude, plus one. No step is taken when the divisor is zero
@@ -334,17 +334,17 @@ and drain as usual.
 
 ``rst_n`` may change at any time. It passes a two-stage synchronizer, and the
 synchronized reset clears the sequencer, the lanes, the writeback buffer, the
-registers of section 5, the register port's ``clk`` side and the BIST
-controller, synchronously. All work in flight is lost: no further result
-group, wake-up or beat acceptance follows for micro-ops accepted before the
-reset. The macros keep their contents, which are never read before being
-written again.
+registers of section 5 and the BIST controller, synchronously. All work in
+flight is lost: no further result group, wake-up or beat acceptance follows
+for micro-ops accepted before the reset. The macros keep their contents,
+which are never read before being written again.
 
-While the synchronized reset is active, ``issue_ready``, ``wb_valid`` and
-``wake_valid`` are 0, beats are dropped, and register requests wait. The
-first edge at which ``rst_n`` is sampled low to the first cycle with
-``issue_ready`` at 0 takes at most 3 cycles. In the meantime the unit keeps
-working as before.
+If ``rst_n`` is first sampled low at edge r, the unit keeps working as
+before up to edge r+2. ``issue_ready`` and ``wb_valid`` are 0 from cycle r+3
+and ``wake_valid`` from cycle r+4 until the reset has ended, so a transfer at
+edge r+2 still gets its wake-up. While the synchronized reset is active, beats
+are dropped and register requests wait. A request that the ``clk`` side
+answered before the reset completes normally.
 
 After ``rst_n`` rises, ``issue_ready`` rises within 6 cycles. A micro-op may be
 issued in the first cycle with ``issue_ready`` high, and its beats may follow
@@ -423,9 +423,10 @@ two-stage synchronizer into ``clk`` and sets ``STATUS.bist_pending``, and
 micro-op is in flight and no slot is in use, the controller sets
 ``bist_active``, which switches all 24 collars to BIST, clears every fail bit
 and ``done``, and runs the algorithm of section 7.5 on all macros in parallel.
-At its end the controller sets ``done``, clears ``bist_active`` and returns
-the collars to the function, and ``issue_ready`` may rise again in the next
-cycle. A run takes about 3,800 cycles.
+At its end the controller sets ``done`` and clears ``bist_active``, which
+returns the collars to the function. If ``done`` is set at edge f,
+``issue_ready`` may rise again in cycle f+8, once the collars are back. A run
+takes about 3,800 cycles.
 
 ``bist_mode`` may stay at 1 after a run. A new run needs ``bist_mode`` to be
 written to 0 and then to 1. Clearing ``bist_mode``, by BIST_RUN or by a TAP
@@ -448,13 +449,25 @@ the result bank. The instance names are given in the specification.
 
 The controller runs March C- with a solid background (data 0x00 in every
 byte) and then with a checkerboard background (0x55 in every byte at even
-addresses and 0xAA at odd addresses). Each write is a full write. A third
-pass tests the write mask: every address is written with 0, then each address
-in turn is written with all ones under byte mask 0x55 and read, written with
-all ones under mask 0xAA and read, written with 0 under mask 0x55 and read,
-and written with 0 under mask 0xAA and read. Each read is compared with the
-merged word expected. A mismatch on any read sets the fail bit of that macro,
-which stays set until the next run starts or is aborted.
+addresses and 0xAA at odd addresses), with full writes. A third pass tests the
+byte write enables. Every address is written with 0, and then each address in
+turn gets the four masked writes below, each followed by a read of the word.
+Every masked write carries data that differs from the bytes it leaves out in
+one of the two byte groups, so a byte enable stuck at 1 changes the word read,
+as does one stuck at 0.
+
+=====  =========  ==================  ======================
+Write  Byte mask  Data in every byte  Word read
+=====  =========  ==================  ======================
+1      0x55       0xFF                0x00FF00FF00FF00FF
+2      0xAA       0x00                0x00FF00FF00FF00FF
+3      0x55       0x00                0x0000000000000000
+4      0xAA       0xFF                0xFF00FF00FF00FF00
+=====  =========  ==================  ======================
+
+Each read is compared with the merged word expected. A mismatch on any read
+sets the fail bit of that macro, which stays set until the next run starts or
+is aborted.
 
 8 Concurrent Requests
 =====================

@@ -1,0 +1,102 @@
+// ============================================================================
+// vdiv_regs_port.v -- register port, reg_clk side
+// ============================================================================
+
+module vdiv_regs_port (
+    input  wire        reg_clk,
+    input  wire        reg_rst_n,
+
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [4:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata,
+
+    output reg         req_level,
+    output reg         req_we,
+    output reg  [4:0]  req_addr,
+    output reg  [31:0] req_wdata,
+    input  wire        ack_level,
+    input  wire [31:0] ack_rdata
+);
+
+    // ------------------------------------------------------------------------
+    // Reset and acknowledge synchronizers
+    // ------------------------------------------------------------------------
+
+    wire rst;
+    wire ack_sync;
+
+    vdiv_reset_sync u_reset_sync (
+        .clk   (reg_clk),
+        .rst_n (reg_rst_n),
+        .rst   (rst)
+    );
+
+    vdiv_sync #(
+        .WIDTH (1)
+    ) u_ack_sync (
+        .clk (reg_clk),
+        .d   (ack_level),
+        .q   (ack_sync)
+    );
+
+    // ------------------------------------------------------------------------
+    // Settle after reset
+    // ------------------------------------------------------------------------
+
+    // A reset can drop the request level while the clk side answers it. Three
+    // cycles let that late acknowledge rise and fall through the synchronizer
+    // before a new request starts.
+    reg [1:0] settle_count;
+
+    wire settled;
+
+    assign settled = settle_count == 2'd3;
+
+    always @(posedge reg_clk) begin
+        if (rst) begin
+            settle_count <= 2'd0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Four-phase handshake
+    // ------------------------------------------------------------------------
+
+    wire start;
+    wire finish;
+
+    assign start = ~req_level & settled & reg_req & ~ack_sync;
+    assign finish = req_level & ack_sync;
+
+    always @(posedge reg_clk) begin
+        if (rst) begin
+            req_level <= 1'b0;
+            reg_ack <= 1'b0;
+            reg_rdata <= 32'd0;
+        end else begin
+            reg_ack <= finish;
+            if (start) begin
+                req_level <= 1'b1;
+            end else if (finish) begin
+                req_level <= 1'b0;
+            end
+            if (finish) begin
+                reg_rdata <= ack_rdata;
+            end
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (start) begin
+            req_we <= reg_we;
+            req_addr <= reg_addr;
+            req_wdata <= reg_wdata;
+        end
+    end
+
+endmodule
