@@ -1,0 +1,157 @@
+# ============================================================================
+# Makefile -- VDIV layout by level and stage
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Tool commands, netlists and synthesis rules
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+FLOW_HOME           ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS      := 4
+
+BUILD ?= build
+LANE  := $(BUILD)/vdiv_lane
+TOP   := $(BUILD)/vdiv_top
+
+LANE_SDC        ?= constraints/vdiv_lane_flow.sdc
+LANE_REPORT_SDC ?= constraints/vdiv_lane_func.sdc
+TOP_SDC         ?= constraints/vdiv_top_flow.sdc
+TOP_REPORT_SDC  ?= constraints/vdiv_top_func.sdc
+
+LANE_CONSTRAINTS := $(LANE_SDC) $(LANE_REPORT_SDC) constraints/vdiv_lane.sdc
+TOP_CONSTRAINTS  := $(TOP_SDC) $(TOP_REPORT_SDC) constraints/vdiv_top.sdc
+
+COMMON := flow/kit.tcl flow/checks.tcl
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage's stamp holds the checksums of its inputs and its settings. The file
+# is rewritten only when that text changes, so a stage runs again only when
+# the content of an input changed, not its date.
+define stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "platform $(PLATFORM_DIR) threads $(THREADS)"; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call layout,SCRIPT,ENVIRONMENT): one stage in the router, with its log.
+layout = BUILD_DIR=$(@D) $(2) $(PNR) $(1) 2>&1 | tee $(@D)/logs/$(basename $(notdir $(1))).log
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Lane
+# ============================================================================
+
+$(LANE)/1_floorplan.sum: $(SYNTH_LANE_NETLIST) flow/lane_floorplan.tcl $(COMMON) FORCE
+	$(stamp)
+$(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.sum
+	$(call layout,flow/lane_floorplan.tcl,NETLIST=$(SYNTH_LANE_NETLIST))
+
+$(LANE)/2_scan.sum: $(LANE)/1_floorplan.odb flow/lane_scan.tcl flow/scan.tcl $(COMMON) FORCE
+	$(stamp)
+$(LANE)/2_scan.odb: $(LANE)/2_scan.sum
+	$(call layout,flow/lane_scan.tcl)
+
+$(LANE)/3_1_global_place.sum: $(LANE)/2_scan.odb flow/lane_global_place.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(LANE)/3_1_global_place.odb: $(LANE)/3_1_global_place.sum
+	$(call layout,flow/lane_global_place.tcl,SDC_FILE=$(LANE_SDC))
+
+$(LANE)/3_place.sum: $(LANE)/3_1_global_place.odb flow/lane_place.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(LANE)/3_place.odb: $(LANE)/3_place.sum
+	$(call layout,flow/lane_place.tcl,SDC_FILE=$(LANE_SDC) REPORT_SDC_FILE=$(LANE_REPORT_SDC))
+
+$(LANE)/views.sum: $(LANE)/3_place.odb flow/lane_views.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib &: $(LANE)/views.sum
+	$(call layout,flow/lane_views.tcl,SDC_FILE=$(LANE_SDC))
+
+# ============================================================================
+# Top
+# ============================================================================
+
+LANE_VIEWS := $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib
+
+$(TOP)/1_floorplan.sum: $(SYNTH_TOP_NETLIST) $(LANE_VIEWS) flow/top_floorplan.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
+	$(call layout,flow/top_floorplan.tcl,NETLIST=$(SYNTH_TOP_NETLIST) LANE_DIR=$(LANE))
+
+$(TOP)/2_scan.sum: $(TOP)/1_floorplan.odb $(LANE_VIEWS) flow/top_scan.tcl flow/scan.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/2_scan.odb: $(TOP)/2_scan.sum
+	$(call layout,flow/top_scan.tcl,LANE_DIR=$(LANE))
+
+$(TOP)/3_1_global_place.sum: $(TOP)/2_scan.odb $(LANE_VIEWS) flow/top_global_place.tcl $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.sum
+	$(call layout,flow/top_global_place.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
+
+$(TOP)/3_place.sum: $(TOP)/3_1_global_place.odb $(LANE_VIEWS) flow/top_place.tcl $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/3_place.odb: $(TOP)/3_place.sum
+	$(call layout,flow/top_place.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Drawn by OpenROAD from the DEF, since the router draws none, and reduced to
+# a palette by KLayout to keep the file small.
+define picture
+	DEF_FILE=$(1) PICTURE=$@ $(2) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/logs/picture.log
+	klayout -zz -r flow/picture_palette.py -rd picture_file=$@
+endef
+
+$(LANE)/3_place.png: $(LANE)/3_place.odb flow/picture.tcl flow/picture_palette.py
+	$(call picture,$(LANE)/3_place.def)
+
+$(TOP)/3_place.png: $(TOP)/3_place.odb $(LANE)/vdiv_lane.lef flow/picture.tcl flow/picture_palette.py
+	$(call picture,$(TOP)/3_place.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: lane-floorplan lane-scan lane-global-place lane-place lane-views lane-picture
+lane-floorplan:    $(LANE)/1_floorplan.odb
+lane-scan:         $(LANE)/2_scan.odb
+lane-global-place: $(LANE)/3_1_global_place.odb
+lane-place:        $(LANE)/3_place.odb
+lane-views:        $(LANE_VIEWS)
+lane-picture:      $(LANE)/3_place.png
+
+.PHONY: top-floorplan top-scan top-global-place top-place top-picture
+top-floorplan:     $(TOP)/1_floorplan.odb
+top-scan:          $(TOP)/2_scan.odb
+top-global-place:  $(TOP)/3_1_global_place.odb
+top-place:         $(TOP)/3_place.odb
+top-picture:       $(TOP)/3_place.png
+
+.PHONY: place ci-place clean-layout
+place: lane-place top-place
+
+# Checks of the global placement stop the flow on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected
+# supply.
+ci-place: lane-global-place
+
+clean-layout:
+	rm -rf $(LANE)/[0-9]_* $(LANE)/views.sum $(LANE_VIEWS) $(LANE)/reports $(LANE)/logs
+	rm -rf $(TOP)/[0-9]_* $(TOP)/reports $(TOP)/logs

@@ -1,0 +1,14 @@
+# ============================================================================
+# lane_scan.tcl -- lane flops swapped to scan flops
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $::env(BUILD_DIR)/1_floorplan.odb
+
+swap_scan_flops scan_en "" $::env(BUILD_DIR)/reports/2_scan.rpt
+check_supplies {VDD VSS} floorplan
+
+write_db $::env(BUILD_DIR)/2_scan.odb

@@ -1,0 +1,44 @@
+# ============================================================================
+# top_global_place.tcl -- timing-driven global placement of the top
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_liberty $::env(LANE_DIR)/vdiv_lane_ss.lib
+read_db $::env(BUILD_DIR)/2_scan.odb
+set_kit_wires
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+read_constraints $::env(SDC_FILE)
+check_constraints $::env(BUILD_DIR)/reports/3_1_check_setup.rpt
+
+# ----------------------------------------------------------------------------
+# Cells that repair may add
+# ----------------------------------------------------------------------------
+
+# SLVT is kept for timing repair, so buffering here takes LVT alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# Buffers added by the timing-driven passes join the supplies here.
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and database
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies {VDD VSS} floorplan
+
+write_db  $::env(BUILD_DIR)/3_1_global_place.odb
+write_def $::env(BUILD_DIR)/3_1_global_place.def
