@@ -273,9 +273,10 @@ A request is started by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
 high. ``reg_ack`` is high for one ``reg_clk`` cycle per request, and
 ``reg_rdata`` is valid in that cycle (0 for a write). The requester lowers
 ``reg_req`` in the cycle after ``reg_ack`` and keeps it low for at least one
-cycle before the next request. A request takes about four ``reg_clk`` cycles
-and four ``clk`` cycles, since the request and the acknowledge each pass a
-two-stage synchronizer.
+cycle before the next request. ``reg_ack`` rises at most eight ``reg_clk``
+cycles after an idle port first samples ``reg_req`` high, with ``clk`` at
+1.25 ns, since the request and the acknowledge each pass a two-stage
+synchronizer.
 
 A write takes effect in the core before ``reg_ack`` rises. A read returns the
 register as it was in one ``clk`` cycle between the request and
@@ -291,17 +292,17 @@ The registers lie in the ``clk`` domain and are reached through the register
 port. Addresses are word addresses. Reads of an unlisted address return 0, and
 writes to it are ignored.
 
-======  ================  ======  =========================================
-Addr    Name              Access  Description
-======  ================  ======  =========================================
-0x00    ``ID``            RO      Unit identification
-0x01    ``CTRL``          RW      Control
-0x02    ``STATUS``        RO      Occupancy and BIST state
-0x03    ``ISSUED``        RW      Micro-ops accepted; a write clears it
-0x04    ``BEATS_DROPPED`` RW      Operand beats dropped; a write clears it
-0x05    ``GROUPS_DONE``   RW      Groups written back; a write clears it
-0x06    ``BIST_RESULT``   RO      Result of the last BIST run
-======  ================  ======  =========================================
+======  =================  ======  =========================================
+Addr    Name               Access  Description
+======  =================  ======  =========================================
+0x00    ``ID``             RO      Unit identification
+0x01    ``CTRL``           RW      Control
+0x02    ``STATUS``         RO      Occupancy and BIST state
+0x03    ``ISSUED``         RW      Micro-ops accepted; a write clears it
+0x04    ``BEATS_DROPPED``  RW      Operand beats dropped; a write clears it
+0x05    ``GROUPS_DONE``    RW      Groups written back; a write clears it
+0x06    ``BIST_RESULT``    RO      Result of the last BIST run
+======  =================  ======  =========================================
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
 read 0.
@@ -323,7 +324,8 @@ Register           Bits     Reset   Field
 ``BIST_RESULT``    [31:8]   0       ``fail``: one bit per macro, see 7.4
 =================  =======  ======  ==========================================
 
-Clearing ``CTRL.enable`` stops acceptance only. Micro-ops in flight finish
+``STATUS`` and the counters follow the events that they count by up to three
+``clk`` cycles. Clearing ``CTRL.enable`` stops acceptance only. Micro-ops in flight finish
 and drain as usual.
 
 6 Resets
@@ -337,7 +339,7 @@ synchronized reset clears the sequencer, the lanes, the writeback buffer, the
 registers of section 5 and the BIST controller, synchronously. All work in
 flight is lost: no further result group, wake-up or beat acceptance follows
 for micro-ops accepted before the reset. The macros keep their contents,
-which are never read before being written again.
+whose old data can reach ``wb_data`` only in bytes with ``wb_be`` at 0.
 
 If ``rst_n`` is first sampled low at edge r, the unit keeps working as
 before up to edge r+2. ``issue_ready`` and ``wb_valid`` are 0 from cycle r+3
@@ -359,10 +361,10 @@ affected, except that a BIST run in progress is aborted (section 7.3).
 register port's ``reg_clk`` side only. ``reg_ack`` is 0 during the reset and
 requests are not taken. A request that was in progress when the reset began
 is lost on the ``reg_clk`` side. A write that had already reached the core
-takes effect. The register port takes a new request from the first
-``reg_clk`` cycle after the reset in which ``reg_req`` is high and the
-``clk`` side has finished any request that was in progress. The core and the
-TAP keep working.
+takes effect. After ``reg_rst_n`` rises, the port needs five ``reg_clk``
+cycles to leave reset and to let any late acknowledge pass its synchronizer.
+A request presented earlier waits and is then served as usual. The core and
+the TAP keep working.
 
 6.3 Test reset (``trst_n``)
 ---------------------------

@@ -81,15 +81,38 @@ module vdiv_tap (
     // Status from the clk domain
     // ------------------------------------------------------------------------
 
-    wire [25:0] status_sync;
+    wire [1:0] state_sync;
 
     vdiv_sync #(
-        .WIDTH (26)
+        .WIDTH (2)
     ) u_status_sync (
         .clk (tck),
-        .d   ({bist_fail, bist_active, bist_done}),
-        .q   (status_sync)
+        .d   ({bist_active, bist_done}),
+        .q   (state_sync)
     );
+
+    // The fail bits are not synchronized bit by bit. They are held in the clk
+    // domain from the edge that sets done, so they are taken once the
+    // synchronized done has risen, and kept while it stays high. This avoids
+    // a capture that shows done with fail bits not yet through.
+    reg        done_seen;
+    reg [23:0] fail_held;
+
+    always @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            done_seen <= 1'b0;
+            fail_held <= 24'd0;
+        end else begin
+            done_seen <= state_sync[0];
+            if (state_sync[0] & ~done_seen) begin
+                fail_held <= bist_fail;
+            end
+        end
+    end
+
+    wire [25:0] status_sync;
+
+    assign status_sync = {fail_held & {24{done_seen}}, state_sync[1], done_seen};
 
     // ------------------------------------------------------------------------
     // Instruction register

@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. design_review.rst -- VDIV design review findings
+.. ===========================================================================
+
+==================
+VDIV Design Review
+==================
+
+The plan was reviewed by reading, with concrete cases worked through it step
+by step, before design work began. Each fault found is listed below with its
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Rows 12 to 16 come from a second reading of the plan.
+The fixes are stated as the RTL implements them, and the runs are named as
+the bench (tb/vdiv_tb.sv) names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The lane descriptor queue had no flow control. With back-to-back
+       one-group SEW 64 micro-ops the top accepts one a cycle while a lane
+       retires about five per 40 cycles, so a queue of 8 or 16 entries
+       overflows near cycle 13 to 21. A slot is then never dispatched and the
+       unit deadlocks.
+     - High
+     - The top holds at most 16 micro-ops in flight, which bounds the
+       16-entry lane queues. ``issue_ready`` is registered and needs a free
+       micro-op entry and at least 8 free slots. A push into a full queue is
+       ignored, and the RTL carries no assertion for it.
+     - ``+test=stream`` (16 micro-ops in 16 cycles), the bench's check that
+       ``issue_ready`` is never high with 16 micro-ops in flight, and the
+       lane testbench's check that no push finds the queue full.
+   * - 2
+     - 32 radix-4 steps cannot form a 64-bit quotient. For DIVU
+       (2^64-1)/1, 32 digits of at most 2 reach 2(4^32-1)/3, about
+       1.23 x 10^19, below 2^64-1. Each SEW is short by one step (255/1
+       needs 5 steps at SEW 8). With 33 steps and a 2-cycle turnaround the
+       unit gives 780 results per 1,000 cycles, below the goal of 800.
+     - High
+     - floor(n/2)+1 steps, 33 for 64 bits. Setup, recurrence and final stage
+       have their own registers, so the recurrence takes the next element
+       without a bubble (33 to 34 cycles, about 940 results per 1,000
+       cycles). Setup takes 2 cycles, for a latency of 44.
+     - ``+test=arith`` (special values at each SEW and operation), the
+       divider and lane testbenches, the exhaustive selection table check,
+       and ``+test=workload`` (``FIGURE results_per_kcycle``).
+   * - 3
+     - Completion pointers had no wrap bit. With all 128 slots in use, lane 0
+       slow and lanes 1 to 7 done, the fast lanes' 7-bit pointers return to
+       the oldest slot and read as not having passed it. That slot is not
+       drained, no slot is freed, and the unit deadlocks. A long ``wb_gnt``
+       stall at full occupancy does the same.
+     - High
+     - Slot, completion and drain pointers carry a wrap bit. A pointer has
+       passed a slot when their difference mod 256 lies in 1 to 128.
+     - ``+test=fullpool`` (all 128 slots in use with ``wb_gnt`` low, then
+       lane 0 slow and the others fast) and the lane testbench, whose
+       ``cmpl_ptr`` wraps more than twice.
+   * - 4
+     - BIST had no interlock with traffic. BIST_RUN in mid-traffic overwrote
+       live slots while their results still drained, with ``issue_ready``
+       high. A TAP reset during BIST dropped ``bist_mode`` asynchronously to
+       ``clk``, and the controller ran on and reported done for the aborted
+       run.
+     - Medium
+     - BIST starts only on an idle unit, and ``issue_ready`` is low from the
+       request to done. ``bist_mode`` is synchronized into ``clk``. A TAP
+       reset aborts BIST through the synchronizer, returns the controller to
+       idle and clears its status.
+     - ``+test=bist`` (request in mid-traffic, ``trst_n`` and
+       Test-Logic-Reset during a run) and the BIST simulation on the final
+       netlist.
+   * - 5
+     - The operand port could not refuse beats across ``rst_n``. Micro-op A
+       is accepted and ``rst_n`` pulses. A's late beats then land in the
+       slots of micro-op B and shift every later micro-op, and beats during
+       reset are accepted.
+     - Medium
+     - Beats carry ``opnd_tag`` and ``opnd_group`` and are written only when
+       they are the next beat expected. Other beats, and all beats during
+       reset, are dropped. Dropped beats outside reset are counted in
+       ``BEATS_DROPPED``.
+     - ``+test=reset`` (beats across ``rst_n``, an issue in the first cycle
+       after it with its beat at t+3, stale beats dropped and counted) and
+       ``+test=regport`` (unexpected beats in traffic).
+   * - 6
+     - A bench that cannot reach inside the design cannot see the result
+       bank. Measured at ``wb_valid``, the latency includes the drain cycles
+       and fails the limit of 46 although the design may meet it.
+     - Medium
+     - The Interface Description gives the drain latency of an idle unit as
+       D = 9. The latency run reports the latency at ``wb_valid`` less D.
+     - ``+test=latency`` (``FIGURE latency_cycles``) and the lane
+       testbench, which checks the 44 cycles to the result bank and the
+       ``cmpl_ptr`` and drain timing that D is made of.
+   * - 7
+     - Each top-level scan chain ended in the north strip, about 130 um from
+       ``scan_out`` on the south edge, which broke the 40 um connection limit
+       on all eight chains.
+     - Medium
+     - Each chain descends the west column through at least four top scan
+       flops, at most 40 um apart, to ``scan_out[k]``.
+     - The project's scan check on the placed and on the routed top, and
+       the scan shift simulation through all chains.
+   * - 8
+     - The locked cell counts (50,000 per lane and 24,000 for the top) are
+       twice the planned sizes, so the cell check alone would pass a lane of
+       twice its planned size.
+     - Medium
+     - None. The locked counts are ceilings that allow for synthesis
+       settings, which alone move the count by about half. The planned sizes
+       stand in the specification and are measured separately.
+     - The instance count script at each placement, against 25,000 per
+       lane, 12,000 for the top and 212,000 for the unit. The synthesized
+       counts are recorded in runs/.
+   * - 9
+     - The rule that sets ``NUM_DIVIDERS`` could pick 3 dividers and then
+       miss the locked throughput goal of 800.
+     - Medium
+     - Throughput may scale with the divider count. Once ``NUM_DIVIDERS`` is
+       set, the goal is 200 results per 1,000 cycles for each divider of a
+       lane.
+     - ``+test=workload`` against the goal in force.
+   * - 10
+     - An M6 blockage over 38% of a lane, with stock M6 straps on 15.4% of
+       the tracks, left the top 32.2% of the M6 tracks, less than the third
+       it needs.
+     - Low
+     - The blockage covers the northern 40% of the lane, and the lane's M6
+       straps take at most 12% of the tracks, which leaves 35.2%.
+     - The project's floorplan check, which measures the free M6 share over
+       each lane (at least 33.3%).
+   * - 11
+     - A writeback buffer of two entries cannot cover the drain round trip of
+       6 cycles. With ``wb_gnt`` high in every cycle, two grants in three are
+       lost while complete groups wait.
+     - Low
+     - The buffer is as deep as the round trip (6 entries), so a grant in
+       every cycle moves one group in every cycle.
+     - ``+test=stream`` and ``+test=fullpool`` (groups waiting with
+       ``wb_gnt`` low, then one transfer a cycle with ``wb_gnt`` high).
+   * - 12
+     - The synchronized ``bist_mode`` drove the collars directly, and only
+       the TAP cleared it. With eight groups in flight, BIST_RUN switched the
+       collars two cycles later while the controller still waited for idle,
+       so the groups drained wrong data. After the run ``bist_mode`` stayed
+       at 1, ``rst_n`` did not clear it, and the next micro-op's operands
+       did not reach the banks.
+     - High
+     - The collars follow ``bist_active``, a ``clk``-domain flag set only
+       when a request is pending and the unit is idle, and cleared at done,
+       at an abort and by the core reset. ``issue_ready`` stays low until all
+       collars are back on the function.
+     - ``+test=bist`` (request with micro-ops in flight) and
+       ``+test=reset`` (traffic after a run with ``bist_mode`` left at 1).
+   * - 13
+     - The modes tied the scanned ``clk``-domain copy of ``bist_mode`` to a
+       constant. Its scan link was then untimed in shift, so a hold violation
+       at FF could break a chain, and its capture paths to the collar selects
+       were untimed at 800 MHz. Sign-off was clean and a zero-delay shift
+       simulation passed.
+     - Medium
+     - Case analysis is set only on ``scan_en`` and on the unscanned TAP
+       registers ``test_mode`` and ``bist_mode``.
+     - Sign-off setup and hold in the shift and capture modes at SS and FF.
+   * - 14
+     - Tail bytes of a result word carried an older micro-op's results. A
+       SEW 8 micro-op fills a slot, and a later unmasked micro-op with three
+       body elements in that lane reuses it. The register file then wrote
+       bytes 3 to 7 of the old quotients into the new destination.
+     - High
+     - The writeback port carries ``wb_be``, low for tail bytes. The register
+       file writes only bytes that both ``wb_be`` and its mask allow.
+     - ``+test=random`` and ``+test=arith`` (slots reused across SEW and vl,
+       and ``wb_be`` and every body byte checked on each transfer).
+   * - 15
+     - BIST did not test the write mask. All March writes were full writes,
+       so a result bank whose byte 0 write enable is stuck on passed, and the
+       collar's scan bypass hid it too. In use, each SEW 8 write to another
+       byte would also overwrite byte 0.
+     - Medium
+     - A mask pass on all macros writes under alternating byte masks and
+       checks the merged word after each write.
+     - The lane testbench (byte 0 and byte 7 write enables of the result
+       bank's model held on, found by the mask pass alone) and the BIST
+       simulation on the final netlist.
+   * - 16
+     - After a core reset, a stale beat could be taken for a new micro-op
+       with the same tag. Micro-op X (tag 5) is accepted and ``rst_n``
+       pulses before its beats arrive. Micro-op Y, also tag 5, is issued, and
+       X's delayed group 0 beat is taken as Y's. The unit cannot tell the two
+       apart.
+     - Medium
+     - No fix in the unit is possible. The Interface Description forbids
+       beats of a micro-op issued before a core reset after the first issue
+       that follows it, and the register file discards them.
+     - A check of the bench's register file model in ``+test=reset``,
+       which reuses tags after a core reset.

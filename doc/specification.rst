@@ -1,0 +1,906 @@
+.. ===========================================================================
+.. specification.rst -- VDIV design specification
+.. ===========================================================================
+
+=========================
+VDIV Design Specification
+=========================
+
+1 Design
+========
+
+VDIV is the vector integer divide unit of one server core, built in ASAP7 for
+800 MHz at the SS corner. It computes signed and unsigned quotients and
+remainders of 8- to 64-bit elements. Its ports, transfers, registers, resets
+and TAP instructions are specified in the VDIV Interface Description, which
+this specification refers to by section and does not repeat.
+
+This specification describes the design as the RTL in rtl/ implements it.
+The RTL freeze has not been declared. Figures that only a run can give are
+recorded in runs/.
+
+The unit has two levels. The lane (``vdiv_lane``) is hardened once and placed
+eight times as ``u_lane0`` to ``u_lane7``. Lane l carries bits
+[64l+63:64l] of the dividend, the divisor and the result of each element
+group. The top (``vdiv_top``) holds the blocks listed below.
+
+=================  ===================  ======================================
+Instance           Module               Function
+=================  ===================  ======================================
+``u_core_reset``   ``vdiv_reset_sync``  ``rst_n`` synchronizer
+``u_issue``        ``vdiv_issue``       Issue port, micro-op table, slot
+                                        allocation, ``issue_ready``
+``u_drain``        ``vdiv_drain``       Group tracker and drain reads
+``u_wb_buffer``    ``vdiv_wb_buffer``   Writeback buffer and wake-up
+``u_regs_port``    ``vdiv_regs_port``   Register port, ``reg_clk`` side
+``u_regs_core``    ``vdiv_regs_core``   Registers, register port ``clk`` side
+``u_tap``          ``vdiv_tap``         TAP
+``u_bist``         ``vdiv_bist``        BIST controller and broadcast
+``u_lane0`` to 7   ``vdiv_lane``        Lanes
+=================  ===================  ======================================
+
+A micro-op accepted on the issue port reserves one slot for each of its
+element groups and pushes a descriptor into all lanes. Each operand beat is
+written at its slot's address into the dividend and divisor banks of all
+lanes. A lane unpacks the words of a slot into elements and hands each element
+to the first free divider. Results are written into the lane's result bank
+under a byte mask, in the order in which the dividers finish. Once all lanes
+have completed a slot, the top reads it from all eight result banks, presents
+the group on the writeback port and, after the transfer, wakes the group's
+consumers.
+
+1.1 Sizes
+---------
+
+The planned sizes are listed below. ``NUM_DIVIDERS`` (``vdiv_params.vh``) is
+planned at 4 and may be 3 to 5. It is set once, from the first synthesis, to
+the value that comes nearest 25,000 instances per lane, and is recorded in
+runs/synthesis_trial.rst. The synthesized sizes of both levels are recorded
+in runs/. The dividers make up most of a lane, and the writeback buffer
+(section 2.4) most of the top. The locked cell counts are synthesis ceilings
+that allow for the spread caused by synthesis settings alone. The instances
+as placed are measured against the planned sizes by the project's instance
+count script.
+
+============  =================  ===========================  ============
+Level         Planned instances  Macros                       Cell ceiling
+============  =================  ===========================  ============
+vdiv_lane     25,000 each        3 ``fakeregfile_128x64``     50,000
+vdiv_top      12,000 own         8 lanes                      24,000
+Unit          212,000            24                           not locked
+============  =================  ===========================  ============
+
+2 Top
+=====
+
+2.1 Issue and micro-op table
+----------------------------
+
+A micro-op is accepted as the Interface Description, section 4.1, states. At
+the edge of acceptance the descriptor register is loaded with the operation,
+SEW, vl', tag, last group index G-1 and first slot (section 3.2 of that
+document). It drives ``desc_valid`` to all lanes in the next cycle. At the
+following edge the allocation pointer advances by G and the micro-op is
+written into the 16-entry micro-op table, whose fields are listed below.
+
+==========  =====  =======================================================
+Field       Width  Use
+==========  =====  =======================================================
+``tag``     6      ``wb_tag``, ``wake_tag``
+``sew``     2      Byte enables
+``vl``      10     Effective length vl', for the byte enables
+``last``    3      G-1, index of the last group
+==========  =====  =======================================================
+
+The table holds no slot, because the drain takes the slots in ring order and
+moves to the next entry after each last group (section 2.3). The descriptor
+of a micro-op accepted at edge t is in each lane's queue in time for a beat
+presented at edge t+2, one edge ahead of the first beat that the Interface
+Description allows.
+
+``issue_ready`` is a register. It is loaded from the slot and micro-op counts
+as they will stand after the current edge. A micro-op accepted at the current
+edge is not in those counts yet, so it is charged 8 slots and one micro-op
+until its own count replaces the charge a cycle later. Besides the conditions
+of the Interface Description, section 4.1, ``issue_ready`` stays low for 2
+cycles after the top leaves reset, until the lanes have left it (section 2.8),
+and until the collars are back on the function after BIST (section 2.7).
+
+2.2 Slot ring
+-------------
+
+The 128 slots are the 128 addresses of the banks. Slot pointers are 8 bits
+wide, a 7-bit slot number with a wrap bit, so that a full ring is not read as
+empty. The top keeps two such pointers and a count.
+
+* The allocation pointer A advances by G in the cycle after each acceptance.
+* The drain pointer R is the next slot to be read from the result banks.
+* The count of slots in use, 0 to 128, rises by G with A and falls by one in
+  the cycle after each writeback transfer.
+
+A pointer P has passed a slot pointer S when (P - S) mod 256 lies in 1 to 128.
+The tracker compares the lanes' completion pointers with R by this rule.
+
+2.3 Group tracker and drain
+---------------------------
+
+The tracker registers the completion pointers (``cmpl_ptr``) of all lanes.
+The slot at R is complete when every lane's pointer has passed it and R
+differs from A. The tracker then drives ``drain_valid`` and ``drain_slot`` to
+all lanes and advances R, provided that the writeback buffer has a free entry.
+Free entries are counted as credits, which a read takes and the retire pulse
+of a transfer (section 2.4) returns, so reads in flight are counted. A lane
+returns ``drain_data`` 3 cycles after ``drain_valid`` reaches its pins.
+
+The tracker reads the micro-op table at its own cursor, which moves to the
+next entry after the read of a last group. Each read therefore carries the
+tag, the group index, a last-group flag and the body byte count of its group
+through a 4-stage pipeline that meets the read data at the buffer. Byte j of
+group g is a body byte when 64g + j < vl' x SEW/8, so the count is that bound
+less 64g, limited to 0 to 64.
+
+The drain latency D of an idle unit (Interface Description, section 4.3) is
+9 edges. It is made up as listed below, from the edge y that writes the last
+element of the group into its result bank.
+
+======  ========================================================
+Edge    Event
+======  ========================================================
+y       Result bank write, completion bit set
+y+1     Lane completion pointer advances
+y+2     ``cmpl_ptr`` register
+y+3     Tracker's copy of ``cmpl_ptr``
+y+4     ``drain_valid`` register
+y+5     Lane input register
+y+6     Macro read
+y+7     ``drain_data`` register
+y+8     Buffer head written, ``wb_valid`` rises
+y+9     First edge with ``wb_valid`` high
+======  ========================================================
+
+2.4 Writeback buffer and wake-up
+--------------------------------
+
+The writeback buffer has 6 entries. This is the drain round trip, counted in
+edges from the transfer that frees an entry to the write of the group read for
+it: the retire register, the ``drain_valid`` register, the lane input
+register, the macro read, the lane output register and the buffer write. A
+grant in every cycle therefore moves one group in every cycle.
+
+Each entry holds 529 bits: the 512 data bits, the body byte count (7), the
+tag (6), the group index (3) and the last-group flag. Entry 0 is the head and
+drives the ``wb_`` outputs, and each transfer moves every entry one place
+toward it. The byte count is expanded into byte enables only for the head,
+into the ``wb_be`` register. The next state of every entry is formed from
+registers and the fill alone, so ``wb_gnt`` only selects between holding and
+shifting. The data of each entry is held in eight 64-bit slices in the north
+strip, one above each lane. Tag, group, flag and byte count are held beside
+the tracker. The ``wb_`` outputs follow the rules of the Interface
+Description, section 4.3.
+
+``wb_gnt`` reaches the slices through a balanced buffer tree from its pin at
+the centre of the north edge. For each transfer at edge t, the wake-up
+register pulses ``wake_valid`` in cycle t+1, as section 4.4 of the Interface
+Description states. This register is not reset, so that a transfer at the
+edge at which the core reset takes hold still gets its wake-up. A reset copy
+of the pulse, the retire pulse, returns the credit, frees the slot, frees the
+micro-op entry after its last group and counts ``GROUPS_DONE``.
+
+2.5 Register port crossing
+--------------------------
+
+The ``reg_clk`` side turns ``reg_req`` into a request level, which passes a
+two-stage synchronizer into ``clk``. The ``clk`` side performs the access,
+holds the read data in a register and raises an acknowledge level, which
+passes a two-stage synchronizer back into ``reg_clk``. The ``reg_clk`` side
+then pulses ``reg_ack`` with the held data, drops the request level and waits
+for the acknowledge level to fall.
+
+The acknowledge level is not reset by the core reset, so a handshake that the
+``clk`` side has answered completes, and a request that arrives during the
+core reset is served after it. After its own reset the ``reg_clk`` side waits
+3 cycles before it takes a request, so that an acknowledge still on its way
+from the ``clk`` side can rise and fall first. The first request after
+``reg_rst_n`` is therefore taken at the earliest at the fifth ``reg_clk``
+edge after the one that first samples ``reg_rst_n`` high.
+
+Address, write data and read data are held stable while the level that
+announces them crosses, so they cross without synchronizers. These paths are
+bounded with ``set_max_delay -ignore_clock_latency`` at 1.25 ns and have no
+hold check (``set_false_path -hold``). The bound is shorter than the two
+destination cycles that the level takes to cross.
+
+2.6 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller on ``tck``, reset asynchronously by
+``trst_n``. Its instructions and data registers are listed in the Interface
+Description, section 7.1. The registers ``test_mode`` and ``bist_mode`` lie in
+the ``tck`` domain and, like the rest of the TAP, are not scanned.
+
+``test_mode`` goes to the collars of all lanes without a synchronizer. It is
+held constant in all sign-off modes (section 7), so it must be written only
+while the unit is in test and not in functional use. ``bist_mode`` passes a
+two-stage synchronizer into ``clk``.
+
+BIST_STATUS takes ``done`` and ``active`` through a two-stage synchronizer
+into ``tck`` (``u_tap.u_status_sync``). The 24 fail bits are not synchronized
+one by one. They are held in the ``clk`` domain from the edge that sets
+``done``, so the TAP loads them into its own register (``u_tap.fail_held``)
+in the ``tck`` cycle in which the synchronized ``done`` rises, and reports
+``done`` one cycle later. A capture can therefore never show ``done`` with
+fail bits of another run.
+
+2.7 BIST controller and broadcast
+---------------------------------
+
+A rising edge of the synchronized ``bist_mode`` is a request. The request
+detector is not cleared by the core reset, so a request that arrives during a
+core reset is served after it, while a ``bist_mode`` left at 1 after a run
+starts no new run. A pending request holds ``issue_ready`` low and waits until
+no micro-op is in flight and no slot is in use.
+
+The collars follow ``bist_active``, a ``clk``-domain flag of the controller.
+It is set only when a request is pending and the unit is idle, and it is
+cleared at done, at an abort and by the core reset. The controller then runs
+the algorithm of the Interface Description, section 7.5, on all 24 macros in
+parallel, at one operation per cycle, so no bank is read and written at one
+address in one cycle.
+
+Address, operation, background, inversion and byte mask are broadcast to the
+lanes (``bist_we``, ``bist_re``, ``bist_addr``, ``bist_checker``,
+``bist_invert``, ``bist_mask``) together with ``bist_active`` and
+``bist_clear``, through a 4-stage pipeline with one stage above each pair of
+lanes. Lanes 2p and 2p+1 take stage p, so they receive an operation p+1 edges
+after the controller's operation register and register it once more at their
+inputs. A run is 3,712 operations, one a cycle, of which each March C- pass
+takes 1,280 and the mask pass 1,152. The last read reaches the controller's
+copy of the fail bits 8 edges after it leaves the operation register. The
+controller waits 16 cycles after the last operation, then sets ``done`` and
+loads the fail bits into BIST_RESULT.
+
+When ``bist_active`` is cleared at edge f, by done or an abort, the cleared
+flag reaches the last lane input register at edge f+5, and ``issue_ready``
+may rise again in cycle f+8. The collars are therefore back on the function
+before a new micro-op can write a bank. Abort and the status it clears are as
+the Interface Description, section 7.3, states.
+
+2.8 Reset synchronizers
+-----------------------
+
+No flop has an asynchronous reset except in the TAP, because no ASAP7 scan flop
+has one. ``rst_n`` is sampled by a two-flop synchronizer whose output resets
+the top's ``clk`` logic synchronously. Each lane receives ``rst_n`` from a top
+register and registers it once more at its input, so a lane enters and leaves
+reset 2 cycles after the top. The wake-up register, the acknowledge level of
+the register port and the BIST request detector are not cleared by the core
+reset, as sections 2.4, 2.5 and 2.7 state. ``reg_rst_n`` is sampled by two
+``reg_clk`` flops, whose output resets the register port's ``reg_clk`` side.
+``trst_n`` resets the TAP asynchronously. What each reset does alone is
+specified in the Interface Description, section 6.
+
+3 Lane
+======
+
+3.1 Ports
+---------
+
+The lane's ports are listed below. All of them lie on its north edge. Every
+data input and output is registered at the lane boundary. The exceptions are
+``clk``, ``lane_id``, ``test_mode``, ``scan_en`` and the scan chain ends.
+
+=================  ===  =====  ================================================
+Port               Dir  Width  Description
+=================  ===  =====  ================================================
+``clk``            in   1      Core clock
+``rst_n``          in   1      Synchronous reset, active low, from a top register
+``lane_id``        in   3      Lane number 0 to 7, tied at the top
+``test_mode``      in   1      Collars return write data in place of read data
+``scan_en``        in   1      Scan shift enable, also the clock gates' test
+                               enable
+``scan_in``        in   8      Scan chain inputs
+``scan_out``       out  8      Scan chain outputs, each after a lockup latch
+``opnd_valid``     in   1      Beat presented, fed through from the top port
+``opnd_tag``       in   6      Tag of the beat, fed through
+``opnd_group``     in   3      Group index of the beat, fed through
+``opnd_dividend``  in   64     This lane's 64 bits of ``opnd_dividend``
+``opnd_divisor``   in   64     This lane's 64 bits of ``opnd_divisor``
+``desc_valid``     in   1      Push one descriptor
+``desc_op``        in   2      Operation, coded as ``issue_op``
+``desc_sew``       in   2      Element width, coded as ``issue_sew``
+``desc_vl``        in   10     Effective length vl'
+``desc_tag``       in   6      Tag
+``desc_last``      in   3      G-1, index of the last group
+``desc_slot``      in   7      Slot of group 0
+``drain_valid``    in   1      Read the result bank
+``drain_slot``     in   7      Slot to read
+``drain_data``     out  64     Result word, 3 cycles after ``drain_valid``
+``cmpl_ptr``       out  8      Completion pointer with wrap bit
+``opnd_accept``    out  1      Pulse for each beat taken
+``bist_active``    in   1      Collars select BIST
+``bist_clear``     in   1      Clear the three fail bits
+``bist_we``        in   1      BIST write of all three banks
+``bist_re``        in   1      BIST read and compare of all three banks
+``bist_addr``      in   7      BIST address
+``bist_checker``   in   1      Background: 0 solid, 1 checkerboard
+``bist_invert``    in   8      Per byte, invert the background byte
+``bist_mask``      in   8      Per byte write mask of BIST writes
+``bist_fail``      out  3      Sticky fail bits of the dividend, divisor and
+                               result banks, in bit order
+=================  ===  =====  ================================================
+
+3.2 Input registers and beat check
+----------------------------------
+
+The operand inputs are captured by the lane input register at the edge at
+which the beat is presented. The beat check compares the captured beat with
+the oldest descriptor whose beats are not all in. A beat is taken when
+``opnd_valid`` is 1, ``opnd_tag`` equals the descriptor's tag and
+``opnd_group`` equals the group expected next. A beat taken is written into
+the dividend and divisor banks at slot (``desc_slot`` + group) mod 128 at the
+following edge, which also sets ``opnd_accept`` for one cycle. All lanes run
+the same check on the same broadcast inputs, so they agree on each beat. The
+top counts a dropped beat when a delayed copy of ``opnd_valid`` is 1 and the
+registered ``opnd_accept`` of lane 0 is 0.
+
+3.3 Descriptor queue
+--------------------
+
+The queue has 16 entries. A descriptor sampled at the lane pins at edge c is
+written at edge c+1 and serves beats presented from edge c+1. At the push the
+lane works out how many of the micro-op's groups hold only body elements in
+this lane and how many body elements the next group holds, so that dispatch
+needs only a compare. An entry is freed when the dispatcher has finished all
+its groups.
+
+The top holds at most 16 micro-ops in flight, so the queue cannot overflow. A
+push into a full queue is ignored. The RTL carries no assertion for it, and
+the testbenches check the bound (section 11).
+
+3.4 Dispatcher and element unpack
+---------------------------------
+
+The dispatcher counts the groups whose beat has been written and works
+through them in descriptor and group order. For a group with body elements in
+this lane it reads both operand banks at the slot and registers the read data
+after the collars in a word register. A word is read only when the word
+register is empty or giving up its last element, and never in two consecutive
+cycles. A group with no body element in this lane is not read.
+
+The 64-bit words hold 64/SEW elements, element k at bit k x SEW. Element k of
+group g in lane l has the index g x 512/SEW + l x 64/SEW + k. Elements with an
+index of vl' or more are tail elements and are skipped. Body elements are
+computed whether or not the register file masks them.
+
+At most one element a cycle is handed to the lowest-numbered divider that can
+take one, together with its slot and byte offset (k x SEW/8). No element is
+handed over while the table of elements in flight (section 3.6) is full.
+
+3.5 Writeback arbiter and result bank
+-------------------------------------
+
+The arbiter takes one result a cycle from the dividers, the oldest slot first,
+where the age of slot s is (s - P) mod 128 and P is the lane's completion
+pointer ahead of its output register. A tie goes to the lower-numbered
+divider. A result not taken waits in its divider. The chosen result is
+registered and written into the result bank at its slot at the next edge,
+with a bit mask that covers the element's SEW/8 bytes at its byte offset. The
+element's SEW comes from the table of elements in flight. Tail bytes of the
+word keep older data, which ``wb_be`` excludes at the writeback port.
+
+3.6 Elements in flight and completion
+-------------------------------------
+
+The lane keeps its own table of the elements in flight, with
+6 x ``NUM_DIVIDERS`` + 1 entries. This covers the two setup registers, the
+recurrence and the three final registers of each divider, and the arbiter
+register. An entry holds the slot, byte offset and SEW of an element. It is
+written when the element is handed to a divider and cleared at the element's
+result bank write.
+
+A slot is complete at the result bank write of one of its elements when no
+other element of the slot is in the table and none is left in the word
+register. A slot with no body element in this lane is complete as soon as the
+dispatcher passes it. A complete slot sets its bit in a 128-bit bitmap. The
+completion pointer advances over set bits in slot order, at most one a cycle,
+and clears each bit that it passes. It leaves the lane through the
+``cmpl_ptr`` register, and slots from ``cmpl_ptr`` - 128 to ``cmpl_ptr`` - 1
+(mod 256) are complete.
+
+3.7 Timing at the lane pins
+---------------------------
+
+The lane's timing with no contention is listed below, in ``clk`` edges.
+
+=========================================  ==================================
+Event at the lane pins                     Result
+=========================================  ==================================
+``desc_valid`` sampled at edge c           Beats taken from edge c+1
+Beat presented at edge t                   Operand banks written and
+                                           ``opnd_accept`` set at edge t+1
+Same beat, 64-bit quotient                 Element taken by a divider at edge
+                                           t+4, result bank written at t+43
+Last result bank write of a slot at y      ``cmpl_ptr`` passes the slot at
+                                           edge y+2
+``drain_valid`` sampled at edge c          Macro read at c+1, ``drain_data``
+                                           loaded at c+2
+``bist_active`` sampled at edge c          Collars switch for the operations
+                                           from edge c+1
+``bist_re`` sampled at edge c              A mismatch sets ``bist_fail`` at
+                                           edge c+2
+=========================================  ==================================
+
+4 Divider
+=========
+
+Each lane has ``NUM_DIVIDERS`` instances of ``vdiv_divider``, which takes one
+element at a time into each stage. Its ports are listed below.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+``clk``           in   1      Core clock
+``rst``           in   1      Synchronous reset, active high
+``scan_en``       in   1      Clock gate test enable
+``in_valid``      in   1      An element is offered
+``in_ready``      out  1      The setup stage can take an element
+``in_op``         in   2      Operation, coded as ``issue_op``
+``in_sew``        in   2      Element width, coded as ``issue_sew``
+``in_dividend``   in   64     Dividend in the low SEW bits
+``in_divisor``    in   64     Divisor in the low SEW bits
+``in_info``       in   10     Slot and byte offset, returned with the result
+``out_valid``     out  1      A result is waiting
+``out_ready``     in   1      The arbiter takes the result
+``out_result``    out  64     Result in the low SEW bits, upper bits 0
+``out_info``      out  10     ``in_info`` of the element
+================  ===  =====  ==============================================
+
+An element is taken when ``in_valid`` and ``in_ready`` are both 1, and a
+result is taken when ``out_valid`` and ``out_ready`` are both 1. The divider
+has three stages, each with its own registers, as listed below.
+
+==========  ======  ==========================================================
+Stage       Cycles  Work
+==========  ======  ==========================================================
+Setup       2       Sign or zero extension, absolute values and leading-zero
+                    counts of both magnitudes, then normalization, divide by
+                    zero, step count and initial residual
+Recurrence  1/step  One radix-4 SRT step a cycle, digit set {-2, -1, 0, 1, 2},
+                    carry-save residual, on-the-fly conversion into Q and QM
+Final       3       Residual addition, then correction of a negative
+                    remainder (divisor added) or QM taken, and shift back,
+                    then signs, all ones for divide by zero, SEW mask
+==========  ======  ==========================================================
+
+The setup stage holds two elements, one in each register. The recurrence
+takes the next prepared element at the edge at which the finished one moves
+to the final stage, with no bubble, unless all three final registers are
+full. A full-width element taken at edge x raises ``out_valid`` at edge x+37,
+and the recurrence holds it for 33 of those cycles.
+
+A quotient of n bits takes floor(n/2) + 1 steps, with n as defined in the
+Interface Description, section 4.5. The extra step is needed because k digits
+of at most 2 reach only 2(4^k - 1)/3. For a 64-bit quotient, 32 steps reach
+2(4^32 - 1)/3, about 1.23 x 10^19, which is below 2^64 - 1, about
+1.84 x 10^19, so 33 steps are taken. No step is taken when the divisor is zero
+or the dividend magnitude has fewer bits than the divisor magnitude. Such an
+element still spends one cycle in the recurrence, with the digit forced to 0,
+and the final stage returns the dividend as the remainder. A dividend below a
+divisor of the same bit length takes its one step as usual, so no magnitude
+compare is needed.
+
+The digit is selected from 7 bits of the residual estimate and 3 bits of the
+normalized divisor. The multiples of the divisor are shifts, chosen by a
+multiplexer ahead of one carry-save row. A missing entry in a selection table
+gives rare wrong quotients ("SRT division", encyclopedia article, opening
+section), so the table is checked exhaustively against the reference model.
+The registers of every stage sit behind clock gates (``vdiv_clock_gate``,
+whose test enable is ``scan_en``), each enabled only when its register
+loads.
+
+The results of divide by zero and signed overflow are those of the Interface
+Description, section 3.1. Signed overflow needs no special case, because the
+magnitudes are formed in 64 bits and the result is cut to SEW bits. Dividers
+finish out of order, and a result waits in the final stage until the arbiter
+takes it.
+
+5 Memories and Collars
+======================
+
+All 24 macros are ``fakeregfile_128x64``. Each is a 1R1W register file of 128
+words of 64 bits with a bit write mask, separate read and write clocks (both
+``clk``), pins on its left edge on M4, and an outline of 8.36 x 33.6 um. A
+read samples its address at the ``rclk`` edge, and data follow 218 ps later
+in the typical view. The macro has a typical-only timing view, which sign-off
+derates by 10%. Timing figures through the macros are therefore estimates.
+
+The project writes the simulation model of the macro
+(tb/models/fakeregfile_128x64.v), because the kit's model has the wrong
+ports. The model returns X on all bits of a read of the address written at
+the same edge, and changes its read data at the edge without the 218 ps. The
+design never reads and writes one address of one bank in one cycle, in
+function or in BIST. For fault tests the model holds byte write enables on
+(``+fakeregfile_stuck_byte``) or inverts read data bits
+(``+fakeregfile_flip``) in every instance whose path ends in the text of
+``+fakeregfile_fault_path`` (``u_result_collar.u_bank.u_macro``, for
+example).
+
+Each macro sits in a collar (``vdiv_collar``) as ``u_bank/u_macro``. The
+lane's collars are ``u_dividend_collar``, ``u_divisor_collar`` and
+``u_result_collar``. The collar selects the function or BIST inputs by the
+lane's registered ``bist_active``. In BIST it forms the data from the
+background, the address and ``bist_invert``, applies ``bist_mask`` to writes,
+delays the expected data by one cycle to meet the read data and compares
+them, setting a sticky fail bit on a mismatch. The fail bit is cleared by
+``bist_clear``, which the controller pulses at the start of a run, and by the
+lane reset. With ``test_mode`` at 1 the collar returns the function's write
+data in place of the macro's read data, so that scan capture never samples an
+unknown value. The read data is registered right after the collar.
+
+6 Clocks and Resets
+===================
+
+The clocks are listed below. They are asynchronous to one another in all
+modes except shift, in which the tester drives ``clk`` and ``reg_clk`` in
+phase.
+
+=============  ======================  ========  ===========================
+Clock          Period                  Shift     Domain
+=============  ======================  ========  ===========================
+``clk``        1.25 ns                 10 ns     Lanes, sequencer, writeback,
+                                                 register port ``clk`` side,
+                                                 BIST controller
+``reg_clk``    5.0 ns                  10 ns     Register port ``reg_clk``
+                                                 side
+``tck``        20 ns                   20 ns     TAP
+=============  ======================  ========  ===========================
+
+Each domain has a reset of its own, synchronized as section 2.8 describes. What
+each reset does alone, in mid-traffic and in the first cycle after it ends is
+specified in the Interface Description, section 6.
+
+7 Modes
+=======
+
+Timing is signed off in four modes, selected by case analysis as listed below.
+
+===========  =======  ===========  ===========  =============  ==============
+Mode         ``clk``  ``scan_en``  test_mode    bist_mode      Use
+===========  =======  ===========  ===========  =============  ==============
+func         1.25 ns  0            0            0              Operation
+shift        10 ns    1            1            0              Scan shift
+capture      1.25 ns  0            1            0              Scan capture
+bist         1.25 ns  0            0            1              Memory BIST
+===========  =======  ===========  ===========  =============  ==============
+
+Constants are set only on ``scan_en`` and on the TAP registers ``test_mode``
+and ``bist_mode``, which are not scanned. The scanned ``clk``-domain copy of
+``bist_mode`` and the ``bist_active`` flag get no constant. A constant there
+would leave the flop's scan link untimed in shift, where hold at FF must be
+checked, and its capture paths to the collar selects untimed at 800 MHz.
+The BIST paths are therefore timed in all modes.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop except the TAP's is a scan flop (``SDFHx1``), whose scan output is
+its inverted output. Each lane has 8 chains from ``scan_in[7:0]`` at the west
+end of its north edge to ``scan_out[7:0]`` at its east end. Each chain ends in
+a lockup latch that is transparent while ``clk`` is low. Chains are ordered by
+placement, and the chain order is delivered with the layout.
+
+The top stitches 8 chains. Chain k enters at ``scan_in[k]`` on the south edge
+and climbs the west column through top flops. It then passes lanes 0 to 7
+eastward, returns westward through the top flops of the north strip, and
+descends the west column through at least four top flops to ``scan_out[k]``.
+Lockup latches stand at every lane boundary and at every change of clock
+domain or top-level clock branch. The lane's end latch serves its exit. The
+RTL holds the lane's end latches (``g_chain[k].u_lockup``) and a latch at
+each chain's entry to and exit from the top (``g_chain[k].u_entry_latch``
+and ``g_chain[k].u_exit_latch``). The others are placed when the chains are
+stitched.
+
+The following rules hold at both levels.
+
+* Chain lengths agree within 1%.
+* No scan connection is longer than 40 um.
+* Shift runs at 100 MHz, and shift hold at FF is repaired in the shift mode.
+
+8.2 TAP and BIST
+----------------
+
+The TAP instructions are listed in the Interface Description, section 7.1,
+and the BIST algorithm and its timing in sections 7.3 and 7.5. The fail bit of
+each macro, in the ``fail`` field of BIST_RESULT and BIST_STATUS, is listed
+below with the macro's instance in ``vdiv_top``. Simulation writes the same
+paths with dots in place of the slashes.
+
+========  ====  ===========  ============================================
+Fail bit  Lane  Bank         Instance
+========  ====  ===========  ============================================
+0         0     0 dividend   ``u_lane0/u_dividend_collar/u_bank/u_macro``
+1         0     1 divisor    ``u_lane0/u_divisor_collar/u_bank/u_macro``
+2         0     2 result     ``u_lane0/u_result_collar/u_bank/u_macro``
+3         1     0 dividend   ``u_lane1/u_dividend_collar/u_bank/u_macro``
+4         1     1 divisor    ``u_lane1/u_divisor_collar/u_bank/u_macro``
+5         1     2 result     ``u_lane1/u_result_collar/u_bank/u_macro``
+6         2     0 dividend   ``u_lane2/u_dividend_collar/u_bank/u_macro``
+7         2     1 divisor    ``u_lane2/u_divisor_collar/u_bank/u_macro``
+8         2     2 result     ``u_lane2/u_result_collar/u_bank/u_macro``
+9         3     0 dividend   ``u_lane3/u_dividend_collar/u_bank/u_macro``
+10        3     1 divisor    ``u_lane3/u_divisor_collar/u_bank/u_macro``
+11        3     2 result     ``u_lane3/u_result_collar/u_bank/u_macro``
+12        4     0 dividend   ``u_lane4/u_dividend_collar/u_bank/u_macro``
+13        4     1 divisor    ``u_lane4/u_divisor_collar/u_bank/u_macro``
+14        4     2 result     ``u_lane4/u_result_collar/u_bank/u_macro``
+15        5     0 dividend   ``u_lane5/u_dividend_collar/u_bank/u_macro``
+16        5     1 divisor    ``u_lane5/u_divisor_collar/u_bank/u_macro``
+17        5     2 result     ``u_lane5/u_result_collar/u_bank/u_macro``
+18        6     0 dividend   ``u_lane6/u_dividend_collar/u_bank/u_macro``
+19        6     1 divisor    ``u_lane6/u_divisor_collar/u_bank/u_macro``
+20        6     2 result     ``u_lane6/u_result_collar/u_bank/u_macro``
+21        7     0 dividend   ``u_lane7/u_dividend_collar/u_bank/u_macro``
+22        7     1 divisor    ``u_lane7/u_divisor_collar/u_bank/u_macro``
+23        7     2 result     ``u_lane7/u_result_collar/u_bank/u_macro``
+========  ====  ===========  ============================================
+
+9 Floorplan and Power Grid
+==========================
+
+9.1 Lane
+--------
+
+The lane is twice as tall as wide. Its first outline is 62 x 124 um. The
+outline is set from the first synthesis at 52% utilization (standard cells,
+taps and macros over the core area) and recorded in runs/. All ports lie on
+the north edge.
+
+The three macros stand in a column along the west edge, mirrored about the
+vertical axis (MY) so that their pins face east into the logic. The dividend
+and divisor banks are placed to the north and the result bank to the south.
+The dispatcher and the writeback arbiter sit beside the banks, and the
+dividers fill the east side, side by side from north to south.
+
+The lane routes M1 to M6. A routing blockage on M6 covers its northern 40%,
+and the lane's M6 straps take at most 12% of the M6 tracks. The top then keeps at
+least 40% x 88% = 35.2% of the M6 tracks over each lane, above the third that
+it needs for its operand and writeback buses.
+
+9.2 Top
+-------
+
+The top die is about 621 x 150 um. The lanes stand in a row along the south,
+with channels of 10 um between them (the specification's limit is 12 um). A
+north strip 20 um tall carries the operand feed-through, the writeback buffer
+slice above each lane, the group tracker and the BIST controller. A west
+column 40 um wide carries the sequencer and the wake-up logic near the west
+edge, and the register port, the TAP and the scan ends in its south part. The
+column, eight lanes of 62 um and seven channels take 606 um of the width, and
+a lane with the strip takes 144 um of the height. The rest is margin. The die
+follows the lane outline once that is set.
+
+The top's pins are placed by edge as listed below.
+
+=====  ===============================================  ======================
+Edge   Ports                                            Placement
+=====  ===============================================  ======================
+North  ``opnd_*``, ``wb_*``                             Data above their lane,
+                                                        in bit order. Control
+                                                        and ``wb_gnt`` at the
+                                                        centre
+West   ``issue_*``, ``wake_*``, ``clk``, ``rst_n``      Near the sequencer
+South  ``reg_*``, ``tck``, ``tms``, ``tdi``, ``tdo``,   West column
+       ``trst_n``, ``scan_*``
+=====  ===============================================  ======================
+
+Each lane's operand and ``drain_data`` pins lie under the top's pins of that
+lane, in bit order, so the buses run straight down.
+
+9.3 Clock tree
+--------------
+
+The clock enters on the west edge and runs east along the north strip as a
+balanced trunk, which drops to each lane's clock pin. The top's registers
+get the lane's insertion delay as extra latency, so that paths between the top
+and the lanes see balanced clocks. ``reg_clk`` and ``tck`` have small trees in
+the south of the west column.
+
+9.4 Power grid
+--------------
+
+The top routes signals up to M7, and M8 and M9 carry power only. The grid has
+M1 and M2 rails, M5 and M6 straps in the top's areas outside the lanes, M7 straps over the
+whole die that join each lane's M6 straps, and M8 and M9 meshes. The meshes are
+fed from bumps in a 50 um checkerboard of VDD and VSS, aligned at 25 um from
+the south-west corner of the die, which gives 3 rows of 12 bumps. Each bump is
+modelled as the points of the M9 straps under a 20 um pad.
+
+The lane has M1 and M2 rails, M5 straps that join them to its M6 straps, and
+the M6 straps, which are also its supply pins.
+
+10 Budgets
+==========
+
+10.1 Timing
+-----------
+
+The core clock period is 1.25 ns, with 35 ps of setup and 10 ps of hold
+uncertainty. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold
+also at FF. The radix-4 recurrence step was estimated at about 600 ps at SS
+on LVT cells. The divider's placed timing is checked first, and the first
+placement of the lane found its worst register path in the final stage's
+residual addition (runs/lane_place_1.rst).
+
+10.2 Latency
+------------
+
+The latency of an element with a 64-bit quotient, from the operand port to the
+result bank with no contention, is budgeted below. The specification's limit
+is 46 cycles.
+
+===========================================  ======
+Step                                         Cycles
+===========================================  ======
+Operand port to lane input register          1
+Operand bank write                           1
+Bank read and element unpack                 2
+Divider setup                                2
+Recurrence                                   33
+Final stage                                  3
+Arbiter and result bank write                2
+Total                                        44
+===========================================  ======
+
+The bench cannot see the result bank. Its latency run measures from the edge
+at which the beat is presented to the first edge with ``wb_valid`` high, adds
+one for the beat's own cycle and subtracts D (Interface Description, section
+4.3). On an idle unit it prints
+``FIGURE latency_cycles 44``.
+
+10.3 Throughput
+---------------
+
+A result is one body element written back. A full-width element holds a
+divider's recurrence for 33 to 34 cycles. With 4 dividers in each of 8 lanes
+the unit retires 32 x 1,000/34, about 940, results per 1,000 cycles, against
+the goal of 800. Once ``NUM_DIVIDERS`` is set, the goal is 200 results
+per 1,000 cycles for each divider of a lane, which is 800 for 4.
+
+10.4 Port budgets
+-----------------
+
+The top's port budgets, counted from the mean clock arrival at the port
+registers, are listed below.
+
+=============================  ===========  ========  ========
+Ports                          Clock        Input     Output
+=============================  ===========  ========  ========
+``opnd_*``                     ``clk``      625 ps
+``issue_*`` inputs             ``clk``      560 ps
+``issue_ready``                ``clk``                500 ps
+``wb_gnt``                     ``clk``      560 ps
+``wb_*`` outputs               ``clk``                625 ps
+``wake_*``                     ``clk``                500 ps
+``reg_*``                      ``reg_clk``  2.0 ns    2.0 ns
+``tms``, ``tdi``, ``tdo``      ``tck``      8 ns      8 ns
+``scan_*``                     ``clk``      30%       30%
+=============================  ===========  ========  ========
+
+The scan budgets are 30% of the ``clk`` period of the mode. The reset inputs
+are asynchronous. ``rst_n`` and ``reg_rst_n`` are sampled by synchronizers,
+and ``trst_n`` resets the TAP directly.
+
+The lane's budgets follow from the top's and are listed below. The operand
+inputs are fed through the top, which leaves 125 ps of their 750 ps for the
+top's wires and buffers. The other ports connect to top registers, and 450 ps
+leaves about 765 ps of each path inside the lane.
+
+=================================  ========  ========
+Lane ports                         Input     Output
+=================================  ========  ========
+``opnd_*``                         750 ps
+All other inputs and outputs       450 ps    450 ps
+=================================  ========  ========
+
+The lane's clock insertion delay is kept under 250 ps.
+
+10.5 Power and IR drop
+----------------------
+
+Static IR drop is limited to 3% of each rail at 1.25 times the peak load,
+which is 2.4% at the peak load. The peak load is the activity of the
+sustained workload run, with all 32 dividers iterating and the banks busy. The
+drop is shared as 1.8% for the top and 0.6% for each lane, since the drops of
+the two levels add. Each macro is counted at 3 mW, an assumed figure, so the
+IR-drop results are estimates.
+
+10.6 Cells and utilization
+--------------------------
+
+LVT is the default threshold voltage. SLVT cells are used only in timing repair
+and make up at most 25% of the instances of each level. The lane is placed at
+52% utilization.
+
+11 Sign-off
+===========
+
+Sign-off runs at both levels in the four modes. The configurations and the
+designs are listed below.
+
+===========================  ===========================  ====================
+Configuration                Design                       Bench
+===========================  ===========================  ====================
+``signoff/vdiv_lane.toml``   ``designs/vdiv_lane.json``   The top's bench,
+                                                          through
+                                                          ``dut.u_lane0``
+``signoff/vdiv_top.toml``    ``designs/vdiv_top.json``    The top's bench
+===========================  ===========================  ====================
+
+The bench (tb/vdiv_tb.sv) selects its run with ``+test=`` and its stimulus
+with ``+seed=``. Every run checks each transfer against the reference model
+under ``wb_be``, the writeback order and the port rules of the Interface
+Description, including that ``issue_ready`` is never high with 16 micro-ops in
+flight or fewer than 8 free slots. The bench prints
+``FIGURE results_per_kcycle`` in its workload run and
+``FIGURE latency_cycles`` in its latency run, which sign-off reads as
+``bench_results_per_kcycle`` (at least 800) and ``bench_latency_cycles`` (at
+most 46). The runs are listed below.
+
+====================  ========================================================
+Run                   Content
+====================  ========================================================
+``+test=arith``       Special values at each SEW and operation, vector
+                      lengths at the group and VLMAX edges (0, 1 and 1023
+                      among them), then random operands
+``+test=random``      Random operations, SEW, vl and operands, with all slots
+                      reused, under changing grant patterns, gaps and issue
+                      rates
+``+test=workload``    Sustained full-length SEW 64 micro-ops on all 32
+                      dividers. Prints the throughput and gives the activity
+                      for power
+``+test=latency``     One-group SEW 64 micro-ops on an idle unit, with 64-bit
+                      and shorter quotients. Prints the latency of section
+                      10.2
+``+test=stream``      16 one-group SEW 64 micro-ops in 16 cycles, 16 waiting
+                      groups drained one a cycle once ``wb_gnt`` rises, and a
+                      long stream of short micro-ops
+``+test=fullpool``    All 128 slots in use with ``wb_gnt`` low, drained one
+                      group a cycle, then the full ring with lane 0 slow and
+                      the other lanes fast
+``+test=regport``     Register reads and writes, reset values, unlisted
+                      addresses, counters and STATUS in traffic with
+                      unexpected beats, ``CTRL.enable``
+``+test=bist``        IDCODE, BYPASS, SCAN_CFG, BIST on an idle unit and with
+                      micro-ops in flight, aborts by ``trst_n``, by
+                      Test-Logic-Reset and by withdrawing a waiting request
+``+test=reset``       Each reset alone in mid-traffic, beats across
+                      ``rst_n``, an issue in the first cycle after it, stale
+                      beats, tags reused, a register request and a BIST
+                      request during a core reset, traffic after a run with
+                      ``bist_mode`` left at 1
+====================  ========================================================
+
+The lane testbench (tests/lane_tb.sv) drives one lane at its pins. It checks
+the beat, divider, result bank, ``cmpl_ptr`` and drain timing of section 3.7,
+that no push finds the descriptor queue full, that no bank is read and written at one
+address in one cycle, the collars in test mode, and BIST with a flipped read
+bit in each bank and a byte write enable held on in the result bank, which
+only the mask pass finds. Scripts of the project cover the rest: the
+exhaustive selection table check, the divider testbench, a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, the BIST simulation on the final netlist, flat
+timing across the two levels, the instance count, and the floorplan and scan
+check.
+
+12 References
+=============
+
+* "SRT division", encyclopedia article. The sections "Saved-carry addition"
+  and "Both together" describe the carry-save residual and the correction of a
+  negative remainder.
+* "Improve High Performance Factor for Floating Point SRT Division", abstract.
+  It relates the radix and the redundancy factor, and notes that a digit that
+  is a power of two makes its multiple a shift.
