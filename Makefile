@@ -155,3 +155,33 @@ ci-place: lane-global-place
 clean-layout:
 	rm -rf $(LANE)/[0-9]_* $(LANE)/views.sum $(LANE_VIEWS) $(LANE)/reports $(LANE)/logs
 	rm -rf $(TOP)/[0-9]_* $(TOP)/reports $(TOP)/logs
+
+# ============================================================================
+# Floorplan and scan checks
+# ============================================================================
+
+# Targets that sign-off does not measure: utilization, outline, pin sides,
+# bank column and orientation, the M6 band and straps, routing layers, sizes
+# and scan flops. The rejects target breaks copies of the lane DEF and
+# expects each copy to fail its check.
+FLOORPLAN_CHECK := python3 tests/check_floorplan.py
+BAD_FLOORPLANS  := $(BUILD)/bad_floorplans
+
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-rejects
+
+check-floorplan-lane: $(LANE)/3_1_global_place.odb
+	$(FLOORPLAN_CHECK) --lane $(LANE)/3_1_global_place.def \
+	    | tee $(LANE)/reports/3_1_floorplan_check.rpt
+
+check-floorplan-top: $(TOP)/3_place.odb $(LANE)/3_place.odb $(LANE_VIEWS)
+	$(FLOORPLAN_CHECK) --lane $(LANE)/3_place.def --top $(TOP)/3_place.def \
+	    --lane-lef $(LANE)/vdiv_lane.lef | tee $(TOP)/reports/3_floorplan_check.rpt
+
+check-floorplan-rejects: $(LANE)/3_1_global_place.odb
+	python3 tests/make_bad_floorplans.py $(LANE)/3_1_global_place.def $(BAD_FLOORPLANS)
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/pin_east.def        --expect-fail lane.pins_north
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/bank_unmirrored.def --expect-fail lane.bank_orientation
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/no_m6_band.def      --expect-fail lane.m6_band
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/flop_unscanned.def  --expect-fail lane.scan_flops
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/m7_wire.def         --expect-fail lane.layers_used
+	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/truncated.def       --expect-fail lane.def

@@ -267,14 +267,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 strap pitch from the M6 share
 # ----------------------------------------------------------------------------
 
-# A strap blocks every M6 track whose wire would come closer than the layer
-# spacing. The pitch keeps each pair of straps under 11 % of the M6 tracks,
-# below the 12 % at which the top keeps its third of M6 over the lane.
+# A strap blocks every M6 track whose wire would come closer than the
+# spacing that the layer's table asks beside a strap this wide, which is more
+# than the plain spacing. The pitch keeps each pair of straps under 11 % of
+# the M6 tracks, below the 12 % at which the top keeps its third of M6.
 set m6_layer   [$tech findLayer M6]
 set m6_pitch   [microns [$m6_layer getPitch]]
 set m6_width   0.288
 set m6_spacing 0.096
-set m6_keepout [expr {[microns [$m6_layer getSpacing]] + [microns [$m6_layer getWidth]] / 2.0}]
+set m6_wide    [microns [$m6_layer getSpacing [expr {round($m6_width * $dbu)}] [expr {round(10.0 * $dbu)}]]]
+set m6_keepout [expr {$m6_wide + [microns [$m6_layer getWidth]] / 2.0}]
 set m6_blocked [expr {ceil((2 * $m6_width + $m6_spacing + 2 * $m6_keepout) / $m6_pitch)}]
 set m6_share   0.11
 set m6_strap_pitch [expr {ceil($m6_blocked / $m6_share) * $m6_pitch}]
