@@ -1,0 +1,15 @@
+# ============================================================================
+# vdiv_lane_func.sdc -- lane functional mode at 800 MHz
+# ============================================================================
+
+set clk_period 1250
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# No scan shift, and the collars pass the macros' read data.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] vdiv_lane.sdc]

@@ -1,0 +1,22 @@
+# ============================================================================
+# vdiv_top_bist.sdc -- top memory BIST at 800 MHz
+# ============================================================================
+
+set clk_period        1250
+set reg_clk_period    5000
+set reg_clk_in_phase  0
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# No scan shift.
+set_case_analysis 0 [get_ports scan_en]
+
+# The TAP registers are unscanned flops with an asynchronous clear and an
+# inverted output only. QN at 1 holds test_mode at 0 (no scan configuration)
+# and QN at 0 holds bist_mode at 1 (a BIST run requested).
+set_case_analysis 1 [get_pins {u_tap.test_mode$*/QN}]
+set_case_analysis 0 [get_pins {u_tap.bist_mode$*/QN}]
+
+source [file join [file dirname [info script]] vdiv_top.sdc]

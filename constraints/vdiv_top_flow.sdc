@@ -1,0 +1,15 @@
+# ============================================================================
+# vdiv_top_flow.sdc -- top constraints for synthesis and layout
+# ============================================================================
+
+set clk_period        1250
+set reg_clk_period    5000
+set reg_clk_in_phase  0
+
+# scan_en and the TAP registers carry no case analysis here, so that
+# synthesis and layout time the scan links, the collar bypass and the BIST
+# paths at the functional periods. Hold repair then covers the shift paths,
+# which sign-off times in the shift mode at 100 MHz with the same hold
+# requirement.
+
+source [file join [file dirname [info script]] vdiv_top.sdc]
