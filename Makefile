@@ -185,3 +185,48 @@ check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/flop_unscanned.def  --expect-fail lane.scan_flops
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/m7_wire.def         --expect-fail lane.layers_used
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/truncated.def       --expect-fail lane.def
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+# make test is what continuous integration runs: the reference model, the
+# exhaustive selection-table test, the unit benches, the sign-off command's
+# function checks at both levels, the lane through global placement with its
+# own checks and the equivalence proof of that netlist, the early sign-off of
+# both levels, and the floorplan targets.
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT   := $(BUILD)/signoff
+CI_CHECKS     ?= lock,design,bench,mutants
+
+.PHONY: test test-model test-units test-function test-early test-equiv
+
+test: test-model test-units test-function ci-place test-equiv check-floorplan-lane \
+      check-floorplan-rejects test-early
+
+test-model:
+	python3 model/srt_model.py
+	SIM="$(SIM)" python3 tests/test_selection.py
+	SIM="$(SIM)" python3 tests/test_selection.py --expect-reject tests/cases/bad_selection_table.txt
+
+test-units:
+	$(SIM) rtl/vdiv_divider.v rtl/vdiv_div_control.v rtl/vdiv_div_setup.v rtl/vdiv_div_recur.v \
+	    rtl/vdiv_div_final.v rtl/vdiv_srt_select.v rtl/vdiv_lzc64.v rtl/vdiv_clock_gate.v \
+	    tb/models/kit_cells.v tests/divider_tb.sv --top divider_tb
+	$(SIM) -f tests/lane_tb.f --top lane_tb
+
+test-function:
+	$(SIGNOFF) run signoff/vdiv_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/ci_vdiv_top
+	$(SIGNOFF) run signoff/vdiv_lane.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/ci_vdiv_lane
+
+test-equiv:
+	$(MAKE) equiv-lane EQUIV_LANE_DB=$(LANE)/3_1_global_place.odb EQUIV_LANE_DIR=$(LANE)/equiv_global_place
+
+test-early: ci-place $(SYNTH_TOP_NETLIST)
+	$(SIGNOFF) run signoff/vdiv_lane.toml --early $(LANE)/3_1_global_place.def -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/early_vdiv_lane
+	$(SIGNOFF) run signoff/vdiv_top.toml --early $(SYNTH_TOP_NETLIST) -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/early_vdiv_top

@@ -121,6 +121,13 @@ set reset_inputs [get_ports {rst_n reg_rst_n trst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# A zero input delay on the clock of each reset's domain gives its paths a
+# start point, so the first synchronizer stages are not left unconstrained.
+# The bound above still decides their delay.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay 0 -clock tck     [get_ports trst_n]
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

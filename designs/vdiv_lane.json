@@ -1,0 +1,85 @@
+{
+  "top": "vdiv_lane",
+  "files": [
+    "rtl/vdiv_sync.v",
+    "rtl/vdiv_lockup_latch.v",
+    "rtl/vdiv_clock_gate.v",
+    "rtl/vdiv_bank.v",
+    "rtl/vdiv_collar.v",
+    "rtl/vdiv_lzc64.v",
+    "rtl/vdiv_srt_select.v",
+    "rtl/vdiv_div_control.v",
+    "rtl/vdiv_div_setup.v",
+    "rtl/vdiv_div_recur.v",
+    "rtl/vdiv_div_final.v",
+    "rtl/vdiv_divider.v",
+    "rtl/vdiv_lane_desc.v",
+    "rtl/vdiv_lane_dispatch.v",
+    "rtl/vdiv_lane_arbiter.v",
+    "rtl/vdiv_lane_complete.v",
+    "rtl/vdiv_lane.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vdiv_tb",
+    "files": [
+      "rtl/vdiv_reset_sync.v",
+      "rtl/vdiv_issue.v",
+      "rtl/vdiv_drain.v",
+      "rtl/vdiv_wb_buffer.v",
+      "rtl/vdiv_regs_core.v",
+      "rtl/vdiv_regs_port.v",
+      "rtl/vdiv_tap.v",
+      "rtl/vdiv_bist.v",
+      "rtl/vdiv_top.v",
+      "tb/vdiv_ref_pkg.sv",
+      "tb/vdiv_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=PLACEHOLDER"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vdiv_lane_func.sdc"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/srt_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SRT division (encyclopedia article)",
+      "Improve High Performance Factor for Floating Point SRT Division (abstract)"
+    ]
+  },
+  "goal": {
+    "figure": "bench_results_per_kcycle",
+    "claimed": null
+  }
+}

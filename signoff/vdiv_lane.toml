@@ -1,0 +1,69 @@
+# ============================================================================
+# vdiv_lane.toml -- sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/vdiv_lane.limits.toml"
+design  = "designs/vdiv_lane.json"
+patience = 3
+
+[files]
+synth = "build/vdiv_lane/synth.v"
+def   = "build/vdiv_lane/3_place.def"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vdiv_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vdiv_lane_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vdiv_lane_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/vdiv_lane_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the lane, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["opnd_*"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = ["scan_*"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after placement; the function is compared with shift off"
