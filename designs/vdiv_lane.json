@@ -55,7 +55,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=PLACEHOLDER"
+      "+test=workload",
+      "+test=latency",
+      "+test=arith",
+      "+test=random +seed=3",
+      "+test=stream",
+      "+test=fullpool",
+      "+test=regport",
+      "+test=bist",
+      "+test=reset"
     ],
     "instance": "dut.u_lane0"
   },

@@ -75,11 +75,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=PLACEHOLDER"
+      "+test=workload",
+      "+test=latency",
+      "+test=arith",
+      "+test=random +seed=3",
+      "+test=stream",
+      "+test=fullpool",
+      "+test=regport",
+      "+test=bist",
+      "+test=reset"
     ]
   },
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "vdiv_lane"
   ],
   "flow": {
     "config": "Makefile",
