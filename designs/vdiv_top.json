@@ -75,10 +75,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=arith",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload",
       "+test=latency",
-      "+test=arith",
-      "+test=random +seed=3",
       "+test=stream",
       "+test=fullpool",
       "+test=regport",

@@ -198,7 +198,9 @@ is high only when all of the following hold:
 
 A micro-op is in flight from its acceptance until its last group has been
 written back. Every group of an accepted micro-op takes one slot. The slot is
-freed in the cycle after the group's writeback transfer.
+freed in the cycle after the group's writeback transfer. The unit does not
+require the tags of micro-ops in flight to differ, since it matches beats in
+issue order.
 
 4.2 Operand beats
 -----------------
@@ -358,7 +360,8 @@ affected, except that a BIST run in progress is aborted (section 7.3).
 ---------------------------------------
 
 ``reg_rst_n`` passes a two-stage synchronizer into ``reg_clk`` and clears the
-register port's ``reg_clk`` side only. ``reg_ack`` is 0 during the reset and
+register port's ``reg_clk`` side only. It must be held low for at least three
+``reg_clk`` cycles. ``reg_ack`` is 0 during the reset and
 requests are not taken. A request that was in progress when the reset began
 is lost on the ``reg_clk`` side. A write that had already reached the core
 takes effect. After ``reg_rst_n`` rises, the port needs five ``reg_clk``
@@ -435,7 +438,8 @@ written to 0 and then to 1. Clearing ``bist_mode``, by BIST_RUN or by a TAP
 reset, while a run is waiting or active aborts it: the controller returns to
 idle, clears ``bist_active``, ``done`` and every fail bit, and the unit
 accepts micro-ops again. Clearing ``bist_mode`` after a run has finished
-keeps its result. A core reset aborts a run in the same way. A request that
+keeps its result. A core reset aborts a run in the same way, and a run so
+aborted is not started again while ``bist_mode`` stays 1. A request that
 arrives during a core reset is served once the reset has ended, if
 ``bist_mode`` is still 1.
 
