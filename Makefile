@@ -200,10 +200,26 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
 CI_CHECKS     ?= lock,design,bench,mutants
 
-.PHONY: test test-model test-units test-function test-early test-equiv
+.PHONY: test test-docs test-model test-units test-function test-early test-equiv
 
-test: test-model test-units test-function ci-place test-equiv check-floorplan-lane \
-      check-floorplan-rejects test-early
+TEST_STEPS := test-docs test-model test-units test-function ci-place test-equiv \
+              check-floorplan-lane check-floorplan-rejects test-early
+
+# Every step runs, and the last line counts the steps passed and failed.
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-docs:
+	for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	    python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
 
 test-model:
 	python3 model/srt_model.py
