@@ -71,15 +71,63 @@ $(LANE)/3_1_global_place.sum: $(LANE)/2_scan.odb flow/lane_global_place.tcl $(LA
 $(LANE)/3_1_global_place.odb: $(LANE)/3_1_global_place.sum
 	$(call layout,flow/lane_global_place.tcl,SDC_FILE=$(LANE_SDC))
 
-$(LANE)/3_place.sum: $(LANE)/3_1_global_place.odb flow/lane_place.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+$(LANE)/3_2_stitch.sum: $(LANE)/3_1_global_place.odb flow/lane_stitch.tcl flow/lane_chains.tcl $(COMMON) FORCE
+	$(stamp)
+$(LANE)/3_2_stitch.odb: $(LANE)/3_2_stitch.sum
+	$(call layout,flow/lane_stitch.tcl)
+
+$(LANE)/3_place.sum: $(LANE)/3_2_stitch.odb flow/lane_place.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(LANE)/3_place.odb: $(LANE)/3_place.sum
 	$(call layout,flow/lane_place.tcl,SDC_FILE=$(LANE_SDC) REPORT_SDC_FILE=$(LANE_REPORT_SDC))
 
-$(LANE)/views.sum: $(LANE)/3_place.odb flow/lane_views.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+LANE_MODES    := func shift capture bist
+LANE_CORNERED := flow/lane_corners.tcl $(COMMON)
+
+$(LANE)/4_cts.sum: $(LANE)/3_place.odb flow/lane_cts.tcl $(LANE_CONSTRAINTS) $(LANE_CORNERED) FORCE
 	$(stamp)
-$(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib &: $(LANE)/views.sum
-	$(call layout,flow/lane_views.tcl,SDC_FILE=$(LANE_SDC))
+$(LANE)/4_cts.odb: $(LANE)/4_cts.sum
+	$(call layout,flow/lane_cts.tcl,SDC_FILE=$(LANE_SDC))
+
+$(LANE)/5_route.sum: $(LANE)/4_cts.odb flow/lane_route.tcl $(LANE_CONSTRAINTS) $(LANE_CORNERED) FORCE
+	$(stamp)
+$(LANE)/5_route.odb: $(LANE)/5_route.sum
+	$(call layout,flow/lane_route.tcl,SDC_FILE=$(LANE_SDC))
+
+$(LANE)/6_final.sum: $(LANE)/5_route.odb flow/lane_final.tcl flow/lane_chains.tcl $(LANE_CORNERED) FORCE
+	$(stamp)
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/6_final.sum
+	$(call layout,flow/lane_final.tcl)
+
+# Setup at SS and hold at FF in each mode, one session a mode
+$(LANE)/timing.sum: $(LANE)/6_final.odb flow/lane_timing.tcl $(wildcard constraints/vdiv_lane*.sdc) $(LANE_CORNERED) FORCE
+	$(stamp)
+$(LANE)/reports/6_timing.rpt: $(LANE)/timing.sum
+	for mode in $(LANE_MODES); do \
+	    BUILD_DIR=$(LANE) MODE=$$mode SDC_FILE=constraints/vdiv_lane_$$mode.sdc \
+	        $(PNR) flow/lane_timing.tcl > $(LANE)/logs/lane_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(LANE)/logs/lane_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(LANE_MODES),$(LANE)/reports/6_$(mode)_summary.rpt) > $@
+	cat $@
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file_out=$@ 2>&1 | tee $(LANE)/logs/gds.log
+
+# Views of the routed lane for the top, each corner's model from a session
+# of its own
+LANE_CORNER_TAGS := slow:ss typical:tt fast:ff
+
+$(LANE)/views.sum: $(LANE)/6_final.odb flow/lane_views.tcl $(LANE_CONSTRAINTS) $(LANE_CORNERED) FORCE
+	$(stamp)
+$(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib &: $(LANE)/views.sum
+	for pair in $(LANE_CORNER_TAGS); do \
+	    corner=$${pair%:*}; tag=$${pair#*:}; \
+	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(LANE)/vdiv_lane.lef); \
+	    env BUILD_DIR=$(LANE) SDC_FILE=$(LANE_SDC) CORNER=$$corner CORNER_TAG=$$tag $$abstract \
+	        $(PNR) flow/lane_views.tcl > $(LANE)/logs/lane_views_$$tag.log 2>&1 \
+	        || { tail -20 $(LANE)/logs/lane_views_$$tag.log; exit 1; }; \
+	done
 
 # ============================================================================
 # Top
@@ -102,10 +150,54 @@ $(TOP)/3_1_global_place.sum: $(TOP)/2_scan.odb $(LANE_VIEWS) flow/top_global_pla
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.sum
 	$(call layout,flow/top_global_place.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(TOP)/3_place.sum: $(TOP)/3_1_global_place.odb $(LANE_VIEWS) flow/top_place.tcl $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/3_2_stitch.sum: $(TOP)/3_1_global_place.odb $(LANE_VIEWS) flow/top_stitch.tcl flow/top_chains.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.sum
+	$(call layout,flow/top_stitch.tcl,LANE_DIR=$(LANE))
+
+$(TOP)/3_place.sum: $(TOP)/3_2_stitch.odb $(LANE_VIEWS) flow/top_place.tcl flow/top_chains.tcl $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call layout,flow/top_place.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
+
+# From the clock tree on, both corners are loaded, each with the lane's view
+# of its own corner where the lane has written it.
+LANE_TIMING := $(sort $(wildcard $(LANE)/vdiv_lane_*.lib))
+TOP_CORNERS := flow/top_corners.tcl flow/top_chains.tcl
+
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_cts.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sum
+	$(call layout,flow/top_cts.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
+
+$(TOP)/5_1_global_route.sum: $(TOP)/4_cts.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_global_route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sum
+	$(call layout,flow/top_global_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
+
+$(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
+	$(call layout,flow/top_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
+
+$(TOP)/6_final.sum: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+	$(stamp)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
+	$(call layout,flow/top_final.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
+
+# The lane's GDS joins the merge once the lane is routed.
+LANE_GDS := $(wildcard $(LANE)/6_final.gds)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef $(LANE_GDS) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file_out=$@ \
+	    -rd block_lef=$(LANE)/vdiv_lane.lef -rd block_gds="$(LANE_GDS)" \
+	    -rd platform_dir=$(PLATFORM_DIR) 2>&1 | tee $(@D)/logs/gds.log
+
+# The bumps' feed points for sign-off follow the die and its M9 straps. The
+# table is written into the sign-off configuration, which is committed.
+.PHONY: top-bumps
+top-bumps: $(TOP)/1_floorplan.odb flow/top_bumps.py
+	python3 flow/top_bumps.py $(TOP)/1_floorplan.def signoff/vdiv_top.toml
 
 # ============================================================================
 # Pictures
@@ -122,30 +214,58 @@ endef
 $(LANE)/3_place.png: $(LANE)/3_place.odb flow/picture.tcl flow/picture_palette.py
 	$(call picture,$(LANE)/3_place.def)
 
+$(LANE)/6_final.png: $(LANE)/6_final.def flow/picture.tcl flow/picture_palette.py
+	$(call picture,$(LANE)/6_final.def)
+
 $(TOP)/3_place.png: $(TOP)/3_place.odb $(LANE)/vdiv_lane.lef flow/picture.tcl flow/picture_palette.py
 	$(call picture,$(TOP)/3_place.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
+
+$(TOP)/6_final.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/picture.tcl flow/picture_palette.py
+	$(call picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
 
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: lane-floorplan lane-scan lane-global-place lane-place lane-views lane-picture
+.PHONY: lane-floorplan lane-scan lane-global-place lane-stitch lane-place lane-cts lane-route
+.PHONY: lane-final lane-timing lane-gds lane-views lane-picture lane
 lane-floorplan:    $(LANE)/1_floorplan.odb
 lane-scan:         $(LANE)/2_scan.odb
 lane-global-place: $(LANE)/3_1_global_place.odb
+lane-stitch:       $(LANE)/3_2_stitch.odb
 lane-place:        $(LANE)/3_place.odb
-lane-views:        $(LANE_VIEWS)
-lane-picture:      $(LANE)/3_place.png
+lane-cts:          $(LANE)/4_cts.odb
+lane-route:        $(LANE)/5_route.odb
+lane-final:        $(LANE)/6_final.odb
+lane-timing:       $(LANE)/reports/6_timing.rpt
+lane-gds:          $(LANE)/6_final.gds
+lane-views:        $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib
+lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png
+lane:              lane-final lane-timing lane-gds lane-views
 
-.PHONY: top-floorplan top-scan top-global-place top-place top-picture
+.PHONY: top-floorplan top-scan top-global-place top-stitch top-place top-cts top-global-route
+.PHONY: top-route top-final top-gds top-picture top-final-picture top
 top-floorplan:     $(TOP)/1_floorplan.odb
 top-scan:          $(TOP)/2_scan.odb
 top-global-place:  $(TOP)/3_1_global_place.odb
+top-stitch:        $(TOP)/3_2_stitch.odb
 top-place:         $(TOP)/3_place.odb
+top-cts:           $(TOP)/4_cts.odb
+top-global-route:  $(TOP)/5_1_global_route.odb
+top-route:         $(TOP)/5_2_route.odb
+top-final:         $(TOP)/6_final.odb
+top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
+top-final-picture: $(TOP)/6_final.png
+top:               top-gds top-final-picture
 
-.PHONY: place ci-place clean-layout
+.PHONY: place layout all-levels ci-place clean-layout
 place: lane-place top-place
+
+# The lane comes first, with its views and GDS, and the top is then built
+# on them in a new make, which finds the lane's GDS.
+layout all-levels: lane
+	$(MAKE) --no-print-directory top
 
 # Checks of the global placement stop the flow on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected
@@ -153,7 +273,8 @@ place: lane-place top-place
 ci-place: lane-global-place
 
 clean-layout:
-	rm -rf $(LANE)/[0-9]_* $(LANE)/views.sum $(LANE_VIEWS) $(LANE)/reports $(LANE)/logs
+	rm -rf $(LANE)/[0-9]_* $(LANE)/views.sum $(LANE)/timing.sum $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_*.lib \
+	    $(LANE)/reports $(LANE)/logs
 	rm -rf $(TOP)/[0-9]_* $(TOP)/reports $(TOP)/logs
 
 # ============================================================================
@@ -198,7 +319,7 @@ check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
-CI_CHECKS     ?= lock,design,bench,mutants
+CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-docs test-model test-units test-function test-early test-equiv
 
@@ -246,3 +367,95 @@ test-early: ci-place $(SYNTH_TOP_NETLIST)
 	    --out $(SIGNOFF_OUT)/early_vdiv_lane
 	$(SIGNOFF) run signoff/vdiv_top.toml --early $(SYNTH_TOP_NETLIST) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/early_vdiv_top
+
+# ============================================================================
+# Netlist simulations
+# ============================================================================
+
+# Cell models, scan shift, BIST and unknown-state runs on the gate netlists,
+# without delays. The netlists are the final ones of each level once they
+# exist, else the placed ones, and a stage may be named instead
+# (LANE_SIM_STAGE=3_place). These targets never start synthesis or a layout
+# stage: they read the databases and netlists as they stand.
+SIM_DIR        := $(BUILD)/sim
+NETLIST_SIM    ?= $(SIM) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+CELL_MODELS    ?= $(SIM_DIR)/cells.v
+KIT_LIBERTY    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*)
+
+LANE_SIM_STAGE   ?= $(if $(wildcard $(LANE)/6_final.odb),6_final,3_place)
+TOP_SIM_STAGE    ?= $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
+LANE_SIM_NETLIST ?= $(SIM_DIR)/vdiv_lane_$(LANE_SIM_STAGE).v
+TOP_SIM_NETLIST  ?= $(SIM_DIR)/vdiv_top_$(TOP_SIM_STAGE).v
+
+# The order written at the end of the flow, else the one written at stitching
+LANE_CHAIN_REPORT ?= $(firstword $(wildcard $(LANE)/reports/scan_chains.rpt $(LANE)/reports/3_2_scan_chains.rpt))
+TOP_CHAIN_REPORT  ?= $(firstword $(wildcard $(TOP)/reports/scan_chains.rpt $(TOP)/reports/3_2_scan_chains.rpt))
+
+# Each run can be given a bad input. SCAN_MUTATION (cut or swap) breaks chain
+# 3 in a copy of the netlist, a BIST case fault:LANE:BANK injects a fault into
+# one macro (with :unexpected the checks expect none), and XCHECK_FORCE names
+# an output whose register is forced to X.
+SCAN_MUTATION ?=
+BIST_CASES    ?= clean fault:5:1 fault:2:2:stuck=10
+XCHECK_FORCE  ?=
+
+SIM_STEPS := sim-cells sim-scan-lane sim-scan-top sim-bist-top sim-xcheck-top
+
+.PHONY: sim-netlists $(SIM_STEPS)
+
+$(SIM_DIR)/cells.v: tests/cell_models.py $(KIT_LIBERTY)
+	python3 tests/cell_models.py --flow-home $(FLOW_HOME) -o $@
+
+# A netlist is written again when its database is newer. The database is
+# not a prerequisite, so that make never runs the layout flow for it.
+define write_sim_netlist
+	@mkdir -p $(@D)
+	@test -f $(1) || { echo "$(1) does not exist"; exit 1; }
+	@if [ ! -f $@ ] || [ $(1) -nt $@ ] || [ tools/write_netlist.tcl -nt $@ ]; then \
+	    echo "writing $@ from $(1)"; \
+	    DB=$(1) NETLIST=$@.part $(PNR) tools/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	        || { tail -20 $(@:.v=.log); rm -f $@.part; exit 1; }; \
+	    mv $@.part $@; \
+	fi
+endef
+
+$(SIM_DIR)/vdiv_lane_%.v: FORCE
+	$(call write_sim_netlist,$(LANE)/$*.odb)
+$(SIM_DIR)/vdiv_top_%.v: FORCE
+	$(call write_sim_netlist,$(TOP)/$*.odb)
+
+sim-cells: $(CELL_MODELS)
+	SIM="$(NETLIST_SIM)" python3 tests/run_cell_check.py --models $(CELL_MODELS) --work $(SIM_DIR)/cell_check
+
+sim-scan-lane: $(CELL_MODELS) $(LANE_SIM_NETLIST)
+	SIM="$(NETLIST_SIM)" python3 tests/run_scan_shift.py --level lane --models $(CELL_MODELS) \
+	    --lane-netlist $(LANE_SIM_NETLIST) $(if $(LANE_CHAIN_REPORT),--lane-report $(LANE_CHAIN_REPORT)) \
+	    $(if $(SCAN_MUTATION),--mutate $(SCAN_MUTATION)) --work $(SIM_DIR)/scan_lane
+
+sim-scan-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
+	SIM="$(NETLIST_SIM)" python3 tests/run_scan_shift.py --level top --models $(CELL_MODELS) \
+	    --lane-netlist $(LANE_SIM_NETLIST) $(if $(LANE_CHAIN_REPORT),--lane-report $(LANE_CHAIN_REPORT)) \
+	    --top-netlist $(TOP_SIM_NETLIST) $(if $(TOP_CHAIN_REPORT),--top-report $(TOP_CHAIN_REPORT)) \
+	    $(if $(SCAN_MUTATION),--mutate $(SCAN_MUTATION)) --work $(SIM_DIR)/scan_top
+
+sim-bist-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
+	SIM="$(NETLIST_SIM)" python3 tests/run_bist.py --models $(CELL_MODELS) \
+	    --lane-netlist $(LANE_SIM_NETLIST) --top-netlist $(TOP_SIM_NETLIST) \
+	    $(addprefix --case ,$(BIST_CASES)) --work $(SIM_DIR)/bist_top
+
+sim-xcheck-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
+	SIM="$(NETLIST_SIM)" python3 tests/run_xcheck.py --models $(CELL_MODELS) \
+	    --run synthesized $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST) \
+	    --run $(TOP_SIM_STAGE) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST) \
+	    $(if $(XCHECK_FORCE),--force-x $(XCHECK_FORCE)) --work $(SIM_DIR)/xcheck_top
+
+# Every step runs, and the last line counts the steps passed and failed.
+sim-netlists:
+	@passed=0; failed=0; \
+	for step in $(SIM_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

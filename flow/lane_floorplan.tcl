@@ -142,10 +142,39 @@ set bank_halo   2.0
 set bank_height [microns [[$bank(dividend) getMaster] getHeight]]
 set bank_gap    [expr {($core_ury - $core_lly - 3 * $bank_height) / 4.0}]
 
+# The banks' pins lie at the M4 track pitch, but place_macro -exact keeps
+# them where the row grid puts them. Each bank is moved down a row at a time
+# until its pins sit on the M4 tracks, since the router finds no way into a
+# pin between tracks.
+set pin_layer   [$tech findLayer M4]
+set pin_tracks  [[$block findTrackGrid $pin_layer] getGridY]
+set track_start [lindex $pin_tracks 0]
+set track_pitch [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
+set pin_offset  ""
+foreach mterm [[$bank(dividend) getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {$pin_offset eq "" && [$shape getTechLayer] eq $pin_layer} {
+                set pin_offset [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            }
+        }
+    }
+}
+if {$pin_offset eq ""} {
+    error "floorplan: the banks have no pin on M4"
+}
+
 set top_edge $core_ury
 foreach role $bank_order {
     set bank_y [expr {$top_edge - $bank_gap - $bank_height}]
     set bank_y [expr {$core_lly + [snap_down [expr {$bank_y - $core_lly}] $row_height]}]
+    set rows_down 0
+    while {(round($bank_y * $dbu) + $pin_offset - $track_start) % $track_pitch != 0} {
+        set bank_y [expr {$bank_y - $row_height}]
+        if {[incr rows_down] > $track_pitch} {
+            error "floorplan: no row puts the $role bank's pins on the M4 tracks"
+        }
+    }
     place_macro -macro_name [$bank($role) getName] \
         -location [list $core_llx $bank_y] -orientation MY -exact
     $bank($role) setPlacementStatus FIRM

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $::env(BUILD_DIR)/3_1_global_place.odb
+read_db $::env(BUILD_DIR)/3_2_stitch.odb
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set_kit_wires
 set_routing_layers -signal M2-M6 -clock M2-M6

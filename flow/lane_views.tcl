@@ -1,12 +1,16 @@
 # ============================================================================
-# lane_views.tcl -- abstract and SS timing model of the placed lane
+# lane_views.tcl -- abstract and timing model of the routed lane
 # ============================================================================
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] lane_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $::env(BUILD_DIR)/3_place.odb
-set_kit_wires
+# One corner a session, since a model written with several corners loaded
+# takes the slow clock-to-output at every corner.
+set corner $::env(CORNER)
+read_corner_views [list $corner]
+read_db $::env(BUILD_DIR)/6_final.odb
+read_spef $::env(BUILD_DIR)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Constraints without driving cells
@@ -16,29 +20,25 @@ set_kit_wires
 # set_driving_cell does nothing while the views' constraints are read.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Timing model, slow corner alone
+# Timing model
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-write_timing_model -library_name vdiv_lane_ss -cell_name vdiv_lane \
-    $::env(BUILD_DIR)/vdiv_lane_ss.lib
+write_timing_model -corner $corner -library_name vdiv_lane_$::env(CORNER_TAG) -cell_name vdiv_lane \
+    $::env(BUILD_DIR)/vdiv_lane_$::env(CORNER_TAG).lib
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-# The M6 band is a blockage for the lane's own router. It is taken out in
-# this session, which saves no database, so that the abstract leaves the
-# band's tracks to the top.
-set block [ord::get_db_block]
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-        odb::dbObstruction_destroy $obstruction
-    }
+# The final database no longer holds the M6 band's blockage, so the
+# abstract leaves the band's tracks to the top.
+if {[info exists ::env(ABSTRACT)]} {
+    write_abstract_lef $::env(ABSTRACT)
 }
-write_abstract_lef $::env(BUILD_DIR)/vdiv_lane.lef

@@ -18,6 +18,7 @@ synthesis_trial    lane   placement    +0.097      0           --     --        
 lane_place_1       lane   placement    +0.074      0           --     --        --     10,085
 lane_place_2       lane   placement    +0.096      0           --     --        --     10,008
 top_place_1        top    placement    -0.822      -18.457     --     --        --     114,111
+lane_route_1       lane   route        +0.109      0           0.004  0         0      10,008
 =================  =====  ===========  ==========  ==========  =====  ========  =====  ===========
 
 The top's worst slack in ``top_place_1`` lies on the scan path through the

@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/vdiv_lane/synth.v"
-def   = "build/vdiv_lane/3_place.def"
+def   = "build/vdiv_lane/6_final.def"
+gds   = "build/vdiv_lane/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -67,3 +68,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after placement; the function is compared with shift off"
+
+# ----------------------------------------------------------------------------
+# Structure and power
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["g_chain*"]
+reason = "each scan chain ends in a low-transparent lockup latch at the lane's scan output"
+
+# The workload run keeps all dividers busy; its steady window excludes the
+# ramp at the start and the drain at the end.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
