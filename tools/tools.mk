@@ -8,8 +8,9 @@
 #   SYNTH_TOP_NETLIST
 # Router, one OpenROAD script
 #   $(PNR) flow/SCRIPT.tcl
-# Four-state simulator
+# Four-state simulator, and its form for gate netlists
 #   $(SIM) -f FILES.f --top TOP --seed N
+#   $(SIM_NETLIST)
 # Equivalence checker, one job file
 #   $(EQUIV) --config JOB.yaml
 # Placed lane against its RTL
@@ -27,6 +28,9 @@ TOOL_THREADS ?= 4
 
 PNR   := $(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS)
 SIM   := $(POPPY) sim
+
+# Gate netlists run without delays, on the pinned thread count
+SIM_NETLIST := $(SIM) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify
 EQUIV := $(EQCHECK)
 
 export FLOW_HOME ?= /opt/orfs/flow
