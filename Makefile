@@ -378,7 +378,7 @@ test-early: ci-place $(SYNTH_TOP_NETLIST)
 # (LANE_SIM_STAGE=3_place). These targets never start synthesis or a layout
 # stage: they read the databases and netlists as they stand.
 SIM_DIR        := $(BUILD)/sim
-NETLIST_SIM    ?= $(SIM) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+NETLIST_SIM    ?= $(SIM_NETLIST)
 CELL_MODELS    ?= $(SIM_DIR)/cells.v
 KIT_LIBERTY    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*)
 
