@@ -324,9 +324,14 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
+# Each bank draws its whole current through its M4 rails. Dense M5 straps
+# over the bank join every rail to the M6 straps above, where the lane's
+# own M5 pitch would reach only one or two of them.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

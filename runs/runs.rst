@@ -11,15 +11,16 @@ below gives the stage each reached and its main figures at SS in the
 functional mode. Hold, global-route overflow and DRC are given once a run
 reaches the stage that measures them.
 
-=================  =====  ===========  ==========  ==========  =====  ========  =====  ===========
-Run                Level  Stage        WNS (ns)    TNS (ns)    Hold   Overflow  DRC    Die (um2)  
-=================  =====  ===========  ==========  ==========  =====  ========  =====  ===========
-synthesis_trial    lane   placement    +0.097      0           --     --        --     10,008
-lane_place_1       lane   placement    +0.074      0           --     --        --     10,085
-lane_place_2       lane   placement    +0.096      0           --     --        --     10,008
-top_place_1        top    placement    -0.822      -18.457     --     --        --     114,111
-lane_route_1       lane   route        +0.109      0           0.004  0         0      10,008
-=================  =====  ===========  ==========  ==========  =====  ========  =====  ===========
+=================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
+Run                Level  Stage        WNS (ns)    TNS (ns)    Hold      Overflow  DRC    Die (um2)
+=================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
+synthesis_trial    lane   placement    +0.097      0           --        --        --     10,008
+lane_place_1       lane   placement    +0.074      0           --        --        --     10,085
+lane_place_2       lane   placement    +0.096      0           --        --        --     10,008
+top_place_1        top    placement    -0.822      -18.457     --        --        --     114,111
+lane_route_1       lane   route        +0.109      0           0.004     0         0      10,008
+lane_route_2       lane   route        +0.108      0           0.0065    0         0      10,008
+=================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 The top's worst slack in ``top_place_1`` lies on the scan path through the
 lanes' lockup latches, which exists only while the chains are unstitched.
