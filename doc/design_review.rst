@@ -157,8 +157,12 @@ the bench (tb/vdiv_tb.sv) names them.
        when a request is pending and the unit is idle, and cleared at done,
        at an abort and by the core reset. ``issue_ready`` stays low until all
        collars are back on the function.
-     - ``+test=bist`` (request with micro-ops in flight) and
-       ``+test=reset`` (traffic after a run with ``bist_mode`` left at 1).
+     - ``+test=bist`` (request with micro-ops in flight, then a micro-op
+       taken in the first ready cycle with its beat at t+3),
+       ``+test=reset`` (traffic after a run with ``bist_mode`` left at 1),
+       and the bench's check that ``issue_ready`` stays low for 8 cycles
+       after an active run is aborted (``+test=bist`` and
+       ``+test=bist_fault``).
    * - 13
      - The modes tied the scanned ``clk``-domain copy of ``bist_mode`` to a
        constant. Its scan link was then untimed in shift, so a hold violation
@@ -168,7 +172,11 @@ the bench (tb/vdiv_tb.sv) names them.
      - Medium
      - Case analysis is set only on ``scan_en`` and on the unscanned TAP
        registers ``test_mode`` and ``bist_mode``.
-     - Sign-off setup and hold in the shift and capture modes at SS and FF.
+     - The mode files ``constraints/vdiv_top_*.sdc`` and
+       ``constraints/vdiv_lane_*.sdc``, which set case analysis only on
+       ``scan_en``, the lane's ``test_mode`` port and the QN pins of
+       ``u_tap.test_mode`` and ``u_tap.bist_mode``, and sign-off setup and
+       hold in the shift and capture modes at SS and FF.
    * - 14
      - Tail bytes of a result word carried an older micro-op's results. A
        SEW 8 micro-op fills a slot, and a later unmasked micro-op with three
@@ -177,8 +185,9 @@ the bench (tb/vdiv_tb.sv) names them.
      - High
      - The writeback port carries ``wb_be``, low for tail bytes. The register
        file writes only bytes that both ``wb_be`` and its mask allow.
-     - ``+test=random`` and ``+test=arith`` (slots reused across SEW and vl,
-       and ``wb_be`` and every body byte checked on each transfer).
+     - ``+test=arith`` (a ring of SEW 8 groups, then every slot reused by a
+       partial group of any SEW, with ``wb_be`` and every body byte checked
+       on each transfer) and ``+test=random``.
    * - 15
      - BIST did not test the write mask. All March writes were full writes,
        so a result bank whose byte 0 write enable is stuck on passed, and the
@@ -188,8 +197,10 @@ the bench (tb/vdiv_tb.sv) names them.
      - A mask pass on all macros writes under alternating byte masks and
        checks the merged word after each write.
      - The lane testbench (byte 0 and byte 7 write enables of the result
-       bank's model held on, found by the mask pass alone) and the BIST
-       simulation on the final netlist.
+       bank's model held on, found by the mask pass alone),
+       ``+test=bist_fault`` (byte 0 write enable of lane 5's result bank
+       held on, fail bit 17 alone and ``pass`` at 0 in BIST_STATUS and
+       BIST_RESULT) and the BIST simulation on the final netlist.
    * - 16
      - After a core reset, a stale beat could be taken for a new micro-op
        with the same tag. Micro-op X (tag 5) is accepted and ``rst_n``
@@ -200,5 +211,7 @@ the bench (tb/vdiv_tb.sv) names them.
      - No fix in the unit is possible. The Interface Description forbids
        beats of a micro-op issued before a core reset after the first issue
        that follows it, and the register file discards them.
-     - A check of the bench's register file model in ``+test=reset``,
-       which reuses tags after a core reset.
+     - The bench's assertion that its register file model presents no beat
+       from before a core reset after the first new issue, in
+       ``+test=reset``, where that issue takes the tag of a micro-op whose
+       beats are still due.
