@@ -521,9 +521,10 @@ the same edge, and changes its read data at the edge without the 218 ps. The
 design never reads and writes one address of one bank in one cycle, in
 function or in BIST. For fault tests the model holds byte write enables on
 (``+fakeregfile_stuck_byte``) or inverts read data bits
-(``+fakeregfile_flip``) in every instance whose path ends in the text of
-``+fakeregfile_fault_path`` (``u_result_collar.u_bank.u_macro``, for
-example).
+(``+fakeregfile_flip``) in every instance whose path matches
+``+fakeregfile_fault_path`` (``u_lane5.u_result_collar.u_bank.u_macro``, for
+example), where each name of the given path may be the end of the instance's
+name, since netlists prefix the names of flattened instances.
 
 Each macro sits in a collar (``vdiv_collar``) as ``u_bank/u_macro``. The
 lane's collars are ``u_dividend_collar``, ``u_divisor_collar`` and
@@ -876,6 +877,10 @@ Run                   Content
 ``+test=bist``        IDCODE, BYPASS, SCAN_CFG, BIST on an idle unit and with
                       micro-ops in flight, aborts by ``trst_n``, by
                       Test-Logic-Reset and by withdrawing a waiting request
+``+test=bist_fault``  BIST with a byte write enable of lane 5's result bank
+                      held on: exactly fail bit 17 through BIST_STATUS and
+                      BIST_RESULT, kept after ``bist_mode`` falls, cleared by
+                      an abort and by a core reset
 ``+test=reset``       Each reset alone in mid-traffic, beats across
                       ``rst_n``, an issue in the first cycle after it, stale
                       beats, tags reused, a register request and a BIST
