@@ -29,6 +29,9 @@ TOOL_THREADS ?= 4
 PNR   := $(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS)
 SIM   := $(POPPY) sim
 
+# Repair on extracted wires after detailed routing, sourced by route stages
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
+
 # Gate netlists run without delays, on the pinned thread count
 SIM_NETLIST := $(SIM) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify
 EQUIV := $(EQCHECK)
