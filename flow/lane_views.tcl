@@ -42,3 +42,69 @@ write_timing_model -corner $corner -library_name vdiv_lane_$::env(CORNER_TAG) -c
 if {[info exists ::env(ABSTRACT)]} {
     write_abstract_lef $::env(ABSTRACT)
 }
+
+# ----------------------------------------------------------------------------
+# Pin row kept open
+# ----------------------------------------------------------------------------
+
+# The merged obstruction of the wires that reach the north pins covers the
+# pins' own row on M5, so every top wire that lands on a pin would touch it.
+# The obstructions are cut back to the row's lower edge.
+proc open_pin_row {file_name layer} {
+    set channel [open $file_name]
+    set lines [split [read $channel] "\n"]
+    close $channel
+
+    set row_bottom ""
+    set current ""
+    set in_obstruction 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN } $line]} {
+            set in_obstruction 0
+        }
+        if {[regexp {^\s*LAYER (\S+)} $line -> current]} {
+            continue
+        }
+        if {!$in_obstruction && $current eq $layer &&
+            [regexp {RECT\s+\S+\s+(\S+)\s+\S+\s+\S+} $line -> y1]} {
+            if {$row_bottom eq "" || $y1 < $row_bottom} {
+                set row_bottom $y1
+            }
+        }
+        if {[regexp {^\s*OBS} $line]} {
+            set in_obstruction 1
+        }
+    }
+    if {$row_bottom eq ""} {
+        error "open_pin_row: no $layer pin in $file_name"
+    }
+
+    set kept {}
+    set current ""
+    set in_obstruction 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS} $line]} {
+            set in_obstruction 1
+        }
+        regexp {^\s*LAYER (\S+)} $line -> current
+        if {$in_obstruction && $current eq $layer &&
+            [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+            if {$y1 >= $row_bottom} {
+                continue
+            }
+            if {$y2 > $row_bottom} {
+                set line "$lead$x1 $y1 $x2 $row_bottom ;"
+            }
+        }
+        lappend kept $line
+    }
+
+    set channel [open $file_name w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "open_pin_row: $layer obstructions cut back to y = $row_bottom um"
+}
+
+if {[info exists ::env(ABSTRACT)]} {
+    open_pin_row $::env(ABSTRACT) M5
+}
