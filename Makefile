@@ -175,7 +175,7 @@ $(TOP)/5_1_global_route.sum: $(TOP)/4_cts.odb $(LANE_VIEWS) $(LANE_TIMING) flow/
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sum
 	$(call layout,flow/top_global_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_route.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call layout,flow/top_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
@@ -459,3 +459,91 @@ sim-netlists:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Flat timing and layout checks
+# ============================================================================
+
+# Sign-off times the top with the lane's Liberty view in place of its
+# netlist. Flat timing reads the final netlists and parasitics of both levels
+# from their sign-off runs and times each mode at SS and FF, one corner in
+# each session of the timer. The sessions run one after another on four
+# threads. A session that fails does not stop the others, and the table at the
+# end judges them all.
+FLAT                 ?= $(BUILD)/flat
+FLAT_STA             ?= sta -no_init -no_splash -threads 4 -exit
+FLAT_MODES           ?= func shift capture bist
+FLAT_CORNERS         ?= SS FF
+FLAT_LANE_RUN        ?= $(SIGNOFF_OUT)/vdiv_lane
+FLAT_TOP_RUN         ?= $(SIGNOFF_OUT)/vdiv_top
+FLAT_LANE_NETLIST    ?= $(FLAT_LANE_RUN)/layout/final.v
+FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_LANE_PARASITICS ?= $(FLAT_LANE_RUN)/parasitics
+FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_SESSIONS        := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)/$(corner)))
+
+# The layout checks read the routed DEFs as they stand, and never start the
+# layout flow. The lane's clock insertion comes from flat timing at SS.
+LAYOUT_CHECK         := python3 tests/check_layout.py
+LANE_LAYOUT_DEF      ?= $(LANE)/6_final.def
+TOP_LAYOUT_DEF       ?= $(TOP)/6_final.def
+FLAT_CLOCK_REPORT    ?= $(FLAT)/func/SS/clock.tsv
+
+.PHONY: flat-timing check-layout-lane check-layout-top check-layout-rejects
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@for session in $(FLAT_SESSIONS); do \
+	    mode=$$(basename $$(dirname $$session)); corner=$$(basename $$session); \
+	    mkdir -p $$session; rm -f $$session/summary.tsv; \
+	    echo "flat timing: $$mode at $$corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    LANE_SPEF=$(FLAT_LANE_PARASITICS)/$$corner.spef TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \
+	        $(FLAT_STA) tests/flat_timing.tcl > $$session/sta.log 2>&1 \
+	        || echo "flat timing: $$mode at $$corner failed, see $$session/sta.log"; \
+	done
+	FLAT_RESULTS="$(FLAT_SESSIONS)" $(FLAT_STA) tests/flat_timing.tcl | tee $(FLAT)/flat_timing.rpt
+
+check-layout-lane:
+	@mkdir -p $(FLAT)
+	$(LAYOUT_CHECK) --lane $(LANE_LAYOUT_DEF) --clock-report $(FLAT_CLOCK_REPORT) \
+	    | tee $(FLAT)/layout_check_lane.rpt
+
+check-layout-top:
+	@mkdir -p $(FLAT)
+	$(LAYOUT_CHECK) --lane $(LANE_LAYOUT_DEF) --top $(TOP_LAYOUT_DEF) --lane-lef $(LANE)/vdiv_lane.lef \
+	    | tee $(FLAT)/layout_check_top.rpt
+
+# A small stitched lane and a clock table that miss every target
+check-layout-rejects:
+	$(LAYOUT_CHECK) --lane tests/cases/bad_lane_layout.def --clock-report tests/cases/bad_lane_clock.tsv \
+	    --expect-fail lane.slvt_share --expect-fail lane.chain_lengths --expect-fail lane.scan_links \
+	    --expect-fail lane.clock_insertion --expect-fail lane.instances
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The pin orders, chain orders and BIST map are committed in handoff/ with
+# their generator. The views for chip integration are collected under
+# build/handoff/, since netlists, layouts and parasitics are not committed.
+HANDOFF_VIEWS := $(BUILD)/handoff
+
+.PHONY: handoff handoff-views
+
+handoff: $(LANE)/6_final.def $(TOP)/6_final.def flow/handoff.py
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
+	    --out handoff
+
+handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEWS)
+	mkdir -p $(HANDOFF_VIEWS)
+	cp $(LANE)/6_final.gds $(HANDOFF_VIEWS)/vdiv_lane.gds
+	cp $(LANE)/6_final.v $(HANDOFF_VIEWS)/vdiv_lane.v
+	cp $(LANE)/6_final.spef $(HANDOFF_VIEWS)/vdiv_lane.spef
+	cp $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib $(HANDOFF_VIEWS)/
+	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
+	cp constraints/vdiv_lane*.sdc constraints/vdiv_top*.sdc handoff/*.csv $(HANDOFF_VIEWS)/
+	ls -l $(HANDOFF_VIEWS)

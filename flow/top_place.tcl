@@ -4,9 +4,10 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] top_chains.tcl]
 
 read_liberty $::env(LANE_DIR)/vdiv_lane_ss.lib
-read_db $::env(BUILD_DIR)/3_1_global_place.odb
+read_db $::env(BUILD_DIR)/3_2_stitch.odb
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set_kit_wires
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -19,6 +20,9 @@ set reports $::env(BUILD_DIR)/reports
 # ----------------------------------------------------------------------------
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# Every port that switches meets a buffer before any logic.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 global_connect
@@ -32,6 +36,7 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 check_supplies {VDD VSS} placed
+check_scan_chains $::env(BUILD_DIR)/reports/3_place_scan_chains.rpt
 
 # ----------------------------------------------------------------------------
 # Databases

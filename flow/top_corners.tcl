@@ -1,0 +1,81 @@
+# ============================================================================
+# top_corners.tcl -- top views at the slow and fast corners
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Corners, SS 0.63 V 100 C and FF 0.77 V 0 C
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+
+foreach {corner code} {slow SS fast FF} {
+    foreach flavour {LVT SLVT} {
+        foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            read_liberty -corner $corner \
+                [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${code}_nldm_${issue}.lib*]
+        }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+# Each corner takes the lane's view of its own corner. While the lane has
+# only its slow view, the fast corner reads that one too, so hold into and
+# out of the lanes is then timed with slow lane arcs.
+set lane_views [dict create slow $::env(LANE_DIR)/vdiv_lane_ss.lib fast $::env(LANE_DIR)/vdiv_lane_ff.lib]
+dict for {corner view} $lane_views {
+    if {![file exists $view]} {
+        puts "corners: no lane view $view, the $corner corner takes the slow view"
+        set view [dict get $lane_views slow]
+    }
+    read_liberty -corner $corner $view
+}
+
+# ----------------------------------------------------------------------------
+# Wire values, once the layers are read
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance. The values are those of the
+# extraction rules.
+proc set_top_wires {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Grant root
+# ----------------------------------------------------------------------------
+
+# wb_gnt reaches the writeback buffer's head registers late in the cycle.
+# Hold cells that the estimates put on its root, and that the routed paths
+# did not need, cost those paths up to 170 ps, so the port's net and its
+# input buffer's net are kept as they are. Hold is then mended nearer the
+# registers that need it.
+proc keep_grant_root {} {
+    set net [[ord::get_db_block] findNet wb_gnt]
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    puts "grant: [llength $nets] nets kept: [lmap net $nets {$net getName}]"
+}
