@@ -110,8 +110,18 @@ from   = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously, as IEEE 1149.1 provides; the TAP is in Test-Logic-Reset with tms high while it rises"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["g_chain*", "scan_chain*"]
+reason = "lockup latches of the scan chains: at the entry and exit of the top, at each lane entry, at each change between clk and reg_clk and at the change of clock branch"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+
 
 # Bumps, written by flow/top_bumps.py from the die size and the M9 straps
 # (42 bumps on a die of 687.204 x 166.050 um). Run it again when either changes.
@@ -310,3 +320,7 @@ sources.VSS = [
     ["M9", 666.660, 133.000],
 ]
 # End of bumps
+
+# The workload window excludes the ramp at the start and the drain at the end.
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
