@@ -16,7 +16,9 @@ and TAP instructions are specified in the VDIV Interface Description, which
 this specification refers to by section and does not repeat.
 
 This specification describes the design as the RTL in rtl/ implements it.
-The RTL freeze has not been declared. Figures that only a run can give are
+The RTL is frozen at commit ``09c6dd0``, the last change that a run or a
+review called for. A later change to rtl/ must name its reason, a report, a
+review finding or a failing test. Figures that only a run can give are
 recorded in runs/.
 
 The unit has two levels. The lane (``vdiv_lane``) is hardened once and placed
@@ -53,9 +55,9 @@ consumers.
 ---------
 
 The planned sizes are listed below. ``NUM_DIVIDERS`` (``vdiv_params.vh``) is
-planned at 4 and may be 3 to 5. It is set once, from the first synthesis, to
-the value that comes nearest 25,000 instances per lane, and is recorded in
-runs/synthesis_trial.rst. The synthesized sizes of both levels are recorded
+planned at 4 and may be 3 to 5. It was set once, from the first synthesis,
+to 4, the value whose lane comes nearest 25,000 cells (25,100), as
+runs/synthesis_trial.rst records. The synthesized sizes of both levels are recorded
 in runs/. The dividers make up most of a lane, and the writeback buffer
 (section 2.4) most of the top. The locked cell counts are synthesis ceilings
 that allow for the spread caused by synthesis settings alone. The instances
