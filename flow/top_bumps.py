@@ -7,8 +7,8 @@
 
 Bumps stand in a checkerboard of VDD and VSS at a 50 um pitch, the first
 25 um from the south-west corner of the die, as far as a whole pad fits. Each
-bump feeds its net at the points of that net's M9 straps under a 20 um pad:
-the pad's middle row and two rows 8 um to either side.
+bump feeds its net at the points of that net's M9 straps under a 20 um pad,
+in five rows 4 um apart across the pad.
 
     python3 flow/top_bumps.py DEF TOML
 """
@@ -19,7 +19,7 @@ import sys
 PITCH = 50.0
 FIRST = 25.0
 PAD = 20.0
-ROWS_ACROSS_PAD = (-8.0, 0.0, 8.0)
+ROWS_ACROSS_PAD = (-8.0, -4.0, 0.0, 4.0, 8.0)
 LAYER = "M9"
 
 BEGIN = "# Bumps, written by flow/top_bumps.py from the die size and the M9 straps"

@@ -391,10 +391,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails, straps and meshes
 # ----------------------------------------------------------------------------
 
-# M8 and M9 repeat four times within the bump pitch, so that a pad of 20 um
-# over any bump covers straps of both supplies.
+# M8 and M9 repeat eight times within the bump pitch, so that a pad of 20 um
+# over any bump covers at least two straps of its own supply. At four
+# repeats the static drop read 4.2% on VDD, whose pads covered one strap.
 set bump_pitch   50.0
-set mesh_pitch   [expr {$bump_pitch / 4}]
+set mesh_pitch   [expr {$bump_pitch / 8}]
 set mesh_width   1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 
