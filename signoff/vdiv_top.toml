@@ -52,10 +52,10 @@ sdc  = ["constraints/vdiv_top_bist.sdc"]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan chains are stitched after placement; the function is compared with shift off"
+reason = "the scan chains are stitched after placement, and the top's flops now stand between scan_in and the first lane; the function is compared with shift off, where a lane's scan inputs are not selected by any flop"
 
 # ----------------------------------------------------------------------------
 # Coverage
