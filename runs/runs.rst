@@ -21,11 +21,15 @@ top_place_1        top    placement    -0.822      -18.457     --        --     
 lane_route_1       lane   route        +0.109      0           0.004     0         0      10,008
 lane_route_2       lane   route        +0.108      0           0.0065    0         0      10,008
 top_route_1        top    route        -0.003      -0.003      +0.009    0         120    114,111
+signoff_lane_2     lane   sign-off     +0.127      0           +0.007    0         0      10,008
+signoff_top_1      top    sign-off     0.000       0           +0.009    0         0      114,111
+top_route_2        top    route        0.000       0           +0.009    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
-The top's worst slack in ``top_place_1`` lies on the scan path through the
-lanes' lockup latches, which exists only while the chains are unstitched.
-Its worst functional path has -0.036 ns.
+Slack is sign-off's where a run of its ``slack`` check exists, and the
+flow's own otherwise. The top's worst slack in ``top_place_1`` lies on the
+scan path through the lanes' lockup latches, which exists only while the
+chains are unstitched. Its worst functional path has -0.036 ns.
 
 The router violations of ``top_route_1`` lie on the lanes' north edge, where
 the routed lane's abstract covers its own M5 pins with an obstruction.
