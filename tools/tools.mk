@@ -32,6 +32,9 @@ SIM   := $(POPPY) sim
 # Repair on extracted wires after detailed routing, sourced by route stages
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 
+# Hold repair pads no end that already meets its margin
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Gate netlists run without delays, on the pinned thread count
 SIM_NETLIST := $(SIM) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify
 EQUIV := $(EQCHECK)
