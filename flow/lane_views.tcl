@@ -105,6 +105,38 @@ proc open_pin_row {file_name layer} {
     puts "open_pin_row: $layer obstructions cut back to y = $row_bottom um"
 }
 
+# ----------------------------------------------------------------------------
+# Lower layers closed
+# ----------------------------------------------------------------------------
+
+# The merged obstructions stop at the lane's last wire, one M4 track short of
+# its north edge. The top then ran M4 on that track and dropped a V4 onto a
+# pin 24 nm from the lane's own V4 on the same pin (V4.S.1-2-3). The top
+# never needs M1 to M4 over a lane, so each is closed over the whole outline,
+# and the top reaches the pins on M5 from outside the edge.
+proc close_lower_layers {file_name layers} {
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+
+    if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+        error "close_lower_layers: no SIZE in $file_name"
+    }
+    set rectangles ""
+    foreach layer $layers {
+        append rectangles "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+    }
+    if {[regsub {\n(\s*OBS\s*\n)} $text "\n\\1$rectangles" text] != 1} {
+        error "close_lower_layers: no single OBS section in $file_name"
+    }
+
+    set channel [open $file_name w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "close_lower_layers: [join $layers {, }] closed over $width x $height um"
+}
+
 if {[info exists ::env(ABSTRACT)]} {
     open_pin_row $::env(ABSTRACT) M5
+    close_lower_layers $::env(ABSTRACT) {M1 M2 M3 M4}
 }
