@@ -170,12 +170,12 @@ $(TOP)/4_cts.sum: $(TOP)/3_place.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_cts.t
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call layout,flow/top_cts.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(TOP)/5_1_global_route.sum: $(TOP)/4_cts.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_global_route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/5_1_global_route.sum: $(TOP)/4_cts.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_global_route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) $(TOOLS_MK) FORCE
 	$(stamp)
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sum
 	$(call layout,flow/top_global_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_route.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_route.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) $(TOOLS_MK) FORCE
 	$(stamp)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call layout,flow/top_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
@@ -258,6 +258,14 @@ top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
 top-final-picture: $(TOP)/6_final.png
 top:               top-gds top-final-picture
+
+# Hold cells of the routed top by start and end group
+.PHONY: top-hold-report
+top-hold-report: $(TOP)/6_final.odb flow/report_hold_cells.tcl
+	BUILD_DIR=$(TOP) DATABASE=$(TOP)/6_final.odb CORNERS_SCRIPT=top_corners.tcl SDC_FILE=$(TOP_SDC) \
+	    LANE_DIR=$(LANE) REPORT=$(TOP)/reports/hold_cells.rpt $(PNR) flow/report_hold_cells.tcl \
+	    > $(TOP)/logs/hold_cells.log 2>&1 || { tail -20 $(TOP)/logs/hold_cells.log; exit 1; }
+	cat $(TOP)/reports/hold_cells.rpt
 
 .PHONY: place layout all-levels ci-place clean-layout
 place: lane-place top-place

@@ -13,3 +13,13 @@ set reg_clk_in_phase  0
 # requirement.
 
 source [file join [file dirname [info script]] vdiv_top.sdc]
+
+# ----------------------------------------------------------------------------
+# scan_en at the functional period
+# ----------------------------------------------------------------------------
+
+# scan_en changes only in shift, where the modes time it at 10 ns with a 3 ns
+# budget. At the functional period its 30% budget would leave 875 ps to cross
+# the die, so repair would chase a bound that no mode has. Here it gets the
+# whole functional period, still far inside the shift requirement.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]

@@ -53,6 +53,26 @@ proc set_top_wires {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
+# Guard bands
+# ----------------------------------------------------------------------------
+
+# Every repair closes to these margins (ps), so that the small differences
+# between the flow's extraction and sign-off's, and between the flow's
+# constraints and the modes', never decide a verdict. Extraction differed by
+# 4.6 ps in setup and 1.2 ps in hold (top_route_2 against signoff_top_1),
+# and the functional mode's case analysis moves the port budgets' reference
+# by some 5 ps. Hold repair pads only the ends that miss the guard, since
+# padding the ends that just meet it took 2,400 cells on the routed top.
+set setup_guard 20
+set hold_guard  10
+
+# Options of the hold repair that the tool set adds for that rule
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+}
+
+# ----------------------------------------------------------------------------
 # Grant root
 # ----------------------------------------------------------------------------
 
@@ -78,4 +98,56 @@ proc keep_grant_root {} {
         $net setDoNotTouch 1
     }
     puts "grant: [llength $nets] nets kept: [lmap net $nets {$net getName}]"
+}
+
+# ----------------------------------------------------------------------------
+# Grant cone
+# ----------------------------------------------------------------------------
+
+# Hold cells anywhere on the grant's way to the buffer's muxes delay every
+# register behind them. While hold is repaired, the nets of the grant's
+# fan-out cone are kept, except those that reach a register or a lane pin,
+# so hold cells go onto the data side of the muxes or next to the register.
+proc grant_cone_nets {} {
+    set block [ord::get_db_block]
+    set queue [list [$block findNet wb_gnt]]
+    set seen [dict create]
+    set cone {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set name [$net getName]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set reaches_end 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                set reaches_end 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        if {!$reaches_end} {
+            lappend cone $net
+        }
+    }
+    return $cone
+}
+
+proc keep_grant_cone {keep} {
+    set cone [grant_cone_nets]
+    foreach net $cone {
+        $net setDoNotTouch $keep
+    }
+    puts "grant: [llength $cone] nets of the grant's cone [expr {$keep ? {kept} : {released}}]"
 }

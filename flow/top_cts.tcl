@@ -111,7 +111,7 @@ report_clock_skew -hold -digits 1 >> $reports/4_cts_latency.rpt
 
 keep_grant_root
 repair_design
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
 
 detailed_placement
 optimize_mirroring

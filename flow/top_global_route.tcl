@@ -80,12 +80,20 @@ puts "grt: $delayed crossing registers delayed"
 keep_grant_root
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
 
 # Hold buffers may use the kit's delay cells, which the general bar on
-# fractional drives takes away.
+# fractional drives takes away. The grant's cone is kept meanwhile, so that
+# the grant's short paths to the nearest registers are mended next to those
+# registers and not on the branches that also reach the far ones. The
+# estimates put the clock some 25% later than extraction does, and so
+# overstate hold, so only ends that miss are mended here and the guard band
+# is left to the routed repair.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+keep_grant_cone 1
+repair_timing -hold -hold_margin 0 -setup_margin $setup_guard {*}$hold_repair_args
+keep_grant_cone 0
+keep_grant_root
 set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 

@@ -30,18 +30,22 @@ detailed_route \
 # ============================================================================
 
 # The router's own repair on extracted wires comes as a hook of the tool
-# set. A setup margin of 5 ps covers the difference between the flow's
-# extraction and sign-off's on the grant paths.
+# set, with the flow's guard bands. The grant's cone is kept, as at global
+# route, so that no hold cell lands on the grant's shared branches.
 set_dont_use $dont_use_cells
 set repair_rounds       2
-set repair_setup_margin 5
-set repair_hold_margin  5
+set repair_setup_margin $setup_guard
+set repair_hold_margin  $hold_guard
+set repair_hold_args    $hold_repair_args
 set repair_rc_rules     $platform/rcx_patterns.rules
 set repair_top_layer    M7
 if {![info exists ::env(ROUTE_REPAIR_HOOK)]} {
     error "top_route.tcl: ROUTE_REPAIR_HOOK names no repair on extracted wires"
 }
+keep_grant_cone 1
 source $::env(ROUTE_REPAIR_HOOK)
+keep_grant_cone 0
+keep_grant_root
 
 global_connect
 check_supplies {VDD VSS} routed
