@@ -469,6 +469,55 @@ sim-netlists:
 	test $$failed -eq 0
 
 # ============================================================================
+# Release run
+# ============================================================================
+
+# make signoff builds both levels to GDS, runs the sign-off command whole on
+# the lane and then on the top, each into its own folder, and then the
+# project's own scripts on the final netlists and layouts. A level counts as
+# passed only on SIGNOFF PASS. Every step runs, and the last line counts the
+# steps passed and failed. SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists flat-timing \
+                 check-layout-lane check-layout-top check-handoff
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== $$step failed"; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	test $$failed -eq 0
+
+signoff-layout:
+	$(MAKE) --no-print-directory layout
+
+# The verdict is the command's last line.
+signoff-lane signoff-top: signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/vdiv_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/vdiv_$* 2>&1 | tee $(SIGNOFF_OUT)/vdiv_$*.log || true
+	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*: $$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+
+# The chain orders and BIST map in handoff/ are regenerated from the final
+# layouts and must equal the committed ones.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+check-handoff:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
+	    --out $(HANDOFF_CHECK)
+	diff -r handoff $(HANDOFF_CHECK)
+
+# ============================================================================
 # Flat timing and layout checks
 # ============================================================================
 

@@ -99,11 +99,16 @@ def top_chains(path):
             chain = int(header.group(1))
             position = 0
             continue
+        # The summary table below the chains ends the listing.
+        if re.match(r"^chain\s+top flops", line):
+            break
         fields = line.split()
         if not fields or fields[0] == "kind":
             continue
         if chain is None or len(fields) < 4:
             fail(f"{path}: line '{line}' lies outside a chain or is short")
+        if fields[0] not in ("port", "latch", "flop", "lane"):
+            fail(f"{path}: line '{line}' names no port, latch, flop or lane")
         position += 1
         rows.append((chain, position, fields[0], fields[1].replace("\\", "")))
     if {row[0] for row in rows} != set(range(8)):
