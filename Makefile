@@ -594,13 +594,75 @@ handoff: $(LANE)/6_final.def $(TOP)/6_final.def flow/handoff.py
 	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out handoff
 
-handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEWS)
+HANDOFF_TAGS      := ss tt ff
+HANDOFF_LANE_SPEF := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_lane_$(tag).spef)
+HANDOFF_TOP_SPEF  := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_top_$(tag).spef)
+LANE_VIEW_FILES   := $(LANE)/vdiv_lane.lef $(foreach tag,$(HANDOFF_TAGS),$(LANE)/vdiv_lane_$(tag).lib)
+TOP_VIEW_FILES    := $(TOP)/vdiv_top.lef $(foreach tag,$(HANDOFF_TAGS),$(TOP)/vdiv_top_$(tag).lib)
+
+# Parasitics of each level's final database, one file a corner
+define parasitics
+	@mkdir -p $(HANDOFF_VIEWS)
+	BUILD_DIR=$(1) CORNER_TAGS="$(HANDOFF_TAGS)" SPEF_STEM=$(HANDOFF_VIEWS)/$(2) \
+	    $(PNR) flow/parasitics.tcl > $(1)/logs/parasitics.log 2>&1 \
+	    || { tail -20 $(1)/logs/parasitics.log; exit 1; }
+endef
+
+$(LANE)/parasitics.sum: $(LANE)/6_final.odb flow/parasitics.tcl FORCE
+	$(stamp)
+$(HANDOFF_LANE_SPEF) &: $(LANE)/parasitics.sum
+	$(call parasitics,$(LANE),vdiv_lane)
+
+$(TOP)/parasitics.sum: $(TOP)/6_final.odb flow/parasitics.tcl FORCE
+	$(stamp)
+$(HANDOFF_TOP_SPEF) &: $(TOP)/parasitics.sum
+	$(call parasitics,$(TOP),vdiv_top)
+
+# The top's abstract, and its models in the functional mode, each corner's
+# from a session of its own with the lanes' view of that corner
+TOP_CORNER_TAGS := slow:ss typical:tt fast:ff
+TOP_VIEW_SDC    := constraints/vdiv_top_func.sdc
+
+$(TOP)/views.sum: $(TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) flow/top_views.tcl \
+                  flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc FORCE
+	$(stamp)
+$(TOP_VIEW_FILES) &: $(TOP)/views.sum
+	for pair in $(TOP_CORNER_TAGS); do \
+	    corner=$${pair%:*}; tag=$${pair#*:}; \
+	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(TOP)/vdiv_top.lef); \
+	    env BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FILE=$(TOP_VIEW_SDC) CORNER=$$corner CORNER_TAG=$$tag \
+	        SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_$$tag.spef $$abstract \
+	        $(PNR) flow/top_views.tcl > $(TOP)/logs/top_views_$$tag.log 2>&1 \
+	        || { tail -20 $(TOP)/logs/top_views_$$tag.log; exit 1; }; \
+	done
+
+# The constraints of every mode, with the budgets' reference pins resolved
+# on the final databases at SS
+HANDOFF_MODES    := func shift capture bist
+HANDOFF_LANE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/vdiv_lane_$(mode).sdc)
+HANDOFF_TOP_SDC  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/vdiv_top_$(mode).sdc)
+
+$(HANDOFF_LANE_SDC): $(HANDOFF_VIEWS)/vdiv_lane_%.sdc: constraints/vdiv_lane_%.sdc constraints/vdiv_lane.sdc \
+                     $(HANDOFF_LANE_SPEF) flow/mode_sdc.tcl
+	BUILD_DIR=$(LANE) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_lane_ss.spef SDC_FILE=$< SDC_OUT=$@ \
+	    $(PNR) flow/mode_sdc.tcl > $(LANE)/logs/mode_sdc_$*.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/mode_sdc_$*.log; exit 1; }
+
+$(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc constraints/vdiv_top.sdc \
+                    $(HANDOFF_TOP_SPEF) $(LANE)/vdiv_lane_ss.lib flow/mode_sdc.tcl
+	BUILD_DIR=$(TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
+	    LANE_VIEW=$(LANE)/vdiv_lane_ss.lib \
+	    $(PNR) flow/mode_sdc.tcl > $(TOP)/logs/mode_sdc_$*.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/mode_sdc_$*.log; exit 1; }
+
+handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
+               $(HANDOFF_LANE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 	mkdir -p $(HANDOFF_VIEWS)
 	cp $(LANE)/6_final.gds $(HANDOFF_VIEWS)/vdiv_lane.gds
 	cp $(LANE)/6_final.v $(HANDOFF_VIEWS)/vdiv_lane.v
-	cp $(LANE)/6_final.spef $(HANDOFF_VIEWS)/vdiv_lane.spef
-	cp $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib $(HANDOFF_VIEWS)/
+	cp $(LANE_VIEW_FILES) $(HANDOFF_VIEWS)/
 	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
 	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
-	cp constraints/vdiv_lane*.sdc constraints/vdiv_top*.sdc handoff/*.csv $(HANDOFF_VIEWS)/
+	cp $(TOP_VIEW_FILES) $(HANDOFF_VIEWS)/
+	cp handoff/*.csv $(HANDOFF_VIEWS)/
 	ls -l $(HANDOFF_VIEWS)
