@@ -180,7 +180,26 @@ $(TOP)/5_2_route.sum: $(TOP)/5_1_global_route.odb $(LANE_VIEWS) $(LANE_TIMING) f
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 	$(call layout,flow/top_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(TOP)/6_final.sum: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+# ECO on the routed top, one mode after another, each in its own constraints
+TOP_ECO_MODES     := shift func capture bist
+TOP_MODE_SDC      := $(foreach mode,$(TOP_ECO_MODES),constraints/vdiv_top_$(mode).sdc)
+
+$(TOP)/5_3_eco.sum: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_eco.tcl $(ROUTE_REPAIR_HOOK) \
+                    $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(TOP_MODE_SDC) $(COMMON) $(TOOLS_MK) FORCE
+	$(stamp)
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sum
+	@input=$(TOP)/5_2_route.odb; \
+	for mode in $(TOP_ECO_MODES); do \
+	    BUILD_DIR=$(@D) MODE=$$mode ECO_IN=$$input ECO_OUT=$(@D)/5_3_eco_$$mode.odb \
+	    SDC_FILE=constraints/vdiv_top_$$mode.sdc LANE_DIR=$(LANE) \
+	        $(PNR) flow/top_eco.tcl > $(@D)/logs/top_eco_$$mode.log 2>&1 \
+	        || { tail -20 $(@D)/logs/top_eco_$$mode.log; exit 1; }; \
+	    cat $(@D)/reports/5_3_eco_$$mode.rpt; \
+	    input=$(@D)/5_3_eco_$$mode.odb; \
+	done; \
+	cp $$input $@
+
+$(TOP)/6_final.sum: $(TOP)/5_3_eco.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
 	$(call layout,flow/top_final.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
@@ -244,7 +263,7 @@ lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png
 lane:              lane-final lane-timing lane-gds lane-views
 
 .PHONY: top-floorplan top-scan top-global-place top-stitch top-place top-cts top-global-route
-.PHONY: top-route top-final top-gds top-picture top-final-picture top
+.PHONY: top-route top-eco top-final top-gds top-picture top-final-picture top
 top-floorplan:     $(TOP)/1_floorplan.odb
 top-scan:          $(TOP)/2_scan.odb
 top-global-place:  $(TOP)/3_1_global_place.odb
@@ -253,6 +272,7 @@ top-place:         $(TOP)/3_place.odb
 top-cts:           $(TOP)/4_cts.odb
 top-global-route:  $(TOP)/5_1_global_route.odb
 top-route:         $(TOP)/5_2_route.odb
+top-eco:           $(TOP)/5_3_eco.odb
 top-final:         $(TOP)/6_final.odb
 top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
