@@ -78,9 +78,18 @@ V4 pin-row markers, probe of 8 rows      3               0
 Functional setup, flow (ps)              -4.6            +13.8
 Functional hold, flow (ps)               +10.2           +10.1
 Sign-off slack checks passed             84 of 84        84 of 84
+Sign-off setup, worst mode, SS (ps)      0.0             +14.9
+Sign-off hold, worst mode, FF (ps)       +9              +4.0
 Hold buffers                             2,972           1,129
 Instances                                92,457          90,464
 =======================================  ==============  ==============
+
+Sign-off's figures come from the ``timing`` checks of ``top_timing4``. Its
+worst setup lies on the paths from ``scan_in`` into the entry lockup latches
+in the functional, capture and BIST modes, and its worst hold on the
+register port's request crossing from reg_clk to clk in shift at FF. Sign-off reads hold 4.8 ps below the flow's extraction
+in the functional mode (+5.3 against +10.1 ps), which the 10 ps guard band
+covers.
 
 The hold buffers of the rebuilt top are listed below by start and end group
 (``make top-hold-report``). Before, the same groups held 1,458 operand cells,
