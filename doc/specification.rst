@@ -54,23 +54,62 @@ consumers.
 1.1 Sizes
 ---------
 
-The planned sizes are listed below. ``NUM_DIVIDERS`` (``vdiv_params.vh``) is
-planned at 4 and may be 3 to 5. It was set once, from the first synthesis,
-to 4, the value whose lane comes nearest 25,000 cells (25,100), as
-runs/synthesis_trial.rst records. The synthesized sizes of both levels are recorded
-in runs/. The dividers make up most of a lane, and the writeback buffer
-(section 2.4) most of the top. The locked cell counts are synthesis ceilings
-that allow for the spread caused by synthesis settings alone. The instances
-as placed are measured against the planned sizes by the project's instance
-count script.
+An instance is a standard cell of the layout. Taps, end caps, clock buffers
+and the buffers and delay cells of setup and hold repair are instances, and
+fill and decap cells are not. Macros are counted apart, three banks in each
+lane and eight lanes in the top, and the top's own instances leave its lanes
+out. Every size in this specification is counted this way, from the routed
+DEF by master name.
 
-============  =================  ===========================  ============
-Level         Planned instances  Macros                       Cell ceiling
-============  =================  ===========================  ============
-vdiv_lane     25,000 each        3 ``fakeregfile_128x64``     50,000
-vdiv_top      12,000 own         8 lanes                      24,000
-Unit          212,000            24                           not locked
-============  =================  ===========================  ============
+``NUM_DIVIDERS`` (``vdiv_params.vh``) is 4. It may be 3 to 5 and was set
+once, from the first synthesis, to the value whose lane comes nearest the
+estimate of 25,000 logic cells (25,100 with 4, run ``synthesis_trial``). The
+requirement's estimates counted logic alone, and the plan is corrected to the
+layout as listed below.
+
+=========  ========  ========  ========  ============================  ========
+Level      Estimate  Plan      Measured  Source                        Macros
+=========  ========  ========  ========  ============================  ========
+vdiv_lane  25,000    30,000    29,982    ``lane_route_2``              3 banks
+vdiv_top   12,000    25,000    24,865    ``top_route_3``               8 lanes
+Unit       212,000   265,000   264,721   8 lanes and the top           24 banks
+=========  ========  ========  ========  ============================  ========
+
+The measured sizes are made up as listed below, from the same builds. Repair
+also removes and merges cells of the synthesized netlist, so the last but
+one row is a net figure.
+
+===============================================  ========  ========
+Instances                                        Lane      Top
+===============================================  ========  ========
+Logic cells after synthesis                      25,100    15,331
+Taps and end caps                                1,556     2,395
+Clock tree buffers and delay cells               333       198
+Hold repair cells                                2,127     1,129
+Port buffers, lockup latches and setup repair    866       5,812
+Total                                            29,982    24,865
+===============================================  ========  ========
+
+The lane's logic meets its estimate. Layout adds the taps, the clock tree,
+the hold cells at FF and some hundreds of repair buffers, 19% in all, so the
+plan is 30,000.
+
+The top's estimate of 12,000 did not allow for the depth of the writeback
+buffer. Six entries of 529 bits are needed to cover the drain round trip
+(section 2.4), so that a grant in every cycle moves a group in every cycle.
+Their 3,174 flops are three quarters of the top's 4,292, and synthesis gives
+15,331 cells. Layout then adds the taps of the north strip and the west
+column, a buffer at nearly every one of the 1,751 port bits, and the hold
+cells. Most hold cells (636 of 1,129 in run ``top_route_3``) lie on the
+operand feed-through, where the lanes' input registers take their clock
+through a branch of their own. The plan is 25,000, and the unit's is
+8 x 30,000 + 25,000 = 265,000 instances with 24 banks.
+
+The instance count holds each level to at most 5% over its plan, which is
+31,500 for the lane, 26,250 for the top and 278,250 for the unit. Sign-off's
+locked cell settings (50,000 for the lane and 24,000 for the top) bound the
+synthesized netlist alone and allow for the spread caused by synthesis
+settings.
 
 2 Top
 =====
@@ -653,76 +692,331 @@ Fail bit  Lane  Bank         Instance
 9 Floorplan and Power Grid
 ==========================
 
-9.1 Lane
---------
+The floorplan scripts compute both outlines, the lane's from its synthesized
+netlist and the top's from the lane's abstract. Figures in this section come
+from the lane of ``lane_route_2`` and the top of ``top_route_3`` where no run
+is named. The first outlines of the plan (62 x 124 um for the lane and about
+621 x 150 um for the top) followed from the planned sizes and are superseded.
 
-The lane is twice as tall as wide. Its first outline is 62 x 124 um. The
-outline is set from the first synthesis at 52% utilization (standard cells,
-taps and macros over the core area) and recorded in runs/. All ports lie on
-the north edge.
+9.1 Lane outline
+----------------
 
-The three macros stand in a column along the west edge, mirrored about the
-vertical axis (MY) so that their pins face east into the logic. The dividend
-and divisor banks are placed to the north and the result bank to the south.
-The dispatcher and the writeback arbiter sit beside the banks, and the
-dividers fill the east side, side by side from north to south.
+The lane is 70.74 x 141.48 um, twice as tall as wide. Its core is sized for
+52% utilization by the synthesized cells, the three banks and an estimate of
+the taps. Every flop is counted as the scan flop of its drive, because the
+scan stage swaps them after the floorplan. The core lies 4 rows (1.08 um)
+inside the outline on every side, so the width W solves
+(W - 2.16)(2W - 2.16) = A for the core area A that is needed. W is rounded up
+to a multiple of 0.27 um, the shortest length that holds whole sites
+(0.054 um) and whole rows (0.27 um). The derivation is listed below
+(``lane_route_2``, floorplan and final reports).
 
-The lane routes M1 to M6. A routing blockage on M6 covers its northern 40%,
-and the lane's M6 straps take at most 12% of the M6 tracks. The top then keeps at
-least 40% x 88% = 35.2% of the M6 tracks over each lane, above the third that
-it needs for its operand and writeback buses.
+=====================================  ====================
+Figure                                 Value
+=====================================  ====================
+Cell area, flops as scan flops         4,068.61 um2
+Bank area, 3 x 8.36 x 33.6 um          842.69 um2
+Tap and end cap estimate               50.73 um2
+Core area needed at 52%                9,542.4 um2
+Width from the area                    70.70 um
+Outline                                70.74 x 141.48 um
+Core                                   68.58 x 139.32 um
+Utilization at the floorplan           51.9%
+Utilization as routed, banks included  54.3%
+=====================================  ====================
 
-9.2 Top
--------
+The planned outline of 62 x 124 um would have held 4,000 um2 at 52%, short
+of the 4,962 um2 that the synthesized lane needs. Utilization rises after the
+floorplan by the clock tree and the repair cells.
 
-The top die is about 621 x 150 um. The lanes stand in a row along the south,
-with channels of 10 um between them (the specification's limit is 12 um). A
-north strip 20 um tall carries the operand feed-through, the writeback buffer
-slice above each lane, the group tracker and the BIST controller. A west
-column 40 um wide carries the sequencer and the wake-up logic near the west
-edge, and the register port, the TAP and the scan ends in its south part. The
-column, eight lanes of 62 um and seven channels take 606 um of the width, and
-a lane with the strip takes 144 um of the height. The rest is margin. The die
-follows the lane outline once that is set.
+9.2 Lane banks and placement
+----------------------------
 
-The top's pins are placed by edge as listed below.
+The three banks stand in a column along the west edge of the core, mirrored
+about the vertical axis (MY) so that their M4 pins face east into the logic.
+The dividend bank is placed to the north and the result bank to the south.
+The spare height of the core is shared equally above, between and below the
+banks (9.63 um each). Each bank is then lowered by whole rows until its pins
+lie on the M4 tracks, because the router cannot enter a pin between tracks.
+The placed banks are listed below (``lane_route_2``, routed DEF).
 
-=====  ===============================================  ======================
-Edge   Ports                                            Placement
-=====  ===============================================  ======================
-North  ``opnd_*``, ``wb_*``                             Data above their lane,
-                                                        in bit order. Control
-                                                        and ``wb_gnt`` at the
-                                                        centre
-West   ``issue_*``, ``wake_*``, ``clk``, ``rst_n``      Near the sequencer
-South  ``reg_*``, ``tck``, ``tms``, ``tdi``, ``tdo``,   West column
-       ``trst_n``, ``scan_*``
-=====  ===============================================  ======================
+========  ======================================  ============  ===========
+Bank      Instance                                Origin (um)   Orientation
+========  ======================================  ============  ===========
+Dividend  ``u_dividend_collar/u_bank/u_macro``    1.08, 95.04   MY
+Divisor   ``u_divisor_collar/u_bank/u_macro``     1.08, 49.68   MY
+Result    ``u_result_collar/u_bank/u_macro``      1.08, 4.32    MY
+========  ======================================  ============  ===========
 
-Each lane's operand and ``drain_data`` pins lie under the top's pins of that
-lane, in bit order, so the buses run straight down.
+Taps (``TAPCELL_ASAP7_75t_R``) stand in a checkerboard at 25 um, and the same
+cell serves as the end cap of every row. A halo of 2 um keeps them and the
+rows' ends clear of the banks. The lane holds 1,556 taps and end caps.
 
-9.3 Clock tree
+No region or fence is set. The placer puts the collars, the dispatcher and
+the arbiter beside the banks, and the descriptor queue and the completion
+tracker along the north edge, near the pins. Each divider's registers gather
+in a band of their own east of the bank column, one above another, dividers
+2, 3, 0 and 1 from north to south (``lane_route_2``, median register positions).
+Signals and the clock route on M2 to M6, and M1 carries only the rails and
+the cell pins.
+
+9.3 Lane pins
+-------------
+
+All 304 signal pins lie on the north edge, on M5. From west to east they run
+in the order scan inputs, operand inputs, other inputs, outputs and scan
+outputs, each bus in bit order. They are spread evenly over the 1,429 M5
+tracks across the core's width, about 4.7 tracks (0.23 um) apart. The
+floorplan stops with an error if fewer than two tracks would separate them.
+The order and positions are delivered in the hand-off table
+``vdiv_lane_pins.csv``. The supply pins are the lane's M6 straps
+(section 9.8).
+
+9.4 Top outline
+---------------
+
+The top is 687.20 x 166.05 um. The eight lanes stand in a row along the
+south edge of the core, with the west column beside them and the north strip
+above them. Every lane starts on a multiple of 0.432 um, the least common
+multiple of the site width (0.054 um) and the M5 pitch (0.048 um), so that
+the lane's north pins and the top's pins above them share their M5 tracks.
+The lane pitch is the lane's width plus 10 um, rounded down to that step, and
+the west column is widened from 40 um until the first lane, one channel east
+of it, lands on the step. The derivation is listed below (``top_route_3``,
+floorplan report).
+
+============  ==========================================  ===================
+Figure        Rule                                        Value
+============  ==========================================  ===================
+Lane          Abstract of ``lane_route_2``                70.74 x 141.48 um
+Lane step     Site width and M5 pitch, common multiple    0.432 um
+Lane pitch    Lane width + 10 um, down to the step        80.352 um
+Channel       Lane pitch less the lane width              9.612 um
+West column   40 um, up until lane 0 is on the step       40.068 um
+North strip   20 um, up to whole rows of 0.27 um          20.25 um
+Margin        8 rows on every side                        2.16 um
+Core width    West column + 8 lane pitches                682.884 um
+Core height   Lane height + north strip                   161.73 um
+Outline       Core + 2 margins                            687.204 x 166.05 um
+============  ==========================================  ===================
+
+A channel of 9.612 um lies east of the west column and between every two
+lanes, within the limit of 12 um. Lane k is placed unrotated (R0) at
+x = 51.84 + 80.352k um and y = 2.16 um, so lane 7 ends at the east edge of
+the core. The planned die of about 621 x 150 um assumed the planned lane of
+62 x 124 um and channels of 10 um.
+
+9.5 Top areas
+-------------
+
+Rows exist only in the top's own areas. Beside the lanes they keep to the
+west column, so that no cell of the top lands in a channel, and above the
+lanes they start again after a halo of 2 um, at y = 145.80 um. No region is
+set for any block. Where the placer put the top's logic is listed below
+(``top_route_3``, routed DEF).
+
+============  ======================  ====================================
+Area          Size                    Contents
+============  ======================  ====================================
+North strip   682.884 x 20.25 um      Writeback buffer, group tracker,
+                                      issue logic at its west end, BIST
+                                      controller and broadcast stages, the
+                                      clock tree's branches to the lanes
+West column   40.068 x 141.48 um      Register port on both clocks, TAP,
+                                      scan entry and exit latches, the
+                                      delay cells of the register port
+                                      crossings
+============  ======================  ====================================
+
+The writeback buffer's data lies in 64-bit slices above the lanes that drain
+into them. 2,922 of its 3,072 data flops stand above their own lane.
+
+9.6 Top pins
+------------
+
+The top's pins are placed by edge as listed below. Each pin takes the free
+track nearest to its target and keeps one track clear on either side. The
+order and positions of every pin are delivered in the hand-off table
+``vdiv_top_pins.csv``.
+
+=====  =====  =====  ======================  ==============================
+Edge   Layer  Pins   Ports                   Placement
+=====  =====  =====  ======================  ==============================
+North  M5     1,621  ``opnd_*``, ``wb_*``    A port that feeds one lane pin
+                                             straight above that pin.
+                                             ``wb_data`` above the
+                                             ``drain_data`` pins of its
+                                             lane, ``wb_be`` above the
+                                             middle of its byte. Shared
+                                             ports from the centre
+                                             eastward, 4 tracks apart
+West   M4     34     ``wake_*``,             In this order from south to
+                     ``issue_*``,            north over the core's height,
+                     ``rst_n``, ``clk``      ``clk`` at the north end
+                                             beside the strip
+South  M5     96     ``scan_in``,            In this order from west to
+                     ``scan_en``, TAP,       east across the west column
+                     ``reg_*``,
+                     ``scan_out``
+=====  =====  =====  ======================  ==============================
+
+The shared ports, ``wb_gnt`` among them, sit at the centre of the north edge
+so that the grant's buffer tree to the eight buffer slices is balanced.
+
+9.7 Clock trees
+---------------
+
+The clock tree of each level is built by the clock tree tool within the
+bounds listed below. Clock wires are estimated on M5, where the trees are
+routed, because the platform's clock wire value is about three times as
+resistive.
+
+===============  ==========================  ==========================
+Setting          Lane                        Top
+===============  ==========================  ==========================
+Root buffer      ``BUFx12_ASAP7_75t_L``      ``BUFx16f_ASAP7_75t_L``
+Branch buffers   ``BUFx4``, ``BUFx6f``,      ``BUFx4``, ``BUFx6f``,
+                 ``BUFx8``, ``BUFx12``       ``BUFx8``, ``BUFx12f``
+Skew bound       30 ps                       30 ps
+Slew bound       Not set                     60 ps
+Wire estimate    M5                          M5
+===============  ==========================  ==========================
+
+In the lane the clock pins of the banks are taken off while the tree is
+built, because the tool would give them a branch of their own, clocked well
+ahead of the registers. Each bank then gets a buffer of the nearest leaf's
+cell on the net that feeds that leaf's parent, so it takes its clock with the
+earliest registers. The lane's tree has 330 buffers for 5,581 sinks,
+besides the three bank buffers. Its insertion delay, which the lane's
+Liberty model gives as ``max_clock_tree_path``, is 185 to 230 ps at SS over
+the range of input slew (91 to 113 ps at FF for the early arrival).
+Sign-off measured 0.186 ns of insertion delay and 0.021 ns of skew (run
+``signoff_lane_2``), within the 250 ps of section 10.4.
+
+In the top each lane's ``clk`` pin is a sink of the ``clk`` tree that
+carries the lane's insertion delay. The tree therefore reaches the lane pins
+early by that delay, and the top's registers are balanced against the lanes'
+flops. The lanes' clock pins lie on their north edges, so the branches to
+them stay in the north strip. ``reg_clk`` and ``tck`` get small trees of the
+same cells in the west column. The trees are listed below (``top_route_3``),
+the eight lanes among the sinks of ``clk``.
+
+=============  ======  =======
+Clock          Sinks   Buffers
+=============  ======  =======
+``clk``        4,218   163
+``reg_clk``    64      13
+``tck``        76      16
+=============  ======  =======
+
+In shift the tester drives ``clk`` and ``reg_clk`` in phase, and the register
+port's crossings are then timed as synchronous paths. The ``reg_clk`` tree
+would clock its flops about 470 ps ahead of the ``clk`` registers, so delay
+cells (``HB4xp67_ASAP7_75t_L``) are put at its root until its mean late
+arrival at SS lies within 20 ps of that of ``clk``. Six cells were needed.
+
+The arrivals of ``clk`` in the routed top are listed below (``top_route_3``, final summary), late at SS and early at FF, without the
+lanes' own trees. The lane's insertion delay, added to the arrival at its
+pin, brings its flops to about the arrival of the top's registers.
+
+=======================  ===================  ===================
+Point                    Late, SS (ps)        Early, FF (ps)
+=======================  ===================  ===================
+Top registers            468.0 to 509.7       264.1 to 280.9
+``u_lane0/clk``          324.0                188.6
+``u_lane1/clk``          322.9                187.5
+``u_lane2/clk``          299.2                170.5
+``u_lane3/clk``          299.1                170.4
+``u_lane4/clk``          304.8                175.7
+``u_lane5/clk``          304.5                175.5
+``u_lane6/clk``          309.3                178.9
+``u_lane7/clk``          310.0                179.6
+=======================  ===================  ===================
+
+9.8 Power grid
 --------------
 
-The clock enters on the west edge and runs east along the north strip as a
-balanced trunk, which drops to each lane's clock pin. The top's registers
-get the lane's insertion delay as extra latency, so that paths between the top
-and the lanes see balanced clocks. ``reg_clk`` and ``tck`` have small trees in
-the south of the west column.
+The lane's grid has M1 and M2 rails, M5 straps that join them to its M6
+straps, and the M6 straps, which are also its supply pins. Dense M5 straps
+over each bank join the bank's M4 rails to the M6 straps above it. The top's
+grid has the same rails in its rows, M5 and M6 straps in its own areas, M7
+straps over the whole die that join each lane's M6 straps, and M8 and M9
+meshes, which carry power only. The straps are listed below
+(``lane_route_2``, ``top_route_3``).
 
-9.4 Power grid
---------------
+=====  ======  ==========  ============  ==========  =======================
+Level  Layer   Width (um)  Spacing (um)  Pitch (um)  Where
+=====  ======  ==========  ============  ==========  =======================
+Lane   M1, M2  0.018       --            0.27        Rails along the rows
+Lane   M5      0.12        0.072         5.4         Whole lane
+Lane   M5      0.12        0.072         1.08        Over each bank
+Lane   M6      0.288       0.096         8.192       Whole lane, supply pins
+Top    M1, M2  0.018       --            0.27        Rails along the rows
+Top    M5      0.12        0.072         5.4         Top's own areas
+Top    M6      0.288       0.096         5.4         Top's own areas
+Top    M7      0.544       0.256         5.4         Whole die
+Top    M8      1.6         1.525         6.25        Whole die
+Top    M9      1.6         1.525         6.25        Whole die, supply pins
+=====  ======  ==========  ============  ==========  =======================
 
-The top routes signals up to M7, and M8 and M9 carry power only. The grid has
-M1 and M2 rails, M5 and M6 straps in the top's areas outside the lanes, M7 straps over the
-whole die that join each lane's M6 straps, and M8 and M9 meshes. The meshes are
-fed from bumps in a 50 um checkerboard of VDD and VSS, aligned at 25 um from
-the south-west corner of the die, which gives 3 rows of 12 bumps. Each bump is
-modelled as the points of the M9 straps under a 20 um pad.
+Each pitch holds one VDD and one VSS strap. The top's M5 and M6 straps are
+kept out of the lanes and their 2 um halos by blockages that are removed once
+the grid is built, so the top's buses can use the lanes' free M6 tracks. M7
+meets each lane's M6 straps with vias at a cut pitch of 0.34 x 0.08 um.
 
-The lane has M1 and M2 rails, M5 straps that join them to its M6 straps, and
-the M6 straps, which are also its supply pins.
+The lane's M6 pitch follows from the M6 share. A strap pair closes every M6
+track (pitch 0.064 um) whose wire would come closer than the 0.072 um that a
+strap this wide asks, 14 tracks in all, and 8.192 um keeps the pairs to 10.9%
+of the lane's M6 tracks. A routing blockage keeps the lane's own signals off
+M6 above y = 84.888 um, its northern 40%. The top therefore keeps 800 of the
+lane's 2,211 M6 tracks (36.2%, counted on the routed lane's DEF), above the
+third that its operand and writeback buses need.
+
+M7 carries each lane's current from the lane's own straps to the mesh. It
+stands at 5.4 um, half its first pitch, which doubles the vias into each
+lane's straps (run ``top_route_2``). The kit's M7 pitch is 0.064 um, so each
+5.4 um holds 84.4 tracks, of which the pair's 1.088 um of metal covers 17
+(20.1%). With the 0.072 um that a signal wire keeps from a strap this wide,
+the straps close 2,826 of the die's 10,738 M7 tracks (26.3%, counted on the
+top's floorplan DEF), and the top's signals keep about three quarters of M7.
+
+The M8 and M9 meshes repeat eight times within the 50 um bump pitch, so that
+a pad of 20 um over any bump covers three straps of its own supply. The
+bumps are listed below (run ``top_route_2``).
+
+======================  ================================================
+Figure                  Value
+======================  ================================================
+Pattern                 Checkerboard, VDD where row + column is even
+Pitch                   50 um
+First bump              25 um from the south-west corner of the die
+Bumps                   14 columns x 3 rows, 21 VDD and 21 VSS
+Pad                     20 um, as far as a whole pad fits on the die
+Feed rows               5 across each pad, 4 um apart
+Feed points             315 for VDD and 315 for VSS
+======================  ================================================
+
+Each bump feeds its net at the points where its rows cross the net's M9
+straps under the pad.
+
+9.9 Static IR drop
+------------------
+
+The limit of 3% at 1.25 times the peak load is 2.4% at the peak load. It is
+shared as 1.8% for the top and 0.6% for each lane (section 10.5), since the
+drops of the two levels add. The measured drops are listed below. They rest
+on the assumed 3 mW for each bank and are estimates.
+
+=======  =======  ===============  ==================
+Level    Budget   Measured         Run
+=======  =======  ===============  ==================
+Lane     0.6%     0.29%            ``signoff_lane_2``
+Top      1.8%     1.66% VDD, VSS   ``top_route_2``
+Sum      2.4%     1.95%
+=======  =======  ===============  ==================
+
+Both figures are sign-off's. The rebuilt top of ``top_route_3`` keeps the
+grid of ``top_route_2``.
 
 10 Budgets
 ==========

@@ -39,13 +39,19 @@ SCAN_CHAINS        = 8
 LOCKUP_LATCHES     = 8
 MACROS_PER_LANE    = 3
 
-# The planned sizes are estimates made before synthesis. A quarter either
-# way is what three or five dividers instead of four can do to a lane at
-# most, and the same band is kept for the top and the unit.
-LANE_INSTANCES     = 25000
-TOP_INSTANCES      = 12000
-UNIT_INSTANCES     = 212000
+# Planned instances as placed, corrected from the measured design
+# (specification, section 1.1): standard cells with taps, clock and repair
+# buffers, without fill, decap or macros. The estimates before synthesis
+# are kept for the reports. A quarter either way bounds a placement, and a
+# routed level may not grow past its plan by more than 5%.
+LANE_INSTANCES     = 30000
+TOP_INSTANCES      = 25000
+UNIT_INSTANCES     = 265000
+LANE_ESTIMATE      = 25000
+TOP_ESTIMATE       = 12000
+UNIT_ESTIMATE      = 212000
 SIZE_TOLERANCE     = 0.25
+SIZE_GROWTH        = 0.05
 
 BANK_MASTER        = "fakeregfile_128x64"
 BANK_ROLES         = ("dividend", "divisor", "result")

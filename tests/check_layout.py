@@ -10,8 +10,9 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import (FILL_CELL, KIT_LEFS, LANE_COUNT, LANE_INSTANCES, LATCH, SCAN_CHAINS,
-                             SCAN_FLOP, SIZE_TOLERANCE, TAP_CELL, TOP_INSTANCES, UNIT_INSTANCES,
+from check_floorplan import (FILL_CELL, KIT_LEFS, LANE_COUNT, LANE_ESTIMATE, LANE_INSTANCES, LATCH,
+                             SCAN_CHAINS, SCAN_FLOP, SIZE_GROWTH, SIZE_TOLERANCE, TAP_CELL, TOP_ESTIMATE, TOP_INSTANCES,
+                             UNIT_ESTIMATE, UNIT_INSTANCES,
                              CheckError, Layout, Library, bus_base, count_instances, percent)
 
 # =============================================================================
@@ -308,10 +309,11 @@ def longest_link(found):
     return distance <= SCAN_LINK_LIMIT, figure, f"at most {SCAN_LINK_LIMIT:.0f} um"
 
 
-def plan(count, target, figure):
-    """Sizes are reported against the plan, and a miss is listed."""
-    passed = abs(count / target - 1.0) <= SIZE_TOLERANCE
-    return ("PASS" if passed else "MISS"), figure, f"{target:,} within {100 * SIZE_TOLERANCE:.0f} %"
+def plan(count, target, estimate, figure):
+    """Growth past the corrected plan fails, and so does a level far below it."""
+    passed = target * (1.0 - SIZE_TOLERANCE) <= count <= target * (1.0 + SIZE_GROWTH)
+    bounds = f"{target:,} + {100 * SIZE_GROWTH:.0f} % - {100 * SIZE_TOLERANCE:.0f} %"
+    return passed, f"{figure}, estimate {estimate:,}", bounds
 
 
 # -----------------------------------------------------------------------------
@@ -362,8 +364,9 @@ def lane_clock_insertion(context):
 
 @check("lane.instances", "lane")
 def lane_instances(context):
-    cells, taps, _, _ = count_instances(context.lane())
-    return plan(cells + taps, LANE_INSTANCES, f"{cells + taps:,} with {taps:,} taps")
+    cells, taps, _, macros = count_instances(context.lane())
+    count = cells - macros + taps
+    return plan(count, LANE_INSTANCES, LANE_ESTIMATE, f"{count:,} with {taps:,} taps")
 
 
 # -----------------------------------------------------------------------------
@@ -392,18 +395,21 @@ def top_scan_links(context):
 
 @check("top.instances", "top")
 def top_instances(context):
-    cells, taps, _, _ = count_instances(context.top(), skip_masters=lane_masters(context))
-    return plan(cells + taps, TOP_INSTANCES, f"{cells + taps:,} with {taps:,} taps")
+    cells, taps, _, macros = count_instances(context.top(), skip_masters=lane_masters(context))
+    count = cells - macros + taps
+    return plan(count, TOP_INSTANCES, TOP_ESTIMATE, f"{count:,} with {taps:,} taps")
 
 
 @check("unit.instances", "top")
 def unit_instances(context):
     lanes = [name for name in context.top().components if LANE_NAME.match(name)]
-    lane_cells, lane_taps, _, _ = count_instances(context.lane())
-    top_cells, top_taps, _, _ = count_instances(context.top(), skip_masters=lane_masters(context))
-    total = len(lanes) * (lane_cells + lane_taps) + top_cells + top_taps
-    figure = f"{total:,} = {len(lanes)} x {lane_cells + lane_taps:,} + {top_cells + top_taps:,}"
-    return plan(total, UNIT_INSTANCES, figure)
+    lane_cells, lane_taps, _, lane_macros = count_instances(context.lane())
+    top_cells, top_taps, _, top_macros = count_instances(context.top(), skip_masters=lane_masters(context))
+    lane_count = lane_cells - lane_macros + lane_taps
+    top_count = top_cells - top_macros + top_taps
+    total = len(lanes) * lane_count + top_count
+    figure = f"{total:,} = {len(lanes)} x {lane_count:,} + {top_count:,}"
+    return plan(total, UNIT_INSTANCES, UNIT_ESTIMATE, figure)
 
 
 # =============================================================================
