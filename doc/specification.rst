@@ -1031,6 +1031,16 @@ on LVT cells. The divider's placed timing is checked first, and the first
 placement of the lane found its worst register path in the final stage's
 residual addition (runs/lane_place_1.rst).
 
+Every repair of the top's layout closes to a guard band of 20 ps in setup
+and 10 ps in hold, on the flow's own extraction, so that the differences
+between that extraction and sign-off's never decide a verdict. They were
+4.6 ps in setup (``top_route_2``) and 4.8 ps in hold (``top_route_3``). The
+routed top is repaired once more in each mode's own constraints, because the
+flow's constraints leave the case analysis out and treat ``reg_clk`` as
+asynchronous, while in shift it runs in phase with ``clk``. Within a lane,
+hold reads a few ps worse in flat timing than in the lane's own sign-off, so
+the lane's own hold repair keeps a margin of 10 ps.
+
 10.2 Latency
 ------------
 

@@ -1,0 +1,426 @@
+.. ===========================================================================
+.. integration.rst -- VDIV datasheet for chip integration
+.. ===========================================================================
+
+==========================
+VDIV Integration Datasheet
+==========================
+
+1 Unit and Outline
+==================
+
+VDIV is the vector integer divide unit of one core, in ASAP7 at 800 MHz. The
+chip places it 64 times, once per core, as the hard block ``vdiv_top``. The
+top holds eight placements of the hardened lane ``vdiv_lane`` (``u_lane0`` to
+``u_lane7``) in a row along its south edge. The lane is signed off
+(``signoff_lane_2``). The top is not signed off yet, and its open items stand
+in signoff/pending.
+
+The outlines are listed below.
+
+==============  ================  ================
+Block           Outline (um)      Source
+==============  ================  ================
+``vdiv_top``    687.20 x 166.05   ``make top``
+``vdiv_lane``   70.74 x 141.48    ``lane_route_2``
+==============  ================  ================
+
+The lanes stand unrotated at y = 2.16 um, 80.352 um apart from x = 51.84 um
+(``make top``), with channels of 9.61 um between them (``top_route_2``).
+
+The pin orders are given in handoff/vdiv_top_pins.csv and
+handoff/vdiv_lane_pins.csv, one row per pin with its edge, its position
+along the edge, direction, layer and centre. Both are generated from the
+routed layouts (``make handoff``). The pins of the top are placed by edge
+and layer as listed below.
+
+=====  =====  =====  ==============================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  ==============================================================
+North  M5     1,621  ``opnd_*``, ``wb_*``
+West   M4     34     ``issue_*``, ``wake_*``, ``clk``, ``rst_n``
+South  M5     96     ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``tck``, ``tms``,
+                     ``tdi``, ``tdo``, ``trst_n``, ``scan_*``
+=====  =====  =====  ==============================================================
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the power mesh
+(section 3). The south pins lie between x = 2.36 and 42.01 um, under the west
+column that holds the register port and the TAP. Every one of the lane's 304
+pins lies on its north edge on M5, and its supply pins are its M6 straps.
+
+The vector register file abuts the north edge. The operand and writeback
+data of lane l lie above that lane in bit order. The top's
+``opnd_dividend[64l+b]`` and ``opnd_divisor[64l+b]`` stand at the same x as
+the lane's ``opnd_dividend[b]`` and ``opnd_divisor[b]``, and the top's
+``wb_data[64l+b]`` at the same x as the lane's ``drain_data[b]``, so the buses
+run straight down. ``wb_be[8l+j]`` lies above lane l as well. The control pins
+(``opnd_valid``, ``opnd_tag``, ``opnd_group``, ``wb_valid``, ``wb_tag``,
+``wb_group``) and ``wb_gnt`` stand at the centre of the edge, between
+x = 343.6 and 348.0 um.
+
+2 Hand-off Views
+================
+
+``make handoff-views`` collects the views of both levels in build/handoff/,
+each file named after its level, together with the hand-off tables of
+handoff/. The views are listed below. Both levels carry the same set.
+
+============  =========================  =================================================
+View          Corner or mode             Content
+============  =========================  =================================================
+GDS           --                         Final layout merged with the kit's cells. The
+                                         top's includes the lane's layout
+LEF           --                         Abstract of the outline, pins and obstructions
+Netlist       --                         Final Verilog netlist, with the scan chains as
+                                         routed
+SPEF          SS, TT and FF, one each    Parasitics of the final layout
+Liberty       SS, TT and FF, one each    Timing model of the block at its pins
+SDC           func, shift, capture,      Constraints of each mode as the timer read
+              bist                       them on the final database at SS
+============  =========================  =================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold one and the same extraction.
+
+Each Liberty model is written in a session of its own, with only its own
+corner loaded, at the functional clock period. The constraints' driving cell
+is left off the clock port. No model therefore carries another corner's
+clock-to-output delay or the delay of the driver. The top's models are
+written from its functional-mode constraints, each with the lane's model of
+the same corner, so they hold the functional mode only. The other modes are
+timed on the netlists and SPEF of both levels with the SDC of the mode, as
+flat timing does. The lane's models are written from its layout constraints, which
+carry no case analysis, so they keep the arcs of the scan and test inputs.
+
+The lane's abstract closes M1 to M4 over its whole outline, because the top
+never routes on them over a lane and reaches the lane's pins on M5 from
+outside the edge. It leaves the row of M5 pins open, and the northern 40% of
+M6 open apart from the lane's own M6 straps, for the top's operand and
+writeback buses. The top routes signals up to M7. M8 and M9 carry only its
+power mesh.
+
+The kit has no layout for the register-file macro, so the macro cells are
+empty in both GDS files (``lane_route_1``, ``top_route_1``). The SDC file of
+each mode is written from the mode's constraints of sign-off, read on the
+final database with its SS parasitics. The budgets' reference, which the
+constraints find as the register whose clock arrives at the mean, is written
+out as that register's clock pin, so the files need no procedure of the
+sign-off installation. At FF the mean may fall on another register a few ps
+away. The flow's own constraints (``*_flow.sdc``) serve synthesis and layout
+only and are not handed off.
+
+3 Supplies
+==========
+
+The unit has one supply, ``VDD``, and its ground ``VSS``. Power comes from
+bumps in a 50 um checkerboard of ``VDD`` and ``VSS``, the first 25 um from
+the south-west corner of the die. The die holds 42 bumps in 3 rows of 14, 21
+of each net (``make top-bumps``). Each bump is modelled as the points of its
+net's M9 straps under a 20 um pad, in five rows 4 um apart, which gives 315
+feed points for each net (``top_route_2``). The feed points are listed in the
+top's sign-off configuration.
+
+The grid layers are listed below (``top_route_2``, ``lane_route_2``, and
+the lane's abstract from ``make lane-views``).
+
+=======  ===========================================  ==========================================
+Layer    Top                                          Lane
+=======  ===========================================  ==========================================
+M1, M2   Rails                                        Rails
+M5       Straps at 5.4 um in the top's own areas      Straps at 5.4 um, and at 1.08 um over
+                                                      each bank
+M6       Straps at 5.4 um in the top's own areas      A ``VDD`` and ``VSS`` pair every
+                                                      8.192 um, which are the supply pins
+M7       Straps at 5.4 um over the whole die,         --
+         joined to each lane's M6 straps
+M8, M9   Mesh at 6.25 um, eight straps to the bump    --
+         pitch. M9 holds the supply pins
+=======  ===========================================  ==========================================
+
+The specification limits the static drop to 3% of each rail at 1.25 times
+the peak load, which is 2.4% at the peak load of the power workload. Since
+the drops of the two levels add, the limit is divided between them as listed
+below.
+
+=========  =========  ========================  ==================
+Level      Share      Measured, worst rail      Source
+=========  =========  ========================  ==================
+Top        1.8%       1.66% (VDD and VSS)       ``top_route_2``
+Lane       0.6%       0.29%                     ``signoff_lane_2``
+Unit       2.4%       1.95%                     Sum of the two
+=========  =========  ========================  ==================
+
+The drops are counted from the bump feed points, so the drop in the bumps,
+the package and the chip's grid above them is not included and must come
+out of the chip's own budget. The figures are estimates (section 9).
+
+4 Clocks
+========
+
+The clocks are listed below. They are asynchronous to one another except in
+shift, where the tester drives ``clk`` and ``reg_clk`` in phase.
+
+===========  ======  ========  ============  ==========================================
+Clock        Edge    Period    Shift period  Domain
+===========  ======  ========  ============  ==========================================
+``clk``      West    1.25 ns   10 ns         Lanes, sequencer, writeback, BIST
+``reg_clk``  South   5.0 ns    10 ns         Register port, ``reg_clk`` side
+``tck``      South   20 ns     20 ns         TAP
+===========  ======  ========  ============  ==========================================
+
+The clock arrivals measured by flat timing across both levels and by the
+top's own final timing are listed below, in ps. Flat timing gives the mean
+and range at SS and FF. The top's final timing gives the late arrival at SS
+and the early arrival at FF, with the lanes' own trees left out. The lane's
+insertion delay runs from its ``clk`` pin to its registers.
+
+===========  ======================  ==============================  ==============================  =====================
+Clock        Sinks                   SS                              FF                              Source
+===========  ======================  ==============================  ==============================  =====================
+``clk``      Lane insertion          189.3 (worst lane)              116.6 (worst lane)              ``make flat-timing``
+``clk``      Top registers           435.4 mean, 425.6 to 448.2      275.6 mean, 269.2 to 280.9      ``make flat-timing``
+``clk``      Lane registers          436.9 to 463.1 mean by lane     273.9 to 296.7 mean by lane     ``make flat-timing``
+``reg_clk``  Registers               463.1 mean, 462.3 to 463.7      254.1 mean, 253.7 to 255.0      ``make flat-timing``
+``tck``      Registers               166.7 mean, 165.3 to 167.2      96.9 mean, 94.4 to 97.6         ``make flat-timing``
+``clk``      Top registers           454.0 to 498.3                  253.7 to 278.0                  ``make top``
+``clk``      Lane ``clk`` pins       292.0 to 313.4                  165.3 to 182.9                  ``make top``
+===========  ======================  ==============================  ==============================  =====================
+
+Every port budget (section 5) counts from the mean clock arrival at the
+registers of its clock, not from the clock port. The chip's clock tree should
+therefore take that mean arrival as the unit's insertion delay when it
+balances the unit against the register file and the issue stage. In the top's
+own timing the mean of ``clk`` is taken over the top's registers. Flat timing
+takes in the lanes' registers as well, which puts its reference about 9 ps
+later (``make flat-timing``).
+
+5 Port Budgets
+==============
+
+The budgets of the top's ports are listed below. They are the maximum input
+and output delays outside the unit, counted from the mean clock arrival of
+section 4. Every minimum delay is 0.
+
+==============================================  ===========  ==========  ==========
+Ports                                           Clock        Input       Output
+==============================================  ===========  ==========  ==========
+``issue_valid``, ``issue_op``, ``issue_sew``,   ``clk``      560 ps
+``issue_vl``, ``issue_tag``
+``issue_ready``                                 ``clk``                  500 ps
+``opnd_*``                                      ``clk``      625 ps
+``wb_gnt``                                      ``clk``      560 ps
+``wb_valid``, ``wb_tag``, ``wb_group``,         ``clk``                  625 ps
+``wb_data``, ``wb_be``
+``wake_*``                                      ``clk``                  500 ps
+``scan_en``, ``scan_in``                        ``clk``      30%
+``scan_out``                                    ``clk``                  30%
+``reg_req``, ``reg_we``, ``reg_addr``,          ``reg_clk``  2.0 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                      ``reg_clk``              2.0 ns
+``tms``, ``tdi``                                ``tck``      8 ns
+``tdo``                                         ``tck``                  8 ns
+==============================================  ===========  ==========  ==========
+
+The scan budgets are 30% of the ``clk`` period of the mode, which is 3.0 ns
+in shift and 375 ps at 1.25 ns. ``tdo`` is launched at the falling edge of
+``tck``, and its budget counts against the next rising edge. The reset inputs
+are asynchronous. Each is bounded to 1.25 ns into its synchronizer or the
+TAP's clear, with no hold requirement.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF. Uncertainty is 35 ps for setup and 10 ps for hold, with 5% on-chip
+variation and 10% on the macro arcs. The handed-off SDC files give the
+budget reference as a register's clock pin (section 2).
+
+Flat timing misses setup at SS by 2.0 ps on ``wb_gnt`` into ``u_wb_buffer``
+in the func, capture and bist modes (``make flat-timing``), because of the
+later reference of section 4.
+
+6 Resets
+========
+
+Each clock domain has a reset of its own, as listed below. No flop outside
+the TAP has an asynchronous reset, because no ASAP7 scan flop has one.
+
+=============  ===========  ===================================================
+Reset          Domain       Synchronizer
+=============  ===========  ===================================================
+``rst_n``      ``clk``      Two ``clk`` flops (``u_core_reset``). Each lane
+                            takes a registered copy and so enters and leaves
+                            reset 2 cycles after the top
+``reg_rst_n``  ``reg_clk``  Two ``reg_clk`` flops in the register port
+``trst_n``     ``tck``      None. The TAP is cleared asynchronously
+=============  ===========  ===================================================
+
+A reset of one domain alone leaves the other domains working, with the
+following rules.
+
+* ``rst_n`` loses all work in flight. No beat of a micro-op issued before
+  the reset may be presented after the first micro-op accepted once the
+  reset has ended, so the register file must discard such beats. After
+  ``rst_n`` rises, ``issue_ready`` rises within 6 cycles, and a micro-op may
+  be issued in the first cycle in which it is high. A register request waits during the reset
+  and is served after it, and a BIST run in progress is aborted.
+* ``reg_rst_n`` must be held low for at least three ``reg_clk`` cycles. A
+  request in progress is lost on the ``reg_clk`` side. The port needs five
+  ``reg_clk`` cycles after the reset rises before it takes a request, and a
+  request presented earlier waits and is then served.
+* ``trst_n`` clears ``test_mode`` and ``bist_mode``, which aborts a BIST run
+  in progress or waiting. The TAP leaves reset at the first rising ``tck``
+  edge after ``trst_n`` rises.
+
+The cycle-exact rules are given in the VDIV Interface Description, section 6
+(Resets), and the rule on beats before a core reset in section 4.2 (Operand
+beats).
+
+7 Writeback Byte Enables
+========================
+
+A transfer on the writeback port takes place in a cycle in which
+``wb_valid`` and ``wb_gnt`` are both high. ``wb_be[j]`` is high exactly when
+byte j of ``wb_data`` belongs to a body element. The register file writes a
+byte only where ``wb_be`` and its own mask both allow it, so tail bytes keep
+their old value. The content of ``wb_data`` in a tail byte is undefined. The
+rules are given in the VDIV Interface Description, sections 3.2 (Groups and
+elements) and 4.3 (Writeback).
+
+8 Test
+======
+
+8.1 Scan Chains
+---------------
+
+Every flop except the TAP's is a scan flop whose scan output inverts. The
+chains are listed below. The order of every chain is given in
+handoff/vdiv_top_chains.csv, where a lane element stands for that lane's
+chain of the same number, and in handoff/vdiv_lane_chains.csv.
+
+=====  ======  ============================  =====================  ==================
+Level  Chains  Scan flops per chain          Latches per chain      Source
+=====  ======  ============================  =====================  ==================
+Lane   8       696 to 697                    1                      ``make handoff``
+Top    8       6,094 to 6,103, of which      5 to 7 of the top's,   ``make handoff``
+               526 to 528 in the top         and one in each lane
+=====  ======  ============================  =====================  ==================
+
+The chain lengths of the top agree within 0.15% (``make handoff``). The
+longest scan connection is 26.1 um in the top (``top_route_1``) and 34.2 um
+in the lane (``lane_route_1``), against the limit of 40 um.
+
+Lockup latches stand at every lane edge and at every change of clock domain
+or clock branch. Each lane chain ends in a latch that is transparent while
+``clk`` is low (``g_chain[k].u_lockup``). In the top, each chain has an
+entry and an exit latch (``g_chain[k].u_entry_latch``,
+``g_chain[k].u_exit_latch``), a latch ahead of ``u_lane0``
+(``scan_chainK_lane_lockup``), one at each change between ``clk`` and
+``reg_clk`` (``scan_chainK_clock_lockupN``) and one where the chain changes
+top-level clock branch (``scan_chainK_branch_lockup``). The top holds 50 of
+them (``make handoff``).
+
+8.2 Scan Timing
+---------------
+
+The four timing modes are listed below. They are selected by case analysis
+on ``scan_en`` and on the TAP's ``test_mode`` and ``bist_mode`` registers.
+
+=======  ========  ===========  ===========  =========  =========  ============
+Mode     ``clk``   ``reg_clk``  ``scan_en``  test_mode  bist_mode  Scan budgets
+=======  ========  ===========  ===========  =========  =========  ============
+func     1.25 ns   5.0 ns       0            0          0          375 ps
+shift    10 ns     10 ns        1            1          0          3.0 ns
+capture  1.25 ns   5.0 ns       0            1          0          375 ps
+bist     1.25 ns   5.0 ns       0            0          1          375 ps
+=======  ========  ===========  ===========  =========  =========  ============
+
+Shift runs at 100 MHz. ``scan_en`` is a constant in capture, so it is timed
+in shift only, against its 3.0 ns budget at the 10 ns period. The tester must
+therefore change ``scan_en`` only while the clocks run at the shift period.
+``test_mode`` reaches the collars without a synchronizer, so it must be
+written by SCAN_CFG only while the unit is not in functional use.
+
+8.3 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary register. Its instructions are listed below. Codes not listed
+select BYPASS.
+
+======  ============  ======  ==============================================
+Code    Instruction   Length  Data register
+======  ============  ======  ==============================================
+0b0001  IDCODE        32      0x00001001, the instruction after reset
+0b0010  SCAN_CFG      1       ``test_mode``
+0b0011  BIST_RUN      1       ``bist_mode``
+0b0100  BIST_STATUS   26      ``{fail[23:0], active, done}``, read only
+0b1111  BYPASS        1       Bypass register
+======  ============  ======  ==============================================
+
+The instructions are specified in the VDIV Interface Description, section
+7.1 (TAP instructions).
+
+8.4 BIST
+--------
+
+Writing ``bist_mode`` from 0 to 1 with BIST_RUN requests a run. The request
+passes a two-stage synchronizer into ``clk``, holds ``issue_ready`` low and
+waits until no micro-op is in flight and no slot is in use. The controller
+then runs March C- on all 24 macros in parallel at one operation per ``clk``
+cycle, first on a solid and then on a checkerboard background, followed by a
+pass over the byte write enables. The operations of a run are listed below,
+for 128 addresses.
+
+===============================  ======================  ==========
+Pass                             Operations per address  Operations
+===============================  ======================  ==========
+March C-, solid background       10                      1,280
+March C-, checkerboard           10                      1,280
+Byte write enables               9                       1,152
+Run                                                      3,712
+===============================  ======================  ==========
+
+March C- makes 10 operations at each address: a write, four elements of a
+read and a write, and a final read. The byte enable pass writes every
+address once and then makes four masked writes, each followed by a read, at
+each address. After the last operation the controller waits 16 cycles for the
+reads in flight (rtl/vdiv_bist.v) and then sets ``done``. A run therefore
+takes 3,712 + 16 = 3,728 ``clk`` cycles from its start to ``done``, or
+4.66 us at 1.25 ns, and ``issue_ready`` may rise 8 cycles after ``done``.
+These figures follow from the VDIV Design Specification, section 2.7 (BIST
+controller and broadcast), and the controller's RTL. The testbench's BIST
+run on an idle unit held ``issue_ready`` low for 3,723 cycles, counted from
+the end of the BIST_RUN scan (``signoff_lane_2``).
+
+8.5 Fail Map
+------------
+
+Each macro has a sticky fail bit, bit 3 x lane + bank of ``fail``, with bank
+0 for the dividend bank, 1 for the divisor bank and 2 for the result bank.
+``fail`` is read through BIST_STATUS at bits [25:2] and in the
+``BIST_RESULT`` register at bits [31:8]. handoff/bist_map.csv gives the
+lane, bank and instance of each fail bit.
+
+9 Estimates
+===========
+
+The register-file macro has a typical-only timing view, which every corner
+reads with a derate of 10%, and its power is assumed at 3 mW. The figures
+that rest on it are estimates, as listed below.
+
+==================================  ======================  =====================================
+Figure                              Value                   Source
+==================================  ======================  =====================================
+Slack of paths through a macro      Every mode and corner   ``signoff_lane_2``, ``top_route_2``
+Liberty arcs through the macros     Every corner            ``make handoff-views``
+Lane power at the workload          28.99 mW                ``signoff_lane_2``
+Unit power at the workload          238.6 mW                ``signoff_top_1``
+Static drop, lane                   0.29%                   ``signoff_lane_2``
+Static drop, top                    1.66%                   ``top_route_2``
+==================================  ======================  =====================================
+
+10 Hand-off Tables and Netlist Simulations
+==========================================
+
+The chain order and BIST map are generated by flow/handoff.py from the final
+layouts; the scan-shift and BIST simulations (make sim-netlists) ran on the
+netlists written from the same databases. The simulations are recorded in
+``RUN_NAME_PENDING``.
