@@ -111,8 +111,13 @@ $(LANE)/reports/6_timing.rpt: $(LANE)/timing.sum
 	cat $(foreach mode,$(LANE_MODES),$(LANE)/reports/6_$(mode)_summary.rpt) > $@
 	cat $@
 
-$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file_out=$@ 2>&1 | tee $(LANE)/logs/gds.log
+# The GDS merge writes new bytes at every run, and the top's sign-off asks
+# for the lane's own run on the same GDS, so it too follows the content
+# stamp and not the dates of a fresh checkout.
+$(LANE)/gds.sum: $(LANE)/6_final.def flow/gds.py FORCE
+	$(stamp)
+$(LANE)/6_final.gds: $(LANE)/gds.sum
+	klayout -zz -r flow/gds.py -rd def_file=$(LANE)/6_final.def -rd gds_file_out=$@ 2>&1 | tee $(LANE)/logs/gds.log
 
 # Views of the routed lane for the top, each corner's model from a session
 # of its own
@@ -207,7 +212,9 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
 # The lane's GDS joins the merge once the lane is routed.
 LANE_GDS := $(wildcard $(LANE)/6_final.gds)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef $(LANE_GDS) flow/gds.py
+$(TOP)/gds.sum: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef $(LANE_GDS) flow/gds.py FORCE
+	$(stamp)
+$(TOP)/6_final.gds: $(TOP)/gds.sum
 	klayout -zz -r flow/gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file_out=$@ \
 	    -rd block_lef=$(LANE)/vdiv_lane.lef -rd block_gds="$(LANE_GDS)" \
 	    -rd platform_dir=$(PLATFORM_DIR) 2>&1 | tee $(@D)/logs/gds.log
