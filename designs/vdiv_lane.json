@@ -65,7 +65,8 @@
       "+test=regport",
       "+test=bist",
       "+test=bist_fault +fakeregfile_fault_path=u_lane5.u_result_collar.u_bank.u_macro +fakeregfile_stuck_byte=01",
-      "+test=reset"
+      "+test=reset",
+      "+test=scan"
     ],
     "instance": "dut.u_lane0"
   },

@@ -1192,6 +1192,11 @@ Run                   Content
                       beats, tags reused, a register request and a BIST
                       request during a core reset, traffic after a run with
                       ``bist_mode`` left at 1
+``+test=scan``        Shift with ``test_mode`` set and ``reg_clk`` in phase
+                      with ``clk``: each ``scan_out`` repeats its
+                      ``scan_in`` after the chain's flops, inverted when
+                      their number is odd, and changes only while ``clk`` is
+                      low. Then both resets, the registers and 24 micro-ops
 ====================  ========================================================
 
 The lane testbench (tests/lane_tb.sv) drives one lane at its pins. It checks
