@@ -177,13 +177,13 @@ insertion delay runs from its ``clk`` pin to its registers.
 ===========  ======================  ==============================  ==============================  =====================
 Clock        Sinks                   SS                              FF                              Source
 ===========  ======================  ==============================  ==============================  =====================
-``clk``      Lane insertion          189.3 (worst lane)              116.6 (worst lane)              ``make flat-timing``
-``clk``      Top registers           435.4 mean, 425.6 to 448.2      275.6 mean, 269.2 to 280.9      ``make flat-timing``
-``clk``      Lane registers          436.9 to 463.1 mean by lane     273.9 to 296.7 mean by lane     ``make flat-timing``
-``reg_clk``  Registers               463.1 mean, 462.3 to 463.7      254.1 mean, 253.7 to 255.0      ``make flat-timing``
-``tck``      Registers               166.7 mean, 165.3 to 167.2      96.9 mean, 94.4 to 97.6         ``make flat-timing``
-``clk``      Top registers           454.0 to 498.3                  253.7 to 278.0                  ``make top``
-``clk``      Lane ``clk`` pins       292.0 to 313.4                  165.3 to 182.9                  ``make top``
+``clk``      Lane insertion          189.2 (worst lane)              116.5 (worst lane)              ``flat_timing_1``
+``clk``      Top registers           479.9 mean, 460.6 to 493.9      308.5 mean, 297.7 to 317.3      ``flat_timing_1``
+``clk``      Lane registers          469.4 to 502.1 mean by lane     297.8 to 324.0 mean by lane     ``flat_timing_1``
+``reg_clk``  Registers               547.2 mean, 546.3 to 548.1      295.5 mean, 294.1 to 296.3      ``flat_timing_1``
+``tck``      Registers               169.6 mean, 168.9 to 170.2      97.9 mean, 97.1 to 98.4         ``flat_timing_1``
+``clk``      Top registers           468.0 to 509.7                  264.1 to 280.9                  ``top_route_3``
+``clk``      Lane ``clk`` pins       299.1 to 324.0                  170.4 to 188.6                  ``top_route_3``
 ===========  ======================  ==============================  ==============================  =====================
 
 Every port budget (section 5) counts from the mean clock arrival at the
@@ -191,8 +191,8 @@ registers of its clock, not from the clock port. The chip's clock tree should
 therefore take that mean arrival as the unit's insertion delay when it
 balances the unit against the register file and the issue stage. In the top's
 own timing the mean of ``clk`` is taken over the top's registers. Flat timing
-takes in the lanes' registers as well, which puts its reference about 9 ps
-later (``make flat-timing``).
+takes in the lanes' registers as well, which puts its reference about 4 ps
+later (``flat_timing_1``).
 
 5 Port Budgets
 ==============
@@ -232,9 +232,9 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 variation and 10% on the macro arcs. The handed-off SDC files give the
 budget reference as a register's clock pin (section 2).
 
-Flat timing misses setup at SS by 2.0 ps on ``wb_gnt`` into ``u_wb_buffer``
-in the func, capture and bist modes (``make flat-timing``), because of the
-later reference of section 4.
+Flat timing meets every budget in every mode, with +10.1 ps of setup at SS
+and +3.0 ps of hold at FF at worst (``flat_timing_1``). The grant
+``wb_gnt`` has +108.1 ps of setup flat.
 
 6 Resets
 ========
