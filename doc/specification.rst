@@ -1010,13 +1010,13 @@ on the assumed 3 mW for each bank and are estimates.
 =======  =======  ===============  ==================
 Level    Budget   Measured         Run
 =======  =======  ===============  ==================
-Lane     0.6%     0.29%            ``signoff_lane_2``
-Top      1.8%     1.66% VDD, VSS   ``top_route_2``
+Lane     0.6%     0.29%            ``signoff_lane_3``
+Top      1.8%     1.66% VDD        ``signoff_top_2``
 Sum      2.4%     1.95%
 =======  =======  ===============  ==================
 
-Both figures are sign-off's. The rebuilt top of ``top_route_3`` keeps the
-grid of ``top_route_2``.
+Both figures are sign-off's, on the layouts of release 1.0. The top's grid
+is that of ``top_route_2``.
 
 10 Budgets
 ==========
