@@ -1003,15 +1003,15 @@ straps under the pad.
 ------------------
 
 The limit of 3% at 1.25 times the peak load is 2.4% at the peak load. It is
-shared as 1.8% for the top and 0.6% for each lane (section 10.5), since the
+shared as 2.0% for the top and 0.4% for each lane (section 10.5), since the
 drops of the two levels add. The measured drops are listed below. They rest
 on the assumed 3 mW for each bank and are estimates.
 
 =======  =======  ===============  ==================
 Level    Budget   Measured         Run
 =======  =======  ===============  ==================
-Lane     0.6%     0.29%            ``signoff_lane_3``
-Top      1.8%     1.66% VDD        ``signoff_top_2``
+Lane     0.4%     0.29%            ``signoff_lane_3``
+Top      2.0%     1.66% VDD        ``signoff_top_2``
 Sum      2.4%     1.95%
 =======  =======  ===============  ==================
 
@@ -1120,8 +1120,11 @@ The lane's clock insertion delay is kept under 250 ps.
 Static IR drop is limited to 3% of each rail at 1.25 times the peak load,
 which is 2.4% at the peak load. The peak load is the activity of the
 sustained workload run, with all 32 dividers iterating and the banks busy. The
-drop is shared as 1.8% for the top and 0.6% for each lane, since the drops of
-the two levels add. Each macro is counted at 3 mW, an assumed figure, so the
+drop is shared as 2.0% for the top and 0.4% for each lane, since the drops of
+the two levels add. The shares were set from the measured drops of release
+1.0 (1.66% and 0.29%), which leaves each level a margin in proportion to its
+drop. Release 1.0 was built to an earlier split of 1.8% and 0.6%, which its
+layouts also meet. Each macro is counted at 3 mW, an assumed figure, so the
 IR-drop results are estimates.
 
 10.6 Cells and utilization
