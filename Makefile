@@ -683,11 +683,16 @@ $(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc 
 	    || { tail -20 $(TOP)/logs/mode_sdc_$*.log; exit 1; }
 
 handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
-               $(HANDOFF_LANE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
+               $(HANDOFF_LANE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC) \
+               $(LANE)/6_final.odb $(LANE)/6_final.def $(TOP)/6_final.odb $(TOP)/6_final.def
 	mkdir -p $(HANDOFF_VIEWS)
+	cp $(LANE)/6_final.odb $(HANDOFF_VIEWS)/vdiv_lane.odb
+	cp $(LANE)/6_final.def $(HANDOFF_VIEWS)/vdiv_lane.def
 	cp $(LANE)/6_final.gds $(HANDOFF_VIEWS)/vdiv_lane.gds
 	cp $(LANE)/6_final.v $(HANDOFF_VIEWS)/vdiv_lane.v
 	cp $(LANE_VIEW_FILES) $(HANDOFF_VIEWS)/
+	cp $(TOP)/6_final.odb $(HANDOFF_VIEWS)/vdiv_top.odb
+	cp $(TOP)/6_final.def $(HANDOFF_VIEWS)/vdiv_top.def
 	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
 	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
 	cp $(TOP_VIEW_FILES) $(HANDOFF_VIEWS)/

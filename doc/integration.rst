@@ -62,22 +62,32 @@ x = 343.6 and 348.0 um.
 ================
 
 ``make handoff-views`` collects the views of both levels in build/handoff/,
-each file named after its level, together with the hand-off tables of
-handoff/. The views are listed below. Both levels carry the same set.
+each file named after its level (``vdiv_lane.odb``, ``vdiv_top_ss.lib``),
+together with the hand-off tables of handoff/. Both levels carry the same
+set, listed below with the run that judged each view. The lane's views were
+judged by ``signoff_lane_3`` and the top's by ``signoff_top_2``. The
+release run of each release, listed in the README, judged them again from a
+fresh clone.
 
-============  =========================  =================================================
-View          Corner or mode             Content
-============  =========================  =================================================
-GDS           --                         Final layout merged with the kit's cells. The
+============  =========================  ===============================================  =============================================
+View          Corner or mode             Content                                          Judged by
+============  =========================  ===============================================  =============================================
+Database      --                         Final OpenROAD database with placement,          Sign-off reads the DEF written from it
+                                         routing, power grid and scan chains
+DEF           --                         Final DEF written from the database              Placement, routing, grid, IR drop, antenna
+                                                                                          and timing checks
+GDS           --                         Final layout merged with the kit's cells. The    DRC and LVS, and the GDS against the DEF
                                          top's includes the lane's layout
-LEF           --                         Abstract of the outline, pins and obstructions
-Netlist       --                         Final Verilog netlist, with the scan chains as
-                                         routed
-SPEF          SS, TT and FF, one each    Parasitics of the final layout
-Liberty       SS, TT and FF, one each    Timing model of the block at its pins
-SDC           func, shift, capture,      Constraints of each mode as the timer read
-              bist                       them on the final database at SS
-============  =========================  =================================================
+LEF           --                         Abstract of the outline, pins and obstructions   The top's run, which places the lane from it
+Netlist       --                         Final Verilog netlist, with the scan chains as   Equivalence, netlist simulation, and the
+                                         routed                                           project's scan and BIST simulations
+SPEF          SS, TT and FF, one each    Parasitics of the final layout                   Not judged itself. Sign-off and flat timing
+                                                                                          use sign-off's own extraction
+Liberty       SS, TT and FF, one each    Timing model of the block at its pins            The lane's, by the top's timing checks. The
+                                                                                          top's are read by no run
+SDC           func, shift, capture,      Constraints of each mode as the timer read       Written from the constraints that sign-off's
+              bist                       them on the final database at SS                 timing checks read
+============  =========================  ===============================================  =============================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold one and the same extraction.
@@ -145,8 +155,8 @@ below.
 =========  =========  ========================  ==================
 Level      Share      Measured, worst rail      Source
 =========  =========  ========================  ==================
-Top        1.8%       1.66% (VDD)               ``signoff_top_2``
-Lane       0.6%       0.29%                     ``signoff_lane_3``
+Top        2.0%       1.66% (VDD)               ``signoff_top_2``
+Lane       0.4%       0.29%                     ``signoff_lane_3``
 Unit       2.4%       1.95%                     Sum of the two
 =========  =========  ========================  ==================
 

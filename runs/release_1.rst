@@ -84,7 +84,7 @@ The recorded runs are ``signoff_lane_3`` and ``signoff_top_2``, and the
 README's table gives the same figures, so it needed no correction. The
 integration datasheet of the release commit still gave the clock arrivals
 and the 2.0 ps flat miss of the earlier flat run, on the layout before
-``top_route_3``. They were brought to ``flat_timing_1`` after the tag
+``top_route_3``. They were brought to ``flat_timing_1`` after the release commit
 (commit ``73b485f``), with no change to what the build reads.
 
 The hand-off views were then built in the clone by ``make handoff-views`` in
