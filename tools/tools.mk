@@ -51,8 +51,8 @@ SYNTH_RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
 
 SYNTH_LANE_SDC     ?= constraints/vdiv_lane_flow.sdc
 SYNTH_TOP_SDC      ?= constraints/vdiv_top_flow.sdc
-SYNTH_LANE_NETLIST ?= build/vdiv_lane/synth.v
-SYNTH_TOP_NETLIST  ?= build/vdiv_top/synth.v
+SYNTH_LANE_NETLIST ?= $(BUILD)/vdiv_lane/synth.v
+SYNTH_TOP_NETLIST  ?= $(BUILD)/vdiv_top/synth.v
 
 # $(call synth_stamp,WORDS) writes the checksums of the rule's inputs and the
 # synthesis words. The file is rewritten only when that text changes, so the
@@ -64,8 +64,8 @@ define synth_stamp
 endef
 
 # $(call synthesize,WORDS,SDC,COMMON_SDC) builds one level, with its log and a
-# copy of the constraints beside the netlist. The SDC sources its common file
-# from its own folder, so both are copied.
+# copy of the constraints beside the netlist. The SDC sources its common files
+# from its own folder, so they are copied too.
 define synthesize
 	rm -rf $@ $(@D)/synth_stages
 	$(SYNTH) $(1) out=$(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -76,28 +76,28 @@ endef
 LANE_SYNTH_WORDS := top=vdiv_lane sdc=$(SYNTH_LANE_SDC) rtl=rtl
 TOP_SYNTH_WORDS  := top=vdiv_top sdc=$(SYNTH_TOP_SDC) rtl=rtl
 
-build/vdiv_lane/synth.sum: $(SYNTH_RTL) $(SYNTH_LANE_SDC) constraints/vdiv_lane.sdc tools/synth.tcl FORCE
+$(BUILD)/vdiv_lane/synth.sum: $(SYNTH_RTL) $(SYNTH_LANE_SDC) constraints/vdiv_lane.sdc constraints/grade.tcl tools/synth.tcl FORCE
 	$(call synth_stamp,$(LANE_SYNTH_WORDS))
-build/vdiv_lane/synth.v: build/vdiv_lane/synth.sum
-	$(call synthesize,$(LANE_SYNTH_WORDS),$(SYNTH_LANE_SDC),constraints/vdiv_lane.sdc)
+$(BUILD)/vdiv_lane/synth.v: $(BUILD)/vdiv_lane/synth.sum
+	$(call synthesize,$(LANE_SYNTH_WORDS),$(SYNTH_LANE_SDC),constraints/vdiv_lane.sdc constraints/grade.tcl)
 
-build/vdiv_top/synth.sum: $(SYNTH_RTL) $(SYNTH_TOP_SDC) constraints/vdiv_top.sdc tools/synth.tcl FORCE
+$(BUILD)/vdiv_top/synth.sum: $(SYNTH_RTL) $(SYNTH_TOP_SDC) constraints/vdiv_top.sdc constraints/grade.tcl tools/synth.tcl FORCE
 	$(call synth_stamp,$(TOP_SYNTH_WORDS))
-build/vdiv_top/synth.v: build/vdiv_top/synth.sum
-	$(call synthesize,$(TOP_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc)
+$(BUILD)/vdiv_top/synth.v: $(BUILD)/vdiv_top/synth.sum
+	$(call synthesize,$(TOP_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc constraints/grade.tcl)
 
 .PHONY: synth synth-lane synth-top FORCE
 synth: synth-lane synth-top
-synth-lane: build/vdiv_lane/synth.v
-synth-top: build/vdiv_top/synth.v
+synth-lane: $(BUILD)/vdiv_lane/synth.v
+synth-top: $(BUILD)/vdiv_top/synth.v
 FORCE:
 
 # ============================================================================
 # Equivalence of the placed lane
 # ============================================================================
 
-EQUIV_LANE_DB  ?= build/vdiv_lane/3_place.odb
-EQUIV_LANE_DIR ?= build/vdiv_lane/equiv
+EQUIV_LANE_DB  ?= $(BUILD)/vdiv_lane/3_place.odb
+EQUIV_LANE_DIR ?= $(BUILD)/vdiv_lane/equiv
 EQUIV_BUDGET_S ?= 3600
 
 empty :=
@@ -112,7 +112,7 @@ EQUIV_LIBS := $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_* $(KIT_LIB)/asa
 # it runs in the real folder with its inputs in in/. The RTL has no scan
 # chain, so scan_en is held at 0 and the scan outputs are taken off both
 # sides.
-$(EQUIV_LANE_DIR)/equiv.pass: $(EQUIV_LANE_DB) build/vdiv_lane/synth.v tools/equiv_netlist.tcl
+$(EQUIV_LANE_DIR)/equiv.pass: $(EQUIV_LANE_DB) $(BUILD)/vdiv_lane/synth.v tools/equiv_netlist.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	PLACED_DB=$(EQUIV_LANE_DB) NETLIST=$(@D)/in/placed.v \
@@ -120,7 +120,7 @@ $(EQUIV_LANE_DIR)/equiv.pass: $(EQUIV_LANE_DB) build/vdiv_lane/synth.v tools/equ
 	$(GATESYN) ref --top vdiv_lane $(addprefix --lib ,$(EQUIV_LIBS)) -I rtl --remove-port scan_out \
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(filter %.v,$(SYNTH_RTL)) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
-	cp -r build/vdiv_lane/synth_stages $(@D)/in/stages
+	cp -r $(BUILD)/vdiv_lane/synth_stages $(@D)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
