@@ -7,6 +7,12 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Speed grade, which selects the implementation and its build folder. Its
+# clock period is set in constraints/grade.tcl.
+GRADE ?= 800
+export GRADE
+BUILD ?= build/$(GRADE)
+
 # Tool commands, netlists and synthesis rules
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
@@ -19,7 +25,6 @@ FLOW_HOME           ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 4
 
-BUILD ?= build
 LANE  := $(BUILD)/vdiv_lane
 TOP   := $(BUILD)/vdiv_top
 
@@ -28,8 +33,8 @@ LANE_REPORT_SDC ?= constraints/vdiv_lane_func.sdc
 TOP_SDC         ?= constraints/vdiv_top_flow.sdc
 TOP_REPORT_SDC  ?= constraints/vdiv_top_func.sdc
 
-LANE_CONSTRAINTS := $(LANE_SDC) $(LANE_REPORT_SDC) constraints/vdiv_lane.sdc
-TOP_CONSTRAINTS  := $(TOP_SDC) $(TOP_REPORT_SDC) constraints/vdiv_top.sdc
+LANE_CONSTRAINTS := $(LANE_SDC) $(LANE_REPORT_SDC) constraints/vdiv_lane.sdc constraints/grade.tcl
+TOP_CONSTRAINTS  := $(TOP_SDC) $(TOP_REPORT_SDC) constraints/vdiv_top.sdc constraints/grade.tcl
 
 COMMON := flow/kit.tcl flow/checks.tcl
 
@@ -100,7 +105,7 @@ $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &
 	$(call layout,flow/lane_final.tcl)
 
 # Setup at SS and hold at FF in each mode, one session a mode
-$(LANE)/timing.sum: $(LANE)/6_final.odb flow/lane_timing.tcl $(wildcard constraints/vdiv_lane*.sdc) $(LANE_CORNERED) FORCE
+$(LANE)/timing.sum: $(LANE)/6_final.odb flow/lane_timing.tcl $(wildcard constraints/vdiv_lane*.sdc) constraints/grade.tcl $(LANE_CORNERED) FORCE
 	$(stamp)
 $(LANE)/reports/6_timing.rpt: $(LANE)/timing.sum
 	for mode in $(LANE_MODES); do \
@@ -187,7 +192,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sum
 
 # ECO on the routed top, one mode after another, each in its own constraints
 TOP_ECO_MODES     := shift func capture bist
-TOP_MODE_SDC      := $(foreach mode,$(TOP_ECO_MODES),constraints/vdiv_top_$(mode).sdc)
+TOP_MODE_SDC      := $(foreach mode,$(TOP_ECO_MODES),constraints/vdiv_top_$(mode).sdc) constraints/grade.tcl
 
 $(TOP)/5_3_eco.sum: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_eco.tcl $(ROUTE_REPAIR_HOOK) \
                     $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(TOP_MODE_SDC) $(COMMON) $(TOOLS_MK) FORCE
@@ -352,11 +357,20 @@ check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 # own checks and the equivalence proof of that netlist, the early sign-off of
 # both levels, and the floorplan targets.
 SIGNOFF       ?= signoff
+SIGNOFF_GRADE := -D grade=$(GRADE)
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
+DESIGNS       := $(BUILD)/designs/vdiv_lane.json $(BUILD)/designs/vdiv_top.json
+
+# Design descriptions of the grade, with its core clock period
+$(BUILD)/designs/%.json: designs/%.json designs/for_grade.py constraints/grade.tcl
+	@mkdir -p $(@D)
+	python3 designs/for_grade.py --grade $(GRADE) $< $@
+
+designs: $(DESIGNS)
 CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-docs test-model test-units test-function test-early test-equiv
+.PHONY: test test-docs test-model test-units test-function test-early test-equiv designs
 
 TEST_STEPS := test-docs test-model test-units test-function ci-place test-equiv \
               check-floorplan-lane check-floorplan-rejects test-early
@@ -388,19 +402,19 @@ test-units:
 	    tb/models/kit_cells.v tests/divider_tb.sv --top divider_tb
 	$(SIM) -f tests/lane_tb.f --top lane_tb
 
-test-function:
-	$(SIGNOFF) run signoff/vdiv_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+test-function: $(DESIGNS)
+	$(SIGNOFF) run signoff/vdiv_top.toml $(SIGNOFF_GRADE) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/ci_vdiv_top
-	$(SIGNOFF) run signoff/vdiv_lane.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/vdiv_lane.toml $(SIGNOFF_GRADE) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/ci_vdiv_lane
 
 test-equiv:
 	$(MAKE) equiv-lane EQUIV_LANE_DB=$(LANE)/3_1_global_place.odb EQUIV_LANE_DIR=$(LANE)/equiv_global_place
 
-test-early: ci-place $(SYNTH_TOP_NETLIST)
-	$(SIGNOFF) run signoff/vdiv_lane.toml --early $(LANE)/3_1_global_place.def -j $(SIGNOFF_CORES) \
+test-early: ci-place $(SYNTH_TOP_NETLIST) $(DESIGNS)
+	$(SIGNOFF) run signoff/vdiv_lane.toml $(SIGNOFF_GRADE) --early $(LANE)/3_1_global_place.def -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/early_vdiv_lane
-	$(SIGNOFF) run signoff/vdiv_top.toml --early $(SYNTH_TOP_NETLIST) -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/vdiv_top.toml $(SIGNOFF_GRADE) --early $(SYNTH_TOP_NETLIST) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/early_vdiv_top
 
 # ============================================================================
@@ -525,11 +539,11 @@ signoff-layout:
 	$(MAKE) --no-print-directory layout
 
 # The verdict is the command's last line.
-signoff-lane signoff-top: signoff-%:
+signoff-lane signoff-top: signoff-%: $(DESIGNS)
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/vdiv_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	$(SIGNOFF) run signoff/vdiv_$*.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(SIGNOFF_OUT)/vdiv_$* 2>&1 | tee $(SIGNOFF_OUT)/vdiv_$*.log || true
-	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*: $$verdict"; \
+	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*-$(GRADE): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 
 # The chain orders and BIST map in handoff/ are regenerated from the final
@@ -651,7 +665,7 @@ TOP_CORNER_TAGS := slow:ss typical:tt fast:ff
 TOP_VIEW_SDC    := constraints/vdiv_top_func.sdc
 
 $(TOP)/views.sum: $(TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) flow/top_views.tcl \
-                  flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc FORCE
+                  flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc constraints/grade.tcl FORCE
 	$(stamp)
 $(TOP_VIEW_FILES) &: $(TOP)/views.sum
 	for pair in $(TOP_CORNER_TAGS); do \
@@ -669,13 +683,13 @@ HANDOFF_MODES    := func shift capture bist
 HANDOFF_LANE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/vdiv_lane_$(mode).sdc)
 HANDOFF_TOP_SDC  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/vdiv_top_$(mode).sdc)
 
-$(HANDOFF_LANE_SDC): $(HANDOFF_VIEWS)/vdiv_lane_%.sdc: constraints/vdiv_lane_%.sdc constraints/vdiv_lane.sdc \
+$(HANDOFF_LANE_SDC): $(HANDOFF_VIEWS)/vdiv_lane_%.sdc: constraints/vdiv_lane_%.sdc constraints/vdiv_lane.sdc constraints/grade.tcl \
                      $(HANDOFF_LANE_SPEF) flow/mode_sdc.tcl
 	BUILD_DIR=$(LANE) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_lane_ss.spef SDC_FILE=$< SDC_OUT=$@ \
 	    $(PNR) flow/mode_sdc.tcl > $(LANE)/logs/mode_sdc_$*.log 2>&1 \
 	    || { tail -20 $(LANE)/logs/mode_sdc_$*.log; exit 1; }
 
-$(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc constraints/vdiv_top.sdc \
+$(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc constraints/vdiv_top.sdc constraints/grade.tcl \
                     $(HANDOFF_TOP_SPEF) $(LANE)/vdiv_lane_ss.lib flow/mode_sdc.tcl
 	BUILD_DIR=$(TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
 	    LANE_VIEW=$(LANE)/vdiv_lane_ss.lib \

@@ -1,8 +1,10 @@
 # ============================================================================
-# vdiv_lane_capture.sdc -- lane scan capture at 800 MHz
+# vdiv_lane_capture.sdc -- lane scan capture at the grade's clock
 # ============================================================================
 
-set clk_period 1250
+source [file join [file dirname [info script]] grade.tcl]
+
+set clk_period $core_period
 
 # ----------------------------------------------------------------------------
 # Case analysis

@@ -2,7 +2,9 @@
 # vdiv_lane_flow.sdc -- lane constraints for synthesis and layout
 # ============================================================================
 
-set clk_period 1250
+source [file join [file dirname [info script]] grade.tcl]
+
+set clk_period $core_period
 
 # scan_en and test_mode carry no case analysis here, so that synthesis and
 # layout time the scan links and the collar bypass at the functional period.

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # The mode files set clk_period, reg_clk_period (ps), reg_clk_in_phase and
-# their case analysis, then source this file. Times are in ps and loads in fF.
+# their case analysis, then source this file. Each also sources grade.tcl,
+# whose core_period, the grade's core clock period, bounds the crossings in
+# every mode. Times are in ps and loads in fF.
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -118,7 +120,7 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # the asynchronous clear of the TAP. Each is bounded to one core cycle, and
 # hold has no meaning against an asynchronous source.
 set reset_inputs [get_ports {rst_n reg_rst_n trst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # A zero input delay on the clock of each reset's domain gives its paths a
@@ -135,9 +137,9 @@ set_input_delay 0 -clock tck     [get_ports trst_n]
 # The TAP and the core meet only at synchronizers (bist_mode into clk, the
 # BIST status into tck) and at the static test_mode. The paths are bounded to
 # one core cycle and have no hold requirement between the unrelated clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # The register port crosses between reg_clk and clk by a request and an
@@ -146,8 +148,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # cycle and has no hold requirement. In shift the tester drives both clocks
 # in phase, and the crossings are timed as synchronous paths.
 if {!$reg_clk_in_phase} {
-    set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-    set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }

@@ -1,8 +1,10 @@
 # ============================================================================
-# vdiv_top_capture.sdc -- top scan capture at 800 MHz
+# vdiv_top_capture.sdc -- top scan capture at the grade's clock
 # ============================================================================
 
-set clk_period        1250
+source [file join [file dirname [info script]] grade.tcl]
+
+set clk_period        $core_period
 set reg_clk_period    5000
 set reg_clk_in_phase  0
 

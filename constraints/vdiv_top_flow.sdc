@@ -2,7 +2,9 @@
 # vdiv_top_flow.sdc -- top constraints for synthesis and layout
 # ============================================================================
 
-set clk_period        1250
+source [file join [file dirname [info script]] grade.tcl]
+
+set clk_period        $core_period
 set reg_clk_period    5000
 set reg_clk_in_phase  0
 

@@ -2,6 +2,8 @@
 # vdiv_top_shift.sdc -- top scan shift at 100 MHz
 # ============================================================================
 
+source [file join [file dirname [info script]] grade.tcl]
+
 set clk_period        10000
 set reg_clk_period    10000
 set reg_clk_in_phase  1

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": null,
+      "target_ns": null
     },
     {
       "port": "reg_clk",

@@ -3,13 +3,19 @@
 # ============================================================================
 
 include = "signoff/vdiv_lane.limits.toml"
-design  = "designs/vdiv_lane.json"
+name    = "vdiv_lane-$grade"
+design  = "build/$grade/designs/vdiv_lane.json"
 patience = 3
 
+# The speed grade, given by make as -D grade=GRADE. Its clock period is set
+# in constraints/grade.tcl, which the mode constraints read through GRADE.
+[vars]
+grade = "800"
+
 [files]
-synth = "build/vdiv_lane/synth.v"
-def   = "build/vdiv_lane/6_final.def"
-gds   = "build/vdiv_lane/6_final.gds"
+synth = "build/$grade/vdiv_lane/synth.v"
+def   = "build/$grade/vdiv_lane/6_final.def"
+gds   = "build/$grade/vdiv_lane/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -26,18 +32,22 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/vdiv_lane_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vdiv_lane_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/vdiv_lane_capture.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "bist"
 sdc  = ["constraints/vdiv_lane_bist.sdc"]
+vars = { GRADE = "$grade" }
 
 # ----------------------------------------------------------------------------
 # Port budgets of the lane, derived from the top's in the specification

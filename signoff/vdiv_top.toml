@@ -3,13 +3,19 @@
 # ============================================================================
 
 include = "signoff/vdiv_top.limits.toml"
-design  = "designs/vdiv_top.json"
+name    = "vdiv_top-$grade"
+design  = "build/$grade/designs/vdiv_top.json"
 patience = 4
 
+# The speed grade, given by make as -D grade=GRADE. Its clock period is set
+# in constraints/grade.tcl, which the mode constraints read through GRADE.
+[vars]
+grade = "800"
+
 [files]
-synth = "build/vdiv_top/synth.v"
-def   = "build/vdiv_top/6_final.def"
-gds   = "build/vdiv_top/6_final.gds"
+synth = "build/$grade/vdiv_top/synth.v"
+def   = "build/$grade/vdiv_top/6_final.def"
+gds   = "build/$grade/vdiv_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -23,9 +29,10 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # Each corner's timing view is written in a session of its own.
 [[macro]]
 name = "vdiv_lane"
-lef  = "build/vdiv_lane/vdiv_lane.lef"
-gds  = "build/vdiv_lane/6_final.gds"
-lib  = { slow = "build/vdiv_lane/vdiv_lane_ss.lib", typical = "build/vdiv_lane/vdiv_lane_tt.lib", fast = "build/vdiv_lane/vdiv_lane_ff.lib" }
+lef  = "build/$grade/vdiv_lane/vdiv_lane.lef"
+gds  = "build/$grade/vdiv_lane/6_final.gds"
+lib  = { slow = "build/$grade/vdiv_lane/vdiv_lane_ss.lib", typical = "build/$grade/vdiv_lane/vdiv_lane_tt.lib", fast = "build/$grade/vdiv_lane/vdiv_lane_ff.lib" }
+report = "build/$grade/signoff/vdiv_lane/report.json"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,18 +41,22 @@ lib  = { slow = "build/vdiv_lane/vdiv_lane_ss.lib", typical = "build/vdiv_lane/v
 [[mode]]
 name = "func"
 sdc  = ["constraints/vdiv_top_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vdiv_top_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/vdiv_top_capture.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "bist"
 sdc  = ["constraints/vdiv_top_bist.sdc"]
+vars = { GRADE = "$grade" }
 
 # ----------------------------------------------------------------------------
 # Scan
