@@ -61,31 +61,34 @@ set tap_area    [expr {[microns [$tap_master getWidth]] * $row_height}]
 set tap_spacing 25.0
 
 # ----------------------------------------------------------------------------
-# Core at 52 % and an outline twice as tall as wide
+# Outline as given, twice as tall as wide
 # ----------------------------------------------------------------------------
 
-# The die's width is a common multiple of the site width and the row height,
-# so that the core's rows and sites fill it exactly and the height is twice
-# the width. Taps are two end caps a row and a checkerboard at the tap
-# spacing.
+# The outline is the lane's place in the unit's floorplan, sized once at 52%
+# for release 1.0 and kept since, so every grade drops into the same top.
+# The width is a common multiple of the site width and the row height, so
+# that the core's rows and sites fill it exactly and the height is twice the
+# width. Taps are two end caps a row and a checkerboard at the tap spacing.
+set width  70.74
+set height 141.48
+
 set grid_dbu [$site getWidth]
 while {$grid_dbu % [$site getHeight] != 0} {
     incr grid_dbu [$site getWidth]
 }
-set grid        [microns $grid_dbu]
-set margin      [expr {4 * $row_height}]
-set utilization 0.52
-
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_need [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-    set width [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_need)) / 4.0}]
-    set width [snap_up $width $grid]
-    set height [expr {2.0 * $width}]
-    set rows [expr {round(($height - 2.0 * $margin) / $row_height)}]
-    set taps_per_row [expr {2 + ($width - 2.0 * $margin) / (2.0 * $tap_spacing)}]
-    set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+set grid   [microns $grid_dbu]
+set margin [expr {4 * $row_height}]
+if {abs($width / $grid - round($width / $grid)) > 1e-6 || abs($height - 2.0 * $width) > 1e-6} {
+    error "lane floorplan: outline $width x $height is off the $grid um grid or not 1:2"
 }
+
+set rows         [expr {round(($height - 2.0 * $margin) / $row_height)}]
+set taps_per_row [expr {2 + ($width - 2.0 * $margin) / (2.0 * $tap_spacing)}]
+set tap_total    [expr {$rows * $taps_per_row * $tap_area}]
+set core_area    [expr {($width - 2.0 * $margin) * ($height - 2.0 * $margin)}]
+set utilization  [expr {($cell_area + $macro_area + $tap_total) / $core_area}]
+puts [format "lane floorplan: outline %.2f x %.2f um, utilization %.1f%% after the scan swap" \
+    $width $height [expr {100.0 * $utilization}]]
 
 set core_llx $margin
 set core_lly $margin
@@ -357,7 +360,7 @@ set report [open $::env(BUILD_DIR)/reports/1_floorplan.rpt w]
 puts $report [format "%-22s %10.2f um2" "cell area as scanned" $cell_area]
 puts $report [format "%-22s %10.2f um2" "macro area" $macro_area]
 puts $report [format "%-22s %10.2f um2" "tap area estimate" $tap_total]
-puts $report [format "%-22s %10.1f %%" "utilization aimed at" [expr {100.0 * $utilization}]]
+puts $report [format "%-22s %10.1f %%" "utilization" [expr {100.0 * $utilization}]]
 puts $report [format "%-22s %10.3f x %.3f um" "outline" $width $height]
 puts $report [format "%-22s %10.3f x %.3f um" "core" [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
 puts $report [format "%-22s %10.3f um" "M6 strap pitch" $m6_strap_pitch]
