@@ -164,8 +164,9 @@ proc stitch_scan_chains {chains} {
 # ----------------------------------------------------------------------------
 
 # Scan inputs (SI of a scan flop, D of a lockup latch) reached from a net,
-# through buffers and hold delay cells
-proc scan_loads {net} {
+# through buffers, hold delay cells and the inverter pairs that timing repair
+# may put on a flop's output. Each load comes with the inverters before it.
+proc scan_loads {net {inverters 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -175,13 +176,14 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         set pin    [[$iterm getMTerm] getName]
         if {[regexp {^SDF[HL]} $master] && $pin eq "SI"} {
-            lappend loads $iterm
+            lappend loads [list $iterm $inverters]
         } elseif {[string match "DLL*" $master] && $pin eq "D"} {
-            lappend loads $iterm
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend loads [list $iterm $inverters]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set count [expr {$inverters + [string match "INV*" $master]}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[scan_loads [$output getNet]]
+                    lappend loads {*}[scan_loads [$output getNet] $count]
                 }
             }
         }
@@ -189,23 +191,28 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Whether a net reaches another, itself or through buffers
-proc reaches_net {net goal} {
+# Inverters from a net to another, through buffers and inverters, or -1 where
+# the second is not reached
+proc reaches_net {net goal {inverters 0}} {
     if {$net eq $goal} {
-        return 1
+        return $inverters
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+            set count [expr {$inverters + [string match "INV*" $master]}]
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
-                    [reaches_net [$output getNet] $goal]} {
-                    return 1
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [reaches_net [$output getNet] $goal $count]
+                    if {$found >= 0} {
+                        return $found
+                    }
                 }
             }
         }
     }
-    return 0
+    return -1
 }
 
 proc centre {box} {
@@ -243,7 +250,11 @@ proc check_scan_chains {chain_count max_link order_file summary_file} {
                 lappend faults "chain $chain, after position $position: [llength $loads] scan loads"
                 break
             }
-            set inst [[lindex $loads 0] getInst]
+            lassign [lindex $loads 0] load inverters
+            if {$inverters % 2} {
+                lappend faults "chain $chain, after position $position: $inverters inverters on the link"
+            }
+            set inst [$load getInst]
             set link [expr {[distance $place [centre [$inst getBBox]]] / $dbu}]
             set worst [expr {max($worst, $link)}]
             set total_wire [expr {$total_wire + $link}]
@@ -253,8 +264,11 @@ proc check_scan_chains {chain_count max_link order_file summary_file} {
                     lappend faults "chain $chain ends in [$inst getName]"
                 }
                 set out [port_net "scan_out\[$chain\]"]
-                if {![reaches_net [[$inst findITerm Q] getNet] $out]} {
+                set inverters [reaches_net [[$inst findITerm Q] getNet] $out]
+                if {$inverters < 0} {
                     lappend faults "chain $chain: [$inst getName] does not drive scan_out\[$chain\]"
+                } elseif {$inverters % 2} {
+                    lappend faults "chain $chain: $inverters inverters between [$inst getName] and scan_out\[$chain\]"
                 }
                 set link [expr {[distance $place [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]] / $dbu}]
                 set worst [expr {max($worst, $link)}]
