@@ -46,6 +46,13 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Timing repair would take a port buffer out where the port's own load is
+# small (lane_id at 1.111 ns), and sign-off wants one at every port.
+set port_buffers [get_cells -quiet port_buffer*]
+if {[llength $port_buffers] > 0} {
+    set_dont_touch $port_buffers
+}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
