@@ -27,31 +27,29 @@ proc escaped {name} {
 }
 
 set clock_ports [lmap source [get_property [get_clocks *] sources] {get_full_name $source}]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-        continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(SDF|DFF|BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+
+proc buffer_bare_ports {block clock_ports} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(SDF|DFF|BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -net [get_nets [escaped [$net getName]]] -buffer_cell BUFx2_ASAP7_75t_L \
+                -buffer_name port_buffer -net_name port_net
+            puts "cts: buffer at port [$bterm getName]"
         }
     }
-    if {$bare} {
-        insert_buffer -net [get_nets [escaped [$net getName]]] -buffer_cell BUFx2_ASAP7_75t_L \
-            -buffer_name port_buffer -net_name port_net
-        puts "cts: buffer at port [$bterm getName]"
-    }
+    global_connect
 }
-global_connect
 
-# Timing repair would take a port buffer out where the port's own load is
-# small (lane_id at 1.111 ns), and sign-off wants one at every port.
-set port_buffers [get_cells -quiet port_buffer*]
-if {[llength $port_buffers] > 0} {
-    set_dont_touch $port_buffers
-}
+buffer_bare_ports $block $clock_ports
 
 # ============================================================================
 # Clock tree
@@ -214,6 +212,10 @@ repair_timing -setup -setup_margin 10
 unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
 global_connect
+
+# Setup repair may take out a port buffer whose own load is small (lane_id
+# at 1.111 ns), and sign-off wants one at every port.
+buffer_bare_ports $block $clock_ports
 
 detailed_placement
 optimize_mirroring
