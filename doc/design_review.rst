@@ -9,7 +9,10 @@ VDIV Design Review
 The plan was reviewed by reading, with concrete cases worked through it step
 by step, before design work began. Each fault found is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Rows 12 to 16 come from a second reading of the plan.
+run that covers it. Rows 12 to 16 come from a second reading of the plan,
+and rows 17 to 21 from the review of the 900 MHz speed grade (specification,
+section 12), which worked its cases on the records of release 1.0 and ran
+the bench on the RTL at a period of 1.111 ns.
 The fixes are stated as the RTL implements them, and the runs are named as
 the bench (tb/vdiv_tb.sv) names them.
 
@@ -215,3 +218,55 @@ the bench (tb/vdiv_tb.sv) names them.
        from before a core reset after the first new issue, in
        ``+test=reset``, where that issue takes the tag of a micro-op whose
        beats are still due.
+   * - 17
+     - The grade's plan allowed two cycles of latency room, but the bench
+       requires a latency of exactly 44 cycles and subtracts a fixed drain
+       latency of 9. A pipeline stage added for speed anywhere from the
+       operand port to ``wb_valid`` fails ``+test=latency``, and with it the
+       bench, gate-level and mutant checks at both levels.
+     - High
+     - No cycle changes in the grade. RTL changes keep every cycle count,
+       and a path class that would need a cycle stays open with its figure.
+     - The bench at 1.111 ns in the grade's whole sign-off runs, with
+       ``FIGURE latency_cycles`` at 44.
+   * - 18
+     - One layout for both grades and one build folder per grade could not
+       both hold. A GRADE=800 build synthesizes and lays out again at
+       1.25 ns, so an 800 MHz verdict would judge another layout than the
+       900 MHz one.
+     - High
+     - GRADE selects an implementation, each in its own build folder. The
+       900 MHz layout is signed off at 900 MHz, which covers its 800 MHz bin
+       (section 12.4). GRADE=800 stays release 1.0.
+     - The grade's whole sign-off runs, and section 12.4.
+   * - 19
+     - Both grades under one sign-off name. The record keeps one set of
+       figures per name, at periods of 1.25 and 1.111 ns and powers about 9%
+       apart, and an open item of the 900 MHz grade would fail the 800 MHz
+       run, under which nothing fails.
+     - High
+     - Sign-off names carry the grade (``vdiv_lane-900``, ``vdiv_top-900``),
+       and open items name it. Within a grade the lane is signed off first,
+       and the top reads that grade's lane views and report.
+     - Rows of each grade's names in runs/signoff.csv, and ``signoff lock``
+       with the open items of tb/pending.
+   * - 20
+     - The lane outline had 6.3 um2 of room at 52%. A 900 MHz synthesis has
+       larger cells, and the floorplan script would then step the outline to
+       71.01 x 142.02 um (10,085 um2), over the 10,010 um2 allowed.
+     - High
+     - The outline, pins, bumps and grid of release 1.0 are kept. The lane
+       floorplan takes its outline as given and reports utilization, and
+       repair that adds no area comes first.
+     - Sign-off's ``die_area_um2`` goal and the layout check of
+       utilization.
+   * - 21
+     - Useful skew on the writeback buffer to close ``wb_gnt`` moves the
+       reference of the port budgets, because the buffer holds 73% of the
+       top's ``clk`` registers. The grant gains only about a quarter of the
+       skew, and the issue port registers fall out of the clock window.
+     - Medium
+     - No useful skew on a port path whose capture registers are most of a
+       level's registers. Such paths are closed by shorter paths with the
+       same cycles.
+     - The top's sign-off at 900 MHz and flat timing at 900 MHz.
