@@ -10,8 +10,9 @@ VDIV Design Specification
 ========
 
 VDIV is the vector integer divide unit of one server core, built in ASAP7 for
-800 MHz at the SS corner. It computes signed and unsigned quotients and
-remainders of 8- to 64-bit elements. Its ports, transfers, registers, resets
+800 MHz at the SS corner, with a faster grade at 900 MHz (section 12). It
+computes signed and unsigned quotients and remainders of 8- to 64-bit
+elements. Its ports, transfers, registers, resets
 and TAP instructions are specified in the VDIV Interface Description, which
 this specification refers to by section and does not repeat.
 
@@ -247,8 +248,8 @@ edge after the one that first samples ``reg_rst_n`` high.
 
 Address, write data and read data are held stable while the level that
 announces them crosses, so they cross without synchronizers. These paths are
-bounded with ``set_max_delay -ignore_clock_latency`` at 1.25 ns and have no
-hold check (``set_false_path -hold``). The bound is shorter than the two
+bounded with ``set_max_delay -ignore_clock_latency`` at one core clock
+period (1.25 ns, 1.111 ns in the 900 MHz grade) and have no hold check (``set_false_path -hold``). The bound is shorter than the two
 destination cycles that the level takes to cross.
 
 2.6 TAP
@@ -582,14 +583,15 @@ unknown value. The read data is registered right after the collar.
 6 Clocks and Resets
 ===================
 
-The clocks are listed below. They are asynchronous to one another in all
+The clocks are listed below, with the 900 MHz grade's core period in
+parentheses. They are asynchronous to one another in all
 modes except shift, in which the tester drives ``clk`` and ``reg_clk`` in
 phase.
 
 =============  ======================  ========  ===========================
 Clock          Period                  Shift     Domain
 =============  ======================  ========  ===========================
-``clk``        1.25 ns                 10 ns     Lanes, sequencer, writeback,
+``clk``        1.25 ns (1.111 ns)      10 ns     Lanes, sequencer, writeback,
                                                  register port ``clk`` side,
                                                  BIST controller
 ``reg_clk``    5.0 ns                  10 ns     Register port ``reg_clk``
@@ -604,15 +606,17 @@ specified in the Interface Description, section 6.
 7 Modes
 =======
 
-Timing is signed off in four modes, selected by case analysis as listed below.
+Timing is signed off in four modes, selected by case analysis as listed
+below. T is the core clock period of the grade, 1.25 ns at 800 MHz and
+1.111 ns at 900 MHz.
 
 ===========  =======  ===========  ===========  =============  ==============
 Mode         ``clk``  ``scan_en``  test_mode    bist_mode      Use
 ===========  =======  ===========  ===========  =============  ==============
-func         1.25 ns  0            0            0              Operation
+func         T        0            0            0              Operation
 shift        10 ns    1            1            0              Scan shift
-capture      1.25 ns  0            1            0              Scan capture
-bist         1.25 ns  0            0            1              Memory BIST
+capture      T        0            1            0              Scan capture
+bist         T        0            0            1              Memory BIST
 ===========  =======  ===========  ===========  =============  ==============
 
 Constants are set only on ``scan_en`` and on the TAP registers ``test_mode``
@@ -1024,9 +1028,9 @@ is that of ``top_route_2``.
 10.1 Timing
 -----------
 
-The core clock period is 1.25 ns, with 35 ps of setup and 10 ps of hold
-uncertainty. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold
-also at FF. The radix-4 recurrence step was estimated at about 600 ps at SS
+The core clock period is 1.25 ns, or 1.111 ns in the 900 MHz grade
+(section 12), with 35 ps of setup and 10 ps of hold uncertainty. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The radix-4 recurrence step was estimated at about 600 ps at SS
 on LVT cells. The divider's placed timing is checked first, and the first
 placement of the lane found its worst register path in the final stage's
 residual addition (runs/lane_place_1.rst).
@@ -1214,7 +1218,98 @@ output is unknown after reset, the BIST simulation on the final netlist, flat
 timing across the two levels, the instance count, and the floorplan and scan
 check.
 
-12 References
+12 Speed Grade
+==============
+
+The unit is built in two speed grades of the same part. The 900 MHz grade
+serves the chip's faster bin and drops into the same floorplan: the lane and
+top outlines, pin orders, bumps and grid pitches are those of the 800 MHz
+grade. Each grade is an implementation of its own, synthesized and laid out
+at its own period from the same RTL, constraints and flow.
+
+12.1 Grades
+-----------
+
+The make variable GRADE selects the grade. Its core clock period is set once,
+in constraints/grade.tcl, which the flow's and the modes' constraints read
+through GRADE. designs/for_grade.py writes the grade's design descriptions
+from designs/ with that period, and the sign-off configurations take the
+grade as ``-D grade=GRADE``. The grades are listed below.
+
+=======  ==========  =====================================  ==============
+Grade    ``clk``     Sign-off names                         Build folder
+=======  ==========  =====================================  ==============
+800      1.25 ns     ``vdiv_lane-800``, ``vdiv_top-800``    build/800
+900      1.111 ns    ``vdiv_lane-900``, ``vdiv_top-900``    build/900
+=======  ==========  =====================================  ==============
+
+Within a grade the lane is signed off first, and the top reads that grade's
+lane views and the lane's sign-off report. Open items name the grade in
+tb/pending.
+
+12.2 What the grade keeps
+-------------------------
+
+Only the core clock's period changes. The items below are the same in both
+grades:
+
+* Every cycle count: the latency of 44 cycles, the drain latency of 9, the
+  BIST run and the register port's round trip. No pipeline stage is added,
+  and an RTL change may only move logic across existing registers,
+  duplicate drivers or cut fan-out.
+* Shift at 100 MHz, ``reg_clk`` at 200 MHz and ``tck`` at 50 MHz. Every
+  crossing and reset bound of one core cycle takes the grade's period.
+* The port budgets' absolute figures (section 10.4) and the lane budgets
+  derived from them, so a core-clock port path inside the unit has 139 ps
+  less at 900 MHz. The scan budgets stay at 30% of the period.
+* The corners, derates and uncertainties of section 10.1.
+* The outlines, pins, bumps and grid (section 9). The lane floorplan takes
+  its outline as given and reports the utilization that the netlist gives
+  in it.
+* The limits: SLVT at most 25% of each level's instances, channels of at
+  most 12 um, a third of M6 over each lane free, the scan rules, at least
+  800 results per 1,000 cycles, and the drop of section 10.5 at the grade's
+  own power.
+
+12.3 Path classes at 1.111 ns
+-----------------------------
+
+The layouts of release 1.0, timed at 1.111 ns (``grade900_study``), miss in
+three classes. Every other class keeps a margin. The classes are listed
+below with the worst slack of that study in ps, flat, and the fix.
+
+==================================  =========  =============================================
+Class                               1.0 at     Fix
+                                    1.111 ns
+==================================  =========  =============================================
+Final stage of the divider          -12.0      Synthesis and repair at 1.111 ns
+Recurrence into the final stage     -1.1       Synthesis and repair at 1.111 ns
+``wb_gnt`` into the writeback       -30.9      Layout at 1.111 ns, with the grant's cone kept
+buffer                                         free of hold cells (section 10.1)
+Scan entry latches                  borrows    None needed: the latches borrow, and the
+                                               paths out of them meet
+Operand feed-through and crossing   +20.2      None needed
+Writeback and wake-up outputs       +87.0      None needed
+Register port and TAP crossings     +368.9     None needed
+==================================  =========  =============================================
+
+No class needed a change to the clock trees, the bounds or the RTL, and no
+useful skew is used on a port path. The writeback buffer holds 73% of the
+top's ``clk`` registers, so skewing it would move the reference of the port
+budgets with it.
+
+12.4 The 800 MHz bin
+--------------------
+
+A part of the 900 MHz grade may be sold in the 800 MHz bin without a sign-off
+of its own. At 1.25 ns every setup requirement, crossing bound and scan
+budget is looser than at 1.111 ns, while the port budgets are the same
+absolute figures, so every setup and bounded path that meets at 1.111 ns
+meets at 1.25 ns. Hold does not depend on the period. Dynamic power, and
+with it the static drop, falls with the clock. The 800 MHz grade (release
+1.0) remains an implementation of its own, built by GRADE=800.
+
+13 References
 =============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"
