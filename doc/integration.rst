@@ -89,8 +89,11 @@ SDC           func, shift, capture,      Constraints of each mode as the timer r
               bist                       them on the final database at SS                 timing checks read
 ============  =========================  ===============================================  =============================================
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-hold one and the same extraction.
+The database is written by the router named in tools/README.rst, in its own
+version of the OpenROAD database format, which a stock OpenROAD of an older
+schema does not read. The DEF holds the same placement and routing for any
+other tool. The kit has one set of extraction rules, so the three SPEF files
+of a level hold one and the same extraction.
 
 Each Liberty model is written in a session of its own, with only its own
 corner loaded, at the functional clock period. The constraints' driving cell
