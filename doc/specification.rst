@@ -1207,7 +1207,15 @@ the beat, divider, result bank, ``cmpl_ptr`` and drain timing of section 3.7,
 that no push finds the descriptor queue full, that no bank is read and written at one
 address in one cycle, the collars in test mode, and BIST with a flipped read
 bit in each bank and a byte write enable held on in the result bank, which
-only the mask pass finds. Scripts of the project cover the rest: the
+only the mask pass finds. It looks inside the lane, so sign-off cannot run
+it. The lane's sign-off configuration runs a second lane testbench instead
+(tests/lane_pins_tb.sv), which drives the lane at its pins alone and counts
+for coverage and mutants but not at a release. With two seeds it shifts
+random bits through every chain in test mode and checks each ``scan_out``
+against the polarity of its chain's length, fills the descriptor queue with
+16 micro-ops and checks that a 17th push is ignored and all 16 drain right,
+and reads function-written words by BIST with each byte named in
+``bist_invert``. Scripts of the project cover the rest: the
 exhaustive selection table check, the divider testbench, a scan shift
 simulation through every chain, a four-state simulation in which no control
 output is unknown after reset, the BIST simulation on the final netlist, flat

@@ -70,6 +70,17 @@ stage  = "layout"
 reason = "the scan chains are stitched after placement; the function is compared with shift off"
 
 # ----------------------------------------------------------------------------
+# Lane testbench at its own pins
+# ----------------------------------------------------------------------------
+
+# Reaches the scan lockup latches, the descriptor queue bound and BIST reads
+# of function-written words, which the top's bench cannot drive.
+[[extra_bench]]
+top      = "lane_pins_tb"
+files    = ["tests/lane_pins_tb.sv"]
+plusargs = ["+seed=1", "+seed=6"]
+
+# ----------------------------------------------------------------------------
 # Structure and power
 # ----------------------------------------------------------------------------
 
