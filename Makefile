@@ -546,9 +546,10 @@ signoff-lane signoff-top: signoff-%: $(DESIGNS)
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*-$(GRADE): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 
-# The chain orders and BIST map in handoff/ are regenerated from the final
-# layouts and must equal the committed ones.
-HANDOFF_CHECK := $(BUILD)/handoff_check
+# The chain orders and BIST map in handoff/GRADE are regenerated from the
+# grade's final layouts and must equal the committed ones.
+HANDOFF_TABLES := handoff/$(GRADE)
+HANDOFF_CHECK  := $(BUILD)/handoff_check
 
 check-handoff:
 	rm -rf $(HANDOFF_CHECK)
@@ -556,7 +557,7 @@ check-handoff:
 	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
 	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_CHECK)
-	diff -r handoff $(HANDOFF_CHECK)
+	diff -r $(HANDOFF_TABLES) $(HANDOFF_CHECK)
 
 # ============================================================================
 # Flat timing and layout checks
@@ -623,8 +624,8 @@ check-layout-rejects:
 # Hand-off
 # ============================================================================
 
-# The pin orders, chain orders and BIST map are committed in handoff/ with
-# their generator. The views for chip integration are collected under
+# The pin orders, chain orders and BIST map of each grade are committed in
+# handoff/GRADE with their generator. The views for chip integration are collected under
 # build/handoff/, since netlists, layouts and parasitics are not committed.
 HANDOFF_VIEWS := $(BUILD)/handoff
 
@@ -633,7 +634,7 @@ HANDOFF_VIEWS := $(BUILD)/handoff
 handoff: $(LANE)/6_final.def $(TOP)/6_final.def flow/handoff.py
 	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
 	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
-	    --out handoff
+	    --out $(HANDOFF_TABLES)
 
 HANDOFF_TAGS      := ss tt ff
 HANDOFF_LANE_SPEF := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_lane_$(tag).spef)
@@ -710,5 +711,5 @@ handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_FILES)
 	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
 	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
 	cp $(TOP_VIEW_FILES) $(HANDOFF_VIEWS)/
-	cp handoff/*.csv $(HANDOFF_VIEWS)/
+	cp $(HANDOFF_TABLES)/*.csv $(HANDOFF_VIEWS)/
 	ls -l $(HANDOFF_VIEWS)

@@ -28,8 +28,9 @@ Block           Outline (um)      Source
 The lanes stand unrotated at y = 2.16 um, 80.352 um apart from x = 51.84 um
 (``top_route_3``), with channels of 9.61 um between them.
 
-The pin orders are given in handoff/vdiv_top_pins.csv and
-handoff/vdiv_lane_pins.csv, one row per pin with its edge, its position
+The pin orders are given in handoff/GRADE/vdiv_top_pins.csv and
+handoff/GRADE/vdiv_lane_pins.csv (GRADE 800 or 900, which place every pin
+alike), one row per pin with its edge, its position
 along the edge, direction, layer and centre. Both are generated from the
 routed layouts (``make handoff``). The pins of the top are placed by edge
 and layer as listed below.
@@ -63,7 +64,7 @@ x = 343.6 and 348.0 um.
 
 ``make handoff-views`` collects the views of both levels in build/handoff/,
 each file named after its level (``vdiv_lane.odb``, ``vdiv_top_ss.lib``),
-together with the hand-off tables of handoff/. Both levels carry the same
+together with the hand-off tables of the grade in handoff/GRADE. Both levels carry the same
 set, listed below with the run that judged each view. The lane's views were
 judged by ``signoff_lane_3`` and the top's by ``signoff_top_2``. The
 release run of each release, listed in the README, judged them again from a
@@ -305,8 +306,9 @@ elements) and 4.3 (Writeback).
 
 Every flop except the TAP's is a scan flop whose scan output inverts. The
 chains are listed below. The order of every chain is given in
-handoff/vdiv_top_chains.csv, where a lane element stands for that lane's
-chain of the same number, and in handoff/vdiv_lane_chains.csv.
+handoff/GRADE/vdiv_top_chains.csv, where a lane element stands for that
+lane's chain of the same number, and in handoff/GRADE/vdiv_lane_chains.csv.
+The grades' layouts differ, so each grade has its own chain orders.
 
 =====  ======  ============================  =====================  ==================
 Level  Chains  Scan flops per chain          Latches per chain      Source
@@ -410,7 +412,7 @@ the end of the BIST_RUN scan (``signoff_lane_2``).
 Each macro has a sticky fail bit, bit 3 x lane + bank of ``fail``, with bank
 0 for the dividend bank, 1 for the divisor bank and 2 for the result bank.
 ``fail`` is read through BIST_STATUS at bits [25:2] and in the
-``BIST_RESULT`` register at bits [31:8]. handoff/bist_map.csv gives the
+``BIST_RESULT`` register at bits [31:8]. handoff/GRADE/bist_map.csv gives the
 lane, bank and instance of each fail bit.
 
 9 Estimates
