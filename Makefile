@@ -328,7 +328,7 @@ clean-layout:
 FLOORPLAN_CHECK := python3 tests/check_floorplan.py
 BAD_FLOORPLANS  := $(BUILD)/bad_floorplans
 
-.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-rejects
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-rejects check-scan-rejects
 
 check-floorplan-lane: $(LANE)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --lane $(LANE)/3_1_global_place.def \
@@ -346,6 +346,15 @@ check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/flop_unscanned.def  --expect-fail lane.scan_flops
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/m7_wire.def         --expect-fail lane.layers_used
 	$(FLOORPLAN_CHECK) --lane $(BAD_FLOORPLANS)/truncated.def       --expect-fail lane.def
+
+# The lane's chain trace must stop on a link with one inverter and pass a
+# link with two.
+check-scan-rejects: $(LANE)/3_2_stitch.odb tests/scan_link_rejects.tcl flow/lane_chains.tcl
+	@mkdir -p $(BAD_FLOORPLANS)
+	LANE_DB=$(LANE)/3_2_stitch.odb REJECT_DIR=$(BAD_FLOORPLANS)/scan_links \
+	    $(PNR) tests/scan_link_rejects.tcl 2>&1 | grep -E '^(PASS|FAIL)' | tee $(BAD_FLOORPLANS)/scan_links.rpt
+	@! grep -q '^FAIL' $(BAD_FLOORPLANS)/scan_links.rpt
+	@test $$(grep -c '^PASS' $(BAD_FLOORPLANS)/scan_links.rpt) -eq 2
 
 # ============================================================================
 # Tests
@@ -373,7 +382,7 @@ CI_CHECKS     ?= lock,design,bench,coverage,mutants
 .PHONY: test test-docs test-model test-units test-function test-early test-equiv designs
 
 TEST_STEPS := test-docs test-model test-units test-function ci-place test-equiv \
-              check-floorplan-lane check-floorplan-rejects test-early
+              check-floorplan-lane check-floorplan-rejects check-scan-rejects test-early
 
 # Every step runs, and the last line counts the steps passed and failed.
 test:
