@@ -29,6 +29,7 @@ signoff_lane_3     lane   sign-off     +0.127      0           +0.007    0      
 signoff_top_2      top    sign-off     +0.015      0           +0.004    0         0      114,111
 flat_timing_1      both   flat timing  +0.010      0           +0.003    --        --     --
 release_1          both   release      +0.015      0           +0.004    0         0      114,111
+release_1_0_1      both   release      +0.015      0           +0.004    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
