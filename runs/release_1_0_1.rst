@@ -36,7 +36,10 @@ The verdicts of the two levels were::
     rebuilt, faults, record
 
 The lock check ran and passed at both levels, with the locked bench and
-limits and an empty tb/pending. ``record`` is not applicable when the run
+limits and an empty tb/pending. The bench's twelve runs, the scan run
+(``+test=scan``) among them, passed on the RTL and on both netlists of each
+level in the bench and gate-level checks, the first whole runs to include
+the scan run. ``record`` is not applicable when the run
 writes the figures. The project's own steps ended as listed below, and the
 run's last line was::
 
