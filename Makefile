@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 
 # Speed grade, which selects the implementation and its build folder. Its
 # clock period is set in constraints/grade.tcl.
-GRADE ?= 800
+GRADE ?= 900
 export GRADE
 BUILD ?= build/$(GRADE)
 

@@ -30,10 +30,17 @@ signoff_top_2      top    sign-off     +0.015      0           +0.004    0      
 flat_timing_1      both   flat timing  +0.010      0           +0.003    --        --     --
 release_1          both   release      +0.015      0           +0.004    0         0      114,111
 release_1_0_1      both   release      +0.015      0           +0.004    0         0      114,111
+grade900_study     both   timing       -0.031      --          +0.003    --        --     --
+grade900_layout_1  lane   route        +0.088      0           +0.008    0         0      10,008
+grade900_layout_1  top    route        0.000       0           +0.010    0         0      114,111
+signoff_900_1      lane   sign-off     +0.104      0           +0.009    0         0      10,008
+signoff_900_1      top    sign-off     0.000       0           +0.006    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
-flow's own otherwise. The top's worst slack in ``top_place_1`` lies on the
+flow's own otherwise. The runs from ``grade900_study`` on are at 1.111 ns,
+the 900 MHz grade's period, and the study's figures are flat timing of the
+layouts of release 1.0. The top's worst slack in ``top_place_1`` lies on the
 scan path through the lanes' lockup latches, which exists only while the
 chains are unstitched. Its worst functional path has -0.036 ns.
 
