@@ -1317,6 +1317,31 @@ meets at 1.25 ns. Hold does not depend on the period. Dynamic power, and
 with it the static drop, falls with the clock. The 800 MHz grade (release
 1.0) remains an implementation of its own, built by GRADE=800.
 
+12.5 Results
+------------
+
+The grade's layouts meet every limit in the grade's working sign-off runs
+(``signoff_900_1``). The figures of each level are listed below beside
+those of the 800 MHz grade (``release_1_0_1``).
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Lane 800    Lane 900    Top 800     Top 900
+=====================================  ==========  ==========  ==========  ==========
+Setup slack, SS (ns)                   +0.127      +0.104      +0.015      0.000
+Hold slack, FF (ns)                    +0.007      +0.009      +0.004      +0.006
+SLVT share                             0.6%        0.4%        11.2%       10.7%
+Utilization, routed                    54.8%       55.1%       75.4%       75.3%
+Static drop                            0.29%       0.34%       1.66%       1.80%
+Power at the workload (mW)             28.99       31.41       238.6       258.8
+=====================================  ==========  ==========  ==========  ==========
+
+The lane's limiting path runs from the recurrence's carry register into the
+final stage, the class that missed by 1.1 ps on the layouts of release
+1.0. At the top the scan entry latches borrow, as they did in the study,
+and the paths out of them meet. The grade's own synthesis and layout at
+1.111 ns closed every class without SLVT beyond that of the 800 MHz grade
+and within the lane outline, whose utilization rose by 0.3 points.
+
 13 References
 =============
 

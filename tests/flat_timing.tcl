@@ -214,7 +214,9 @@ set channel [open parasitics.rpt w]
 puts $channel $annotation
 close $channel
 
-# A driver without loads needs no parasitics.
+# A driver without loads needs no parasitics. An output pin on no net, such
+# as a full adder's unused carry, comes back as the null object NULL, which
+# the load query must not be given.
 if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated} \
         $annotation -> count names partial]} {
     set bare 0
@@ -222,6 +224,9 @@ if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unanno
         set name [string trim $name]
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        if {$pin ne "" && $net eq "NULL"} {
+            continue
+        }
         if {$net eq "" || [llength [sta::net_load_pins $net]]} {
             incr bare
         }
