@@ -9,7 +9,8 @@ VDIV Integration Datasheet
 1 Unit and Outline
 ==================
 
-VDIV is the vector integer divide unit of one core, in ASAP7 at 800 MHz. The
+VDIV is the vector integer divide unit of one core, in ASAP7 at 800 MHz,
+with a 900 MHz speed grade that drops into the same place (section 11). The
 chip places it 64 times, once per core, as the hard block ``vdiv_top``. The
 top holds eight placements of the hardened lane ``vdiv_lane`` (``u_lane0`` to
 ``u_lane7``) in a row along its south edge. Both levels are signed off
@@ -441,3 +442,41 @@ layouts. The scan shift and BIST simulations (``make sim-netlists``) run on
 the netlists written from the same databases, and ``make check-handoff``
 regenerates the tables from those layouts and compares them with the
 committed ones. Both ran in the release run, recorded in ``release_1``.
+
+11 Speed Grades
+===============
+
+The unit comes in two speed grades, built from the same RTL and flow, each
+an implementation of its own (``make handoff-views GRADE=800`` or
+``GRADE=900``). The outlines, pin orders, bumps, grid, port budgets and
+cycle counts are equal, so either grade drops into the same floorplan and
+needs no change in the register file or the issue stage. Only the core
+clock's period differs. The rest of this datasheet gives the 800 MHz grade
+where a figure differs, and the 900 MHz grade's figures are listed below.
+
+================================  ======================  ======================  ======================
+Figure                            800 MHz                 900 MHz                 900 MHz source
+================================  ======================  ======================  ======================
+``clk`` period                    1.25 ns                 1.111 ns                --
+Crossing and reset bounds         1.25 ns                 1.111 ns                --
+Scan budgets in func, capture     375 ps                  333 ps                  --
+and bist
+``clk`` at top registers, SS      468.0 to 509.7 ps       467.9 to 492.1 ps       ``grade900_layout_1``
+late, top's own timing
+``clk`` at lane ``clk`` pins,     299.1 to 324.0 ps       288.5 to 296.2 ps       ``grade900_layout_1``
+SS late
+Lane insertion, mean, SS          0.186 ns                0.188 ns                ``signoff_900_1``
+Unit power at the workload        238.6 mW                258.8 mW                ``signoff_900_1``
+Lane power at the workload        28.99 mW                31.41 mW                ``signoff_900_1``
+Static drop, top and lane         1.66%, 0.29%            1.80%, 0.34%            ``signoff_900_1``
+Flat setup at SS, hold at FF      +10.1 ps, +3.0 ps       0.0 ps, +1.6 ps         ``flat_timing_900_1``
+``clk`` mean at top registers,    479.9 ps                458.1 ps                ``flat_timing_900_1``
+flat, SS
+================================  ======================  ======================  ======================
+
+Each grade has its own chain orders (handoff/800 and handoff/900), since
+the chains follow each layout's placement. The pin orders and BIST maps of
+the two grades are equal. A part of the 900 MHz grade also serves the
+800 MHz bin: every setup requirement and bound is looser at 1.25 ns, hold
+does not depend on the period, and the power and drop are lower
+(specification, section 12.4).

@@ -1329,7 +1329,7 @@ Figure                                 Lane 800    Lane 900    Top 800     Top 9
 =====================================  ==========  ==========  ==========  ==========
 Setup slack, SS (ns)                   +0.127      +0.104      +0.015      0.000
 Hold slack, FF (ns)                    +0.007      +0.009      +0.004      +0.006
-SLVT share                             0.6%        0.4%        11.2%       10.7%
+SLVT share                             0.6%        0.4%        11.2%       12.5%
 Utilization, routed                    54.8%       55.1%       75.4%       75.3%
 Static drop                            0.29%       0.34%       1.66%       1.80%
 Power at the workload (mW)             28.99       31.41       238.6       258.8
@@ -1339,8 +1339,11 @@ The lane's limiting path runs from the recurrence's carry register into the
 final stage, the class that missed by 1.1 ps on the layouts of release
 1.0. At the top the scan entry latches borrow, as they did in the study,
 and the paths out of them meet. The grade's own synthesis and layout at
-1.111 ns closed every class without SLVT beyond that of the 800 MHz grade
-and within the lane outline, whose utilization rose by 0.3 points.
+1.111 ns closed every class within the lane outline, whose utilization rose
+by 0.3 points. The lane's SLVT share fell to 0.4%, and the top's rose from
+11.2% to 12.5%, far inside the 25% allowed. Flat timing across both levels
+meets every mode, with hold at FF at +1.6 ps on the operand feed-through
+into lane 7 (``flat_timing_900_1``).
 
 13 References
 =============

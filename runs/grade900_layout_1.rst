@@ -47,26 +47,30 @@ Lane SLVT share                    0.6%            0.4%
 Lane setup, flow                   +0.127 ns       +0.088 ns
 Lane hold, flow                    +0.007 ns       +0.008 ns
 Lane instances as placed           29,982          30,008
-Top SLVT share                     11.2%           10.7%
+Top SLVT share                     11.2%           12.5%
 Top setup, flow, functional        +0.014 ns       0.000 ns
 Top hold, flow                     +0.010 ns       +0.010 ns
-Top instances as placed            24,865          24,316
+Top instances as placed            24,865          24,025
 Free M6 over a lane, placed        36.3%           36.3%
 Channels between lanes             9.612 um        9.612 um
 Lane scan chains, longest link     34.1 um         33.5 um
-Top scan chains, longest link      26.1 um         25.7 um
+Top scan chains, longest link      26.1 um         26.7 um
 Chain spread, lane and top         0.1%, 0.1%      0.1%, 0.1%
 =================================  ==============  ==============
 
-The free M6 share is that of the lane's floorplan check after global
+The top's figures are those of its final layout, built on the lane's views
+after the lane's port buffers were restored. The free M6 share is that of
+the lane's floorplan check after global
 placement (``make check-floorplan-lane``), the chain figures those of the
 layout check (``make check-layout-top``, and ``tests/check_layout.py`` on
 the lane's DEF), and the channel that of the top's floorplan report.
 
 The top's zero is the scan entry latches, which borrow as in the study.
-The worst flop endpoints at the top are ``issue_vl`` into the issue stage
-(+26.9 ps) and an operand bit into lane 7 (+39.6 ps). ``wb_gnt`` no longer
-appears among the fifty worst groups. The lane closes with the grade's
+After them come the scan exit latches into ``scan_out`` (+47.4 ps), and
+``wb_gnt`` no longer appears among the fifty worst groups of the top's
+final report. On the top built before the lane's port buffers were
+restored, the worst flop endpoints were ``issue_vl`` into the issue stage
+(+26.9 ps) and an operand bit into lane 7 (+39.6 ps). The lane closes with the grade's
 own synthesis: the final stage and the recurrence exit, which missed by
 12 and 1 ps on the layout of release 1.0, are now mapped for 1.111 ns.
 
