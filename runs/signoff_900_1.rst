@@ -13,8 +13,10 @@ The layouts of ``grade900_layout_1`` were signed off whole at 900 MHz,
 first the lane and then the top, with ``make signoff-lane GRADE=900`` and
 ``make signoff-top GRADE=900``, both with ``SIGNOFF_FLAGS=--record``. The
 top read the grade's lane views and the lane's report of this run. The
-runs were made in a working copy at commit ``75e7f82`` without the locked
-limits beside it, so the lock check was not applicable there. The grade's
+layouts were built by the flow of commit ``9f0961d``, and the runs were made
+in a working copy at commits ``f698c0e`` (lane) and ``75e7f82`` (top), which
+change nothing that the build reads, without the locked limits beside it, so
+the lock check was not applicable there. The grade's
 release run repeats both from a fresh clone, with the lock check.
 
 The verdicts were::
