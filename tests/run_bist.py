@@ -11,9 +11,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rtl_constants  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "bist_tb.sv"
-IDCODE = 0x00001001
 LANES = 8
 BANKS = ("dividend", "divisor", "result")
 
@@ -93,8 +95,8 @@ def run_case(case, arguments, simulator, tally):
                     f"{case['name']}: the model took the fault in exactly one macro ({', '.join(injected) or 'none'})")
 
     idcode = re.search(r"^IDCODE (\S+)", text, flags=re.M)
-    tally.check(idcode is not None and idcode.group(1) == f"{IDCODE:08x}",
-                f"{case['name']}: IDCODE reads {idcode.group(1) if idcode else 'nothing'}, expected {IDCODE:08x}")
+    tally.check(idcode is not None and idcode.group(1) == arguments.idcode,
+                f"{case['name']}: IDCODE reads {idcode.group(1) if idcode else 'nothing'}, expected {arguments.idcode}")
 
     status = re.search(r"^BIST_STATUS (\S+) done (\S) active (\S) fail (\S+) polls (\d+) active_seen (\S)",
                        text, flags=re.M)
@@ -135,9 +137,11 @@ def main():
     parser.add_argument("--models", type=Path, required=True, help="cell models")
     parser.add_argument("--macro-model", type=Path, default=ROOT / "tb" / "models" / "fakeregfile_128x64.v")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--rtl", type=Path, required=True, help="the RTL that built the top netlist")
     parser.add_argument("--case", action="append", default=[],
                         help="clean, or fault:LANE:BANK[:flip=HEX|:stuck=HEX][:unexpected] (repeatable)")
     arguments = parser.parse_args()
+    arguments.idcode = rtl_constants.idcode(arguments.rtl)
 
     tally = Tally()
     simulator = os.environ.get("SIM")

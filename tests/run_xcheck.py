@@ -12,6 +12,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rtl_constants  # noqa: E402
 import scan_chains  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,7 +21,6 @@ TOP_MODULE = "vdiv_top"
 CONTROLS = ("issue_ready", "wb_valid", "wake_valid", "reg_ack", "tdo")
 READY_LIMIT = 6
 TAG = 5
-IDCODE = "00001001"
 OUTPUT_PINS = ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L")
 
 
@@ -136,8 +136,9 @@ def run(label, lane_netlist, top_netlist, arguments, simulator, tally):
     tally.check(wakes == [(f"{TAG:02x}", "0")], f"{label}: one wake-up for the group: {wakes}")
 
     idcode = re.search(r"^IDCODE (\S+)", text, flags=re.M)
-    tally.check(idcode is not None and idcode.group(1) == IDCODE,
-                f"{label}: IDCODE during traffic reads {idcode.group(1) if idcode else 'nothing'}")
+    tally.check(idcode is not None and idcode.group(1) == arguments.idcode,
+                f"{label}: IDCODE during traffic reads {idcode.group(1) if idcode else 'nothing'}, "
+                f"expected {arguments.idcode}")
     for address, acknowledged, data, unknown in re.findall(
             r"^REG address (\S+) acknowledged (\S) data (\S+) unknown_bits (\d+)", text, flags=re.M):
         tally.check(acknowledged == "1", f"{label}: register {address} read is acknowledged")
@@ -156,9 +157,11 @@ def main():
     parser.add_argument("--models", type=Path, required=True, help="cell models")
     parser.add_argument("--macro-model", type=Path, default=ROOT / "tb" / "models" / "fakeregfile_128x64.v")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--rtl", type=Path, required=True, help="the RTL that built the top netlists")
     parser.add_argument("--force-x", choices=CONTROLS[:4],
                         help="force the register behind this output to X for three cycles")
     arguments = parser.parse_args()
+    arguments.idcode = rtl_constants.idcode(arguments.rtl)
 
     tally = Tally()
     simulator = os.environ.get("SIM")
