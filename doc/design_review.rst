@@ -10,9 +10,11 @@ The plan was reviewed by reading, with concrete cases worked through it step
 by step, before design work began. Each fault found is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Rows 12 to 16 come from a second reading of the plan,
-and rows 17 to 21 from the review of the 900 MHz speed grade (specification,
+rows 17 to 21 from the review of the 900 MHz speed grade (specification,
 section 12), which worked its cases on the records of release 1.0 and ran
-the bench on the RTL at a period of 1.111 ns.
+the bench on the RTL at a period of 1.111 ns, and rows 22 to 25 from the
+review of the writeback stall counter as a functional ECO (specification,
+section 13).
 The fixes are stated as the RTL implements them, and the runs are named as
 the bench (tb/vdiv_tb.sv) names them.
 
@@ -270,3 +272,54 @@ the bench (tb/vdiv_tb.sv) names them.
        level's registers. Such paths are closed by shorter paths with the
        same cycles.
      - The top's sign-off at 900 MHz and flat timing at 900 MHz.
+   * - 22
+     - The ECO adds 33 scan flops, while the scan shift simulation, the
+       hand-off chain tables and the hand-off check read the chain report
+       of the frozen top's stitch stage. The simulation then fails on every
+       chain that gained a flop, and chain tables of release 1.1 shipped
+       with the ECO top would put every pattern bit loaded ahead of an added
+       flop one place off. At GRADE=900 handoff/900 can match only one of
+       the two tops that make builds.
+     - High
+     - The ECO's insertion writes a chain report in the stitch stage's
+       format, and its final stage writes the final one. At GRADE=900 the
+       netlist simulations, flat timing, the layout checks, the hand-off
+       views and the hand-off check read the ECO top, and handoff/900 is
+       written from it.
+     - The scan shift simulation through every chain of the ECO netlist and
+       the hand-off check, in the release run.
+   * - 23
+     - The changed cones (the 32 bits of the read data register, for the new
+       address and the revision, and the IDCODE version bit) replace gates of
+       the start layout, which are then removed. The ``frozen`` placement
+       item counts every removed start cell, and the first plan excepted
+       only the new clock sinks.
+     - Medium
+     - The removed gates and the new sinks are listed under ``except``,
+       written from the insertion's report by flow/eco_frozen.py, and goals
+       bound the cells added, removed, moved and resized and the nets
+       rerouted.
+     - The ECO configuration's ``frozen`` check and goals.
+   * - 24
+     - The workload run keeps ``wb_gnt`` high in every cycle, so a check of
+       ``WB_STALLS`` there expects 0 throughout, and a stall flop stuck at 0
+       would pass. The bench's run list is full, and withholding grants in
+       the workload would move its activity and the throughput figure under
+       the goal.
+     - Medium
+     - ``WB_STALLS`` is checked in the runs that already withhold grants
+       (random, full pool, register port and reset). The workload stays as
+       it is.
+     - Those runs of the patched bench, and a planted fault that holds the
+       stall flop at 0, which the ECO configuration's bench must catch.
+   * - 25
+     - The TAP and BIST and the four-state scripts expected IDCODE
+       0x00001001 as a constant, so they would fail on the ECO netlist, and
+       a new constant would break GRADE=800, whose layout keeps the old
+       value.
+     - Low
+     - The scripts read the expected IDCODE from the RTL that built the
+       netlist they simulate (tests/rtl_constants.py): the patched copy at
+       GRADE=900 and rtl/ at GRADE=800.
+     - The TAP and BIST and the four-state simulations on the ECO netlist,
+       and at GRADE=800.

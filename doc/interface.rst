@@ -304,7 +304,15 @@ Addr    Name               Access  Description
 0x04    ``BEATS_DROPPED``  RW      Operand beats dropped; a write clears it
 0x05    ``GROUPS_DONE``    RW      Groups written back; a write clears it
 0x06    ``BIST_RESULT``    RO      Result of the last BIST run
+0x07    ``WB_STALLS``      RW      Writeback stall cycles; a write clears it
 ======  =================  ======  =========================================
+
+``WB_STALLS`` exists from revision 0x0002 (``ID`` bits [31:16]). In revision
+0x0001 address 0x07 is unlisted and reads 0. It counts the ``clk`` cycles in
+which ``wb_valid`` is 1 and ``wb_gnt`` is 0, that is the cycles in which a
+finished group waits for the writeback port. Release 1.2 of the 900 MHz
+implementation is revision 0x0002. The 800 MHz implementation of release
+1.0.1 and the 900 MHz implementation of release 1.1 are revision 0x0001.
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
 read 0.
@@ -314,7 +322,7 @@ Register           Bits     Reset   Field
 =================  =======  ======  ==========================================
 ``ID``             [3:0]    --      NUM_DIVIDERS, dividers per lane
 ``ID``             [7:4]    8       Number of lanes
-``ID``             [31:16]  0x0001  Version
+``ID``             [31:16]  0x0002  Revision (0x0001 before release 1.2)
 ``CTRL``           [0]      1       ``enable``: 0 holds ``issue_ready`` low
 ``STATUS``         [0]      0       ``busy``: a micro-op is in flight
 ``STATUS``         [1]      0       ``bist_active``: the banks serve BIST
@@ -394,7 +402,7 @@ are listed below. Codes not listed select BYPASS.
 =======  ===============  ======  ==========================================
 Code     Instruction      Length  Data register
 =======  ===============  ======  ==========================================
-0b0001   IDCODE           32      0x00001001 (reset instruction)
+0b0001   IDCODE           32      0x10001001 (reset instruction)
 0b0010   SCAN_CFG         1       ``test_mode``
 0b0011   BIST_RUN         1       ``bist_mode``
 0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only
@@ -403,7 +411,8 @@ Code     Instruction      Length  Data register
 
 IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
 it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
-[31:28] the version 0. SCAN_CFG and BIST_RUN capture the present value of
+[31:28] the version. The version is 1 in revision 0x0002 and 0 in revision
+0x0001, whose IDCODE is 0x00001001. SCAN_CFG and BIST_RUN capture the present value of
 their register and load the shifted value at Update-DR. BIST_STATUS captures
 the values synchronized into ``tck``, with ``done`` in bit 0.
 
