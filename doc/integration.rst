@@ -365,7 +365,8 @@ select BYPASS.
 ======  ============  ======  ==============================================
 Code    Instruction   Length  Data register
 ======  ============  ======  ==============================================
-0b0001  IDCODE        32      0x00001001, the instruction after reset
+0b0001  IDCODE        32      0x10001001 from revision 0x0002, 0x00001001
+                              before, the instruction after reset
 0b0010  SCAN_CFG      1       ``test_mode``
 0b0011  BIST_RUN      1       ``bist_mode``
 0b0100  BIST_STATUS   26      ``{fail[23:0], active, done}``, read only
@@ -480,3 +481,29 @@ the two grades are equal. A part of the 900 MHz grade also serves the
 800 MHz bin: every setup requirement and bound is looser at 1.25 ns, hold
 does not depend on the period, and the power and drop are lower
 (specification, section 12.4).
+
+12 Revisions
+============
+
+Software and test tell the revisions apart by ``ID`` bits [31:16] and by
+the IDCODE version field, bits [31:28]. Release 1.2 changes the 900 MHz
+implementation by a functional ECO on its routed top, which adds the
+``WB_STALLS`` counter at address 0x07 (VDIV Interface Description, section
+5). The revisions are listed below.
+
+========  ===========  ==========  =====================  ==========================
+``ID``    IDCODE       Releases    Implementation         ``WB_STALLS`` (0x07)
+[31:16]
+========  ===========  ==========  =====================  ==========================
+0x0001    0x00001001   1.0, 1.0.1  800 MHz (GRADE=800)    Unlisted, reads 0
+0x0001    0x00001001   1.1         900 MHz (GRADE=900)    Unlisted, reads 0
+0x0002    0x10001001   1.2         900 MHz (GRADE=900)    Stall cycles of the
+                                                          writeback port
+========  ===========  ==========  =====================  ==========================
+
+The ECO changes no port, pin, cycle count, other register or reset
+behaviour, and no lane. The outline, pin order and bumps of the top are
+those of release 1.1, so revision 0x0002 drops into the same floorplan. Its
+chain order differs, since each of the 33 new flops joins a chain beside
+its neighbours: the chain table in handoff/900 is that of revision 0x0002,
+and a pattern set written for release 1.1 does not fit it.
