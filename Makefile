@@ -255,13 +255,13 @@ $(ECO_PATCH): $(ECO)/cones.sum
 	python3 flow/eco_cones.py --new $(SYNTH_ECO_NETLIST) --old $(SYNTH_TOP_NETLIST) --rtl $(ECO_SOURCES)/rtl \
 	    $(foreach pattern,$(ECO_CHANGED),--changed $(pattern)) --patch $@ --report $(ECO)/reports/7_0_cones.rpt
 
-$(ECO)/7_1_insert.sum: $(TOP)/6_final.odb $(ECO_PATCH) flow/eco_insert.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(ECO)/7_1_insert.sum: $(TOP)/6_final.odb $(ECO_PATCH) flow/eco_insert.tcl flow/eco_keep.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(ECO)/7_1_insert.odb: $(ECO)/7_1_insert.sum
 	$(call layout,flow/eco_insert.tcl,ECO_START=$(TOP)/6_final.odb ECO_START_CHAINS=$(TOP)/reports/scan_chains.rpt \
 	    ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
 
-$(ECO)/7_2_route.sum: $(ECO)/7_1_insert.odb flow/eco_route.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) \
+$(ECO)/7_2_route.sum: $(ECO)/7_1_insert.odb flow/eco_route.tcl flow/eco_keep.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) \
                       $(COMMON) FORCE
 	$(stamp)
 $(ECO)/7_2_route.odb: $(ECO)/7_2_route.sum

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] top_chains.tcl]
+source [file join [file dirname [info script]] eco_keep.tcl]
 
 read_db $::env(ECO_START)
 set_top_wires
@@ -230,12 +231,35 @@ foreach entry $eco_leaves {
 # Places
 # ============================================================================
 
-# Each new cell goes to the mean of its connections, the start cells fixed,
-# and the stall flop beside the buffer head. Legalization then finds free
-# sites near these points.
+# Each new cell goes to the mean of its connections, the start cells fixed.
+# The stall flop and the gates of its data cone stand at the buffer head, so
+# that the grant's new load hangs on a short wire: spread away from the head
+# they added a 30 um branch to a grant net, which cost the grant's paths
+# 27 ps at SS. Legalization then finds free sites near these points.
 set fixed [dict create]
 lassign $beside stall_name head_name
-dict set fixed [dict get $added_registers $stall_name] [center [dict get $registers $head_name]]
+set head_point [center [dict get $registers $head_name]]
+set queue [list [dict get $added_registers $stall_name]]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    if {[dict exists $fixed $inst]} {
+        continue
+    }
+    dict set fixed $inst $head_point
+    set data [expr {[dict exists $added_registers $stall_name] && $inst eq [dict get $added_registers $stall_name]
+                    ? [list [$inst findITerm D]] : [$inst getITerms]}]
+    foreach iterm $data {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && [lsearch -exact $new_cells [$driver getInst]] >= 0
+            && ![[[$driver getInst] getMaster] isSequential]} {
+            lappend queue [$driver getInst]
+        }
+    }
+}
+puts "eco: [dict size $fixed] cells held at the buffer head"
 
 proc connection_points {inst} {
     global position leaf_of
@@ -347,7 +371,13 @@ proc lock_start_cells {lock} {
     }
 }
 lock_start_cells 1
+foreach inst [dict keys $fixed] {
+    $inst setPlacementStatus LOCKED
+}
 global_placement -skip_initial_place -incremental -density 0.95 -skip_io
+foreach inst [dict keys $fixed] {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 lock_start_cells 0
 check_placement -verbose
@@ -543,24 +573,25 @@ check_scan_chains $reports/7_1_scan_chains.rpt
 # Repair of the new cells
 # ============================================================================
 
-# Only new cells are sized and only new buffers are added, so that every
-# start cell keeps its master and place. The counter's carry chain is as
-# deep as the frozen counters', which the flow's repair closed.
-proc keep_start_cells {keep} {
-    global block start_cells
-    dict for {name status} $start_cells {
-        [$block findInst $name] setDoNotTouch $keep
-    }
+# Only new cells are sized, and only nets that join a new cell are buffered,
+# so that every start cell keeps its master and place and no start path is
+# padded. The counter's carry chain is as deep as the frozen counters',
+# which the flow's repair closed.
+set added [dict create]
+foreach inst $new_cells {
+    dict set added [$inst getName] 1
 }
 estimate_parasitics -placement
 keep_start_cells 1
-keep_grant_root
+keep_start_nets 1
 repair_design
 repair_timing -setup -setup_margin $setup_guard
+keep_start_nets 0
+keep_grant_root
+keep_start_cells 0
 lock_start_cells 1
 detailed_placement
 lock_start_cells 0
-keep_start_cells 0
 
 # ============================================================================
 # Global route of the changed nets

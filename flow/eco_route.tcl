@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco_keep.tcl]
 
 read_db $::env(BUILD_DIR)/7_1_insert.odb
 set_top_wires
@@ -30,15 +31,6 @@ if {[dict size $added] == 0} {
     error "eco_route.tcl: no added cells in $reports/7_1_insert.rpt"
 }
 
-proc keep_start_cells {keep} {
-    global block added
-    foreach inst [$block getInsts] {
-        if {![dict exists $added [$inst getName]]} {
-            $inst setDoNotTouch $keep
-        }
-    }
-}
-
 # ============================================================================
 # Fill and detailed route
 # ============================================================================
@@ -61,8 +53,7 @@ detailed_route \
 # ============================================================================
 
 # The tool set's repair on extracted wires, with the flow's guard bands. It
-# sizes only new cells and adds buffers, and the grant's cone is kept as in
-# the frozen flow.
+# sizes only new cells and buffers only nets that join a new cell.
 set repair_rounds       2
 set repair_setup_margin $setup_guard
 set repair_hold_margin  $hold_guard
@@ -74,9 +65,9 @@ if {![info exists ::env(ROUTE_REPAIR_HOOK)]} {
 }
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 keep_start_cells 1
-keep_grant_cone 1
+keep_start_nets 1
 source $::env(ROUTE_REPAIR_HOOK)
-keep_grant_cone 0
+keep_start_nets 0
 keep_grant_root
 keep_start_cells 0
 set_dont_use $dont_use_cells
