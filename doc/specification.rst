@@ -1144,14 +1144,16 @@ and make up at most 25% of the instances of each level. The lane is placed at
 Sign-off runs at both levels in the four modes. The configurations and the
 designs are listed below.
 
-===========================  ===========================  ====================
-Configuration                Design                       Bench
-===========================  ===========================  ====================
-``signoff/vdiv_lane.toml``   ``designs/vdiv_lane.json``   The top's bench,
-                                                          through
-                                                          ``dut.u_lane0``
-``signoff/vdiv_top.toml``    ``designs/vdiv_top.json``    The top's bench
-===========================  ===========================  ====================
+===============================  ===============================  ====================
+Configuration                    Design                           Bench
+===============================  ===============================  ====================
+``signoff/vdiv_lane.toml``       ``designs/vdiv_lane.json``       The top's bench,
+                                                                  through
+                                                                  ``dut.u_lane0``
+``signoff/vdiv_top.toml``        ``designs/vdiv_top.json``        The top's bench
+``signoff/vdiv_top_eco.toml``    ``designs/vdiv_top_eco.json``    The top's bench
+                                                                  with eco/tb.patch
+===============================  ===============================  ====================
 
 The bench (tb/vdiv_tb.sv) selects its run with ``+test=`` and its stimulus
 with ``+seed=``. Every run checks each transfer against the reference model
@@ -1345,7 +1347,130 @@ by 0.3 points. The lane's SLVT share fell to 0.4%, and the top's rose from
 meets every mode, with hold at FF at +1.6 ps on the operand feed-through
 into lane 7 (``flat_timing_900_1``).
 
-13 References
+13 Functional ECO (Release 1.2)
+===============================
+
+Release 1.2 adds the ``WB_STALLS`` counter to the 900 MHz implementation as
+a functional ECO on its routed top. The writeback port is shared with other
+pipes, and the counter lets software see how long finished groups wait for
+``wb_gnt``. The lanes are not touched, and GRADE=800 stays the layout of
+release 1.0.1 without the counter.
+
+13.1 The change
+---------------
+
+``WB_STALLS`` (address 0x07) counts the ``clk`` cycles in which
+``wb_valid`` is 1 and ``wb_gnt`` is 0, as the other counters do: 32 bits,
+wrapping, cleared by the core reset and by a write, and at most three
+cycles behind its event. ``ID`` bits [31:16] read 0x0002 and the IDCODE
+version field reads 1 (VDIV Interface Description, sections 5 and 7.1). No
+port, cycle count, other register or reset behaviour changes.
+
+The grant has the least margin of the top's inputs, so the stall condition
+is registered in one flop (``u_wb_buffer.wb_stall``) next to the head
+register that drives ``wb_valid``, and the counter in ``u_regs_core``
+counts from that flop. The grant gains one gate load, and the flop's path
+to the counter crosses the top within the cycle.
+
+13.2 Method
+-----------
+
+rtl/ and tb/ stay as in release 1.1, so make still rebuilds release 1.1's
+top database, which is the ECO's start. eco/rtl.patch and eco/tb.patch are
+applied by make to copies in build/900/eco. The ECO then runs in the stages
+listed below, each saving its database in build/900/vdiv_top_eco.
+
+==================  ========================  =================================
+Stage               Script                    Work
+==================  ========================  =================================
+Synthesis           tools/synth.tcl           The patched RTL with the top's
+                                              settings and constraints
+Cones               flow/eco_cones.py         Fan-in cones of the new
+                                              registers and of the changed
+                                              ones (``ack_rdata[31:0]``,
+                                              ``u_tap.dr_shift[28]``), back to
+                                              registers, ports and lane pins
+``7_1_insert``      flow/eco_insert.tcl       Cones copied into the routed
+                                              top, old cones removed, new
+                                              cells placed with the start
+                                              cells locked, clock and scan
+                                              joined, new cells repaired,
+                                              changed nets routed globally
+``7_2_route``       flow/eco_route.tcl        Fill, detailed route, repair on
+                                              extracted wires
+``6_final``         flow/eco_final.tcl        Checks, databases, netlist,
+                                              chain report and timing
+==================  ========================  =================================
+
+Register names match between the netlists, and gate and net names do not.
+A cone's leaf joins the database net of the same register, port or lane pin,
+or the nearest net behind that driver's buffers. The new cells are first
+placed at the mean of their connections, with the stall flop at the buffer
+head, and then spread over the free sites by the placer and legalized while
+every start cell is locked. Gates of the old cones are removed back from
+the changed registers' data pins, as long as their outputs load nothing.
+Each new flop is a scan flop on the leaf clock net of its nearest ungated
+``clk`` flop, with that flop's scan enable. It takes the place in the scan
+link between two ``clk`` flops that lengthens the link least, on a chain
+that is not the longest, so that the chains stay even and no link exceeds
+30 um. The insertion writes a chain report in the stitch stage's format.
+
+Repair sizes only new cells and adds buffers, with every start cell kept,
+and the grant's cone is kept as in the frozen flow. The insertion and
+placement are judged on the global routes before detailed routing.
+
+13.3 What sign-off holds
+------------------------
+
+signoff/vdiv_top_eco.toml (``vdiv_top_eco-900``) includes the top's
+limits unchanged, reads the lane's report of the grade, and takes the
+patched copies as its design and bench. Its ``[frozen]`` table starts from
+the top of release 1.1 and keeps the ports, pins, pin order, outline, the
+place of every start cell, the clock tree and the M8 and M9 grid. The
+removed gates of the changed cones and the new flops on the clock tree are
+excepted, written from the insertion's report by flow/eco_frozen.py. Goals
+bound the change: at most 800 cells added and 150 removed, none moved or
+resized, and at most 2,400 nets rerouted. ``equiv`` compares the ECO's
+final netlist with the synthesized patched RTL, and ``rtl`` with the
+patched RTL. A planted fault holds the stall flop at 0, and the bench must
+fail with it.
+
+At GRADE=900 the ECO top is the released top. The netlist simulations,
+flat timing, the layout checks, the hand-off views and the hand-off check
+read its database, chain report and sign-off folder, and handoff/900 is
+written from it. The simulations take the expected IDCODE from the RTL that
+built each netlist.
+
+13.4 Results
+------------
+
+The ECO's layouts are recorded in ``eco_layout_1``, whose figures are
+listed below against the start layout, the top of release 1.1. Slack is
+sign-off's in the functional mode.
+
+=========================================  ==============  ==============
+Figure                                     Start           ECO
+=========================================  ==============  ==============
+Setup, SS (scan entry latches borrow)      0.000 ns        0.000 ns
+Setup at flip-flops, macros, outputs, SS   +53.8 ps        +55.1 ps
+Hold, FF                                   +6.4 ps         +7.0 ps
+Cells added, removed                       --              522, 122
+Start cells moved or resized               --              0
+Nets rerouted                              --              1,185
+Top SLVT share                             12.5%           12.6%
+Chain spread, longest connection           0.1%, 26.7 um   0.3%, 26.7 um
+=========================================  ==============  ==============
+
+Two findings shaped the method. Cones put at one point and legalized at
+once scattered the counter's carry chain, which then missed by 753 ps, so
+the placer spreads the new cells first and repair sizes them. Repairs that
+could touch start paths padded those that came out a few ps under the hold
+guard band on the new extraction, and delay cells on the grant's branches
+cost the grant half its margin, so the repairs keep every start cell and
+every net that joins no new cell, and the stall flop's cone stands at the
+buffer head.
+
+14 References
 =============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"
