@@ -1441,7 +1441,32 @@ read its database, chain report and sign-off folder, and handoff/900 is
 written from it. The simulations take the expected IDCODE from the RTL that
 built each netlist.
 
-13.4 Results
+13.4 Tests
+----------
+
+The bench of release 1.1 stays locked, and eco/tb.patch makes the ECO's
+bench from a copy. It checks ``WB_STALLS`` in the runs that already
+withhold grants (``+test=random``, ``+test=fullpool``, ``+test=regport`` and
+``+test=reset``) against a count of the port cycles with ``wb_valid`` at 1
+and ``wb_gnt`` at 0. A read must lie between the count three cycles before
+its request and the count at its acknowledge, each less the count at the
+latest or the earliest point at which a write or a core reset may have
+cleared it. The register-port run also clears the counter on a quiet unit
+and checks the exact count that follows. The counter is read in the first
+cycles after each core reset and after each register-port reset, which does
+not clear it. Every check of ``ID`` and IDCODE expects the new values. The
+workload run keeps its grant high in every cycle, so its throughput and its
+activity for power are those of release 1.1.
+
+The checks accept every value that the interface allows, so a few faults
+stay unseen. A counter that lags its event by four cycles passes, since a
+read may return the register from any cycle between request and
+acknowledge, and the loss of the count in a cycle in which a write clears
+the counter cannot be told apart at the ports. The counter never wraps in
+the bench's runs. The stimulus of the random runs differs from release
+1.1's, since the new reads draw on the same generator.
+
+13.5 Results
 ------------
 
 The ECO's layouts are recorded in ``eco_layout_1``, whose figures are
@@ -1468,7 +1493,8 @@ could touch start paths padded those that came out a few ps under the hold
 guard band on the new extraction, and delay cells on the grant's branches
 cost the grant half its margin, so the repairs keep every start cell and
 every net that joins no new cell, and the stall flop's cone stands at the
-buffer head.
+buffer head. Release 1.2 signed off the lane, the top and the ECO top from a
+fresh clone, with the same figures (``release_1_2``).
 
 14 References
 =============
