@@ -19,9 +19,9 @@ into a folder beside the locked limits, with an empty build folder, and
 ``make signoff SIGNOFF_FLAGS=--record`` ran there, at GRADE=900.
 ``make handoff-views`` then built the views in the same clone.
 
-A first release run, at commit ``02101cb``, was stopped during the lane's
-sign-off, after the grant was found to have lost half its margin on the ECO
-layout of that commit (``eco_layout_1``, section 3). Commit ``e9c9ce9``
+A first release run, at commit ``02101cb``, was stopped while it wrote the
+ECO top's GDS, after the grant was found to have lost half its margin on the
+ECO layout of that commit (``eco_layout_1``, section 3). Commit ``e9c9ce9``
 holds the stall cone at the buffer head and keeps the start layout's cells
 and nets out of the ECO's repairs.
 
@@ -29,7 +29,10 @@ The run took 168 minutes on 15 cores. The rebuilt top of release
 1.1 and the ECO top equal those of the working runs byte for byte (both
 final DEF files), and the top's figures equal its rows of release 1.1.
 ``--record`` added the 19 rows of ``vdiv_top_eco-900`` to
-runs/signoff.csv and left the other rows unchanged.
+runs/signoff.csv and left the other rows unchanged. Those rows were
+committed after the release, in ``262e7b0``, so a run without
+``--record`` from that commit on compares the ECO top with them. The
+commits after ``e9c9ce9`` change only documents and records.
 
 2 Verdicts
 ==========
