@@ -25,7 +25,8 @@ module vdiv_regs_core (
     input  wire        issued,
     input  wire        opnd_valid,
     input  wire        beat_accept,
-    input  wire        group_done
+    input  wire        group_done,
+    input  wire        wb_stall
 );
 
     `include "vdiv_params.vh"
@@ -40,10 +41,11 @@ module vdiv_regs_core (
     localparam [4:0] ADDR_BEATS_DROPPED = 5'h04;
     localparam [4:0] ADDR_GROUPS_DONE   = 5'h05;
     localparam [4:0] ADDR_BIST_RESULT   = 5'h06;
+    localparam [4:0] ADDR_WB_STALLS     = 5'h07;
 
     localparam [3:0]  DIVIDER_COUNT = NUM_DIVIDERS;
     localparam [3:0]  LANE_COUNT    = NUM_LANES;
-    localparam [15:0] VERSION       = 16'h0001;
+    localparam [15:0] VERSION       = 16'h0002;
 
     // ------------------------------------------------------------------------
     // Request crossing
@@ -99,6 +101,7 @@ module vdiv_regs_core (
     reg [31:0] issued_count;
     reg [31:0] dropped_count;
     reg [31:0] groups_count;
+    reg [31:0] stall_count;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -139,6 +142,16 @@ module vdiv_regs_core (
         end
     end
 
+    always @(posedge clk) begin
+        if (rst) begin
+            stall_count <= 32'd0;
+        end else if (write && req_addr == ADDR_WB_STALLS) begin
+            stall_count <= 32'd0;
+        end else if (wb_stall) begin
+            stall_count <= stall_count + 32'd1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
@@ -160,6 +173,7 @@ module vdiv_regs_core (
             ADDR_BEATS_DROPPED: read_data = dropped_count;
             ADDR_GROUPS_DONE:   read_data = groups_count;
             ADDR_BIST_RESULT:   read_data = {bist_fail, 6'd0, bist_pass, bist_done};
+            ADDR_WB_STALLS:     read_data = stall_count;
             default:            read_data = 32'd0;
         endcase
     end

@@ -167,6 +167,8 @@ module vdiv_top (
     // Writeback buffer and wake-up
     // ------------------------------------------------------------------------
 
+    wire wb_stall;
+
     vdiv_wb_buffer u_wb_buffer (
         .clk          (clk),
         .rst          (core_rst),
@@ -186,7 +188,8 @@ module vdiv_top (
         .wake_tag     (wake_tag),
         .wake_group   (wake_group),
         .retire_valid (retire_valid),
-        .retire_last  (retire_last)
+        .retire_last  (retire_last),
+        .wb_stall     (wb_stall)
     );
 
     // ------------------------------------------------------------------------
@@ -243,7 +246,8 @@ module vdiv_top (
         .issued       (desc_valid),
         .opnd_valid   (opnd_valid),
         .beat_accept  (opnd_accept[0]),
-        .group_done   (retire_valid)
+        .group_done   (retire_valid),
+        .wb_stall     (wb_stall)
     );
 
     // ------------------------------------------------------------------------

@@ -25,7 +25,9 @@ module vdiv_wb_buffer (
     output reg  [2:0]   wake_group,
 
     output reg          retire_valid,
-    output reg          retire_last
+    output reg          retire_last,
+
+    output reg          wb_stall
 );
 
     localparam DEPTH = 6;
@@ -149,6 +151,19 @@ module vdiv_wb_buffer (
 
     always @(posedge clk) begin
         retire_last <= head_last;
+    end
+
+    // ------------------------------------------------------------------------
+    // Writeback stall
+    // ------------------------------------------------------------------------
+
+    // Registered beside the head, so that wb_gnt gains one flop load only
+    always @(posedge clk) begin
+        if (rst) begin
+            wb_stall <= 1'b0;
+        end else begin
+            wb_stall <= full[0] & ~wb_gnt;
+        end
     end
 
 endmodule
