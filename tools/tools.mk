@@ -86,19 +86,7 @@ $(BUILD)/vdiv_top/synth.sum: $(SYNTH_RTL) $(SYNTH_TOP_SDC) constraints/vdiv_top.
 $(BUILD)/vdiv_top/synth.v: $(BUILD)/vdiv_top/synth.sum
 	$(call synthesize,$(TOP_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc constraints/grade.tcl)
 
-# The top of the ECO, from the patched copy of the RTL
-SYNTH_ECO_NETLIST ?= $(BUILD)/vdiv_top_eco/synth.v
-ECO_SYNTH_WORDS   := top=vdiv_top sdc=$(SYNTH_TOP_SDC) rtl=$(BUILD)/eco/rtl
-
-# The copy's stamp holds the checksums of the frozen RTL and the patch.
-$(BUILD)/vdiv_top_eco/synth.sum: $(BUILD)/eco/rtl/patched $(BUILD)/eco/rtl.sum $(SYNTH_TOP_SDC) constraints/vdiv_top.sdc \
-                                 constraints/grade.tcl tools/synth.tcl FORCE
-	$(call synth_stamp,$(ECO_SYNTH_WORDS))
-$(BUILD)/vdiv_top_eco/synth.v: $(BUILD)/vdiv_top_eco/synth.sum
-	$(call synthesize,$(ECO_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc constraints/grade.tcl)
-
-.PHONY: synth synth-lane synth-top synth-eco FORCE
-synth-eco: $(BUILD)/vdiv_top_eco/synth.v
+.PHONY: synth synth-lane synth-top FORCE
 synth: synth-lane synth-top
 synth-lane: $(BUILD)/vdiv_lane/synth.v
 synth-top: $(BUILD)/vdiv_top/synth.v
