@@ -7,9 +7,10 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Speed grade, which selects the implementation and its build folder. Its
-# clock period is set in constraints/grade.tcl.
-GRADE ?= 900
+# The 900 MHz implementation, which also serves the 800 MHz bin. Its clock
+# period is set in constraints/grade.tcl, and its results and sign-off names
+# carry the grade.
+override GRADE := 900
 export GRADE
 BUILD ?= build/$(GRADE)
 
@@ -28,15 +29,6 @@ export THREADS      := 4
 LANE  := $(BUILD)/vdiv_lane
 TOP   := $(BUILD)/vdiv_top
 
-# From release 1.2 the 900 MHz top is released with a functional ECO on its
-# routed database. The other grade releases the top as the flow builds it.
-ECO_GRADES  := 900
-ECO         := $(BUILD)/vdiv_top_eco
-ECO_SOURCES := $(BUILD)/eco
-ECO_GRADE   := $(filter $(GRADE),$(ECO_GRADES))
-RELEASE_TOP := $(if $(ECO_GRADE),$(ECO),$(TOP))
-RELEASE_RTL := $(if $(ECO_GRADE),$(ECO_SOURCES)/rtl,rtl)
-
 LANE_SDC        ?= constraints/vdiv_lane_flow.sdc
 LANE_REPORT_SDC ?= constraints/vdiv_lane_func.sdc
 TOP_SDC         ?= constraints/vdiv_top_flow.sdc
@@ -46,6 +38,7 @@ LANE_CONSTRAINTS := $(LANE_SDC) $(LANE_REPORT_SDC) constraints/vdiv_lane.sdc con
 TOP_CONSTRAINTS  := $(TOP_SDC) $(TOP_REPORT_SDC) constraints/vdiv_top.sdc constraints/grade.tcl
 
 COMMON := flow/kit.tcl flow/checks.tcl
+SPARES := flow/spares.tcl
 
 # ============================================================================
 # Content stamps
@@ -80,7 +73,7 @@ $(LANE)/2_scan.sum: $(LANE)/1_floorplan.odb flow/lane_scan.tcl flow/scan.tcl $(C
 $(LANE)/2_scan.odb: $(LANE)/2_scan.sum
 	$(call layout,flow/lane_scan.tcl)
 
-$(LANE)/3_1_global_place.sum: $(LANE)/2_scan.odb flow/lane_global_place.tcl $(LANE_CONSTRAINTS) $(COMMON) FORCE
+$(LANE)/3_1_global_place.sum: $(LANE)/2_scan.odb flow/lane_global_place.tcl $(SPARES) $(LANE_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(LANE)/3_1_global_place.odb: $(LANE)/3_1_global_place.sum
 	$(call layout,flow/lane_global_place.tcl,SDC_FILE=$(LANE_SDC))
@@ -164,7 +157,7 @@ $(TOP)/2_scan.sum: $(TOP)/1_floorplan.odb $(LANE_VIEWS) flow/top_scan.tcl flow/s
 $(TOP)/2_scan.odb: $(TOP)/2_scan.sum
 	$(call layout,flow/top_scan.tcl,LANE_DIR=$(LANE))
 
-$(TOP)/3_1_global_place.sum: $(TOP)/2_scan.odb $(LANE_VIEWS) flow/top_global_place.tcl $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/3_1_global_place.sum: $(TOP)/2_scan.odb $(LANE_VIEWS) flow/top_global_place.tcl $(SPARES) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.sum
 	$(call layout,flow/top_global_place.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
@@ -240,87 +233,6 @@ top-bumps: $(TOP)/1_floorplan.odb flow/top_bumps.py
 	python3 flow/top_bumps.py $(TOP)/1_floorplan.def signoff/vdiv_top.toml
 
 # ============================================================================
-# ECO of the routed top
-# ============================================================================
-
-# Registers whose cones the change replaces: the read data of the register
-# port, which gains an address and the revision, and the IDCODE bit that
-# holds the version. The equivalence check proves that no other one changed.
-ECO_PATCH   := $(ECO)/eco_patch.tcl
-ECO_CHANGED := 'u_regs_core.ack_rdata*' 'u_tap.dr_shift[[]28]'
-
-$(ECO)/cones.sum: $(SYNTH_ECO_NETLIST) $(SYNTH_TOP_NETLIST) flow/eco_cones.py tests/scan_chains.py FORCE
-	$(stamp)
-$(ECO_PATCH): $(ECO)/cones.sum
-	python3 flow/eco_cones.py --new $(SYNTH_ECO_NETLIST) --old $(SYNTH_TOP_NETLIST) --rtl $(ECO_SOURCES)/rtl \
-	    $(foreach pattern,$(ECO_CHANGED),--changed $(pattern)) --patch $@ --report $(ECO)/reports/7_0_cones.rpt
-
-$(ECO)/7_1_insert.sum: $(TOP)/6_final.odb $(ECO_PATCH) flow/eco_insert.tcl flow/eco_keep.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
-	$(stamp)
-$(ECO)/7_1_insert.odb: $(ECO)/7_1_insert.sum
-	$(call layout,flow/eco_insert.tcl,ECO_START=$(TOP)/6_final.odb ECO_START_CHAINS=$(TOP)/reports/scan_chains.rpt \
-	    ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
-
-$(ECO)/7_2_route.sum: $(ECO)/7_1_insert.odb flow/eco_route.tcl flow/eco_keep.tcl $(ROUTE_REPAIR_HOOK) $(TOP_CORNERS) $(TOP_CONSTRAINTS) \
-                      $(COMMON) FORCE
-	$(stamp)
-$(ECO)/7_2_route.odb: $(ECO)/7_2_route.sum
-	$(call layout,flow/eco_route.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
-
-$(ECO)/6_final.sum: $(ECO)/7_2_route.odb flow/eco_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
-	$(stamp)
-$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/6_final.sum
-	$(call layout,flow/eco_final.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
-
-$(ECO)/gds.sum: $(ECO)/6_final.def $(LANE)/vdiv_lane.lef $(LANE_GDS) flow/gds.py FORCE
-	$(stamp)
-$(ECO)/6_final.gds: $(ECO)/gds.sum
-	klayout -zz -r flow/gds.py -rd def_file=$(ECO)/6_final.def -rd gds_file_out=$@ \
-	    -rd block_lef=$(LANE)/vdiv_lane.lef -rd block_gds="$(LANE_GDS)" \
-	    -rd platform_dir=$(PLATFORM_DIR) 2>&1 | tee $(@D)/logs/gds.log
-
-.PHONY: eco-insert eco-route eco-final eco
-eco-insert: $(ECO)/7_1_insert.odb
-eco-route:  $(ECO)/7_2_route.odb
-eco-final:  $(ECO)/6_final.odb
-eco:        $(ECO)/6_final.gds $(ECO)/6_final.png
-
-# ============================================================================
-# ECO sources
-# ============================================================================
-
-# The ECO's RTL and bench are the frozen rtl/ and tb/ with the patches in
-# eco/ applied, in copies under the build folder. rtl/ and tb/ stay as they
-# are, so that the flow above still rebuilds the frozen top.
-ECO_RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.vh))
-ECO_TB_FILES  := $(sort $(wildcard tb/*.sv))
-
-define patched_copy
-	@mkdir -p $(ECO_SOURCES)
-	rm -rf $(ECO_SOURCES)/$(1).part
-	mkdir -p $(ECO_SOURCES)/$(1).part
-	cp -r $(1) $(ECO_SOURCES)/$(1).part/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES)/$(1).part < $(2)
-	rm -rf $(ECO_SOURCES)/$(1)
-	mv $(ECO_SOURCES)/$(1).part/$(1) $(ECO_SOURCES)/$(1)
-	rm -rf $(ECO_SOURCES)/$(1).part
-	touch $@
-endef
-
-$(ECO_SOURCES)/rtl.sum: $(ECO_RTL_FILES) eco/rtl.patch FORCE
-	$(stamp)
-$(ECO_SOURCES)/rtl/patched: $(ECO_SOURCES)/rtl.sum
-	$(call patched_copy,rtl,eco/rtl.patch)
-
-$(ECO_SOURCES)/tb.sum: $(ECO_TB_FILES) eco/tb.patch FORCE
-	$(stamp)
-$(ECO_SOURCES)/tb/patched: $(ECO_SOURCES)/tb.sum
-	$(call patched_copy,tb,eco/tb.patch)
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/rtl/patched $(ECO_SOURCES)/tb/patched
-
-# ============================================================================
 # Pictures
 # ============================================================================
 
@@ -344,14 +256,20 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb $(LANE)/vdiv_lane.lef flow/picture.tcl fl
 $(TOP)/6_final.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/picture.tcl flow/picture_palette.py
 	$(call picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
 
-# The ECO top with its new cells in red
-$(ECO)/6_final.png: $(ECO)/6_final.def $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/eco_picture.tcl flow/eco_marks.py \
-                    flow/picture_palette.py
-	DEF_FILE=$(ECO)/6_final.def START_DEF=$(TOP)/6_final.def BLOCK_LEF=$(LANE)/vdiv_lane.lef \
-	    MARKS=$(ECO)/reports/new_cells.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/eco_picture.tcl 2>&1 | tee $(@D)/logs/picture.log
-	klayout -zz -r flow/eco_marks.py -rd picture_file=$@ -rd marks_file=$(ECO)/reports/new_cells.txt
+# The final layouts with their spare cells in blue
+define spare_picture
+	DEF_FILE=$(1) MARK_PATTERN='spare_*' MARKS=$(@D)/reports/spare_marks.txt PICTURE=$@ $(2) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/marked_picture.tcl 2>&1 | tee $(@D)/logs/picture.log
+	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/spare_marks.txt -rd colour='#2080ff'
 	klayout -zz -r flow/picture_palette.py -rd picture_file=$@
+endef
+
+$(LANE)/6_final_spares.png: $(LANE)/6_final.def flow/marked_picture.tcl flow/picture_marks.py flow/picture_palette.py
+	$(call spare_picture,$(LANE)/6_final.def)
+
+$(TOP)/6_final_spares.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_picture.tcl flow/picture_marks.py \
+                           flow/picture_palette.py
+	$(call spare_picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
 
 # ============================================================================
 # Targets
@@ -370,7 +288,7 @@ lane-final:        $(LANE)/6_final.odb
 lane-timing:       $(LANE)/reports/6_timing.rpt
 lane-gds:          $(LANE)/6_final.gds
 lane-views:        $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib
-lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png
+lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png $(LANE)/6_final_spares.png
 lane:              lane-final lane-timing lane-gds lane-views
 
 .PHONY: top-floorplan top-scan top-global-place top-stitch top-place top-cts top-global-route
@@ -387,7 +305,7 @@ top-eco:           $(TOP)/5_3_eco.odb
 top-final:         $(TOP)/6_final.odb
 top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
-top-final-picture: $(TOP)/6_final.png
+top-final-picture: $(TOP)/6_final.png $(TOP)/6_final_spares.png
 top:               top-gds top-final-picture
 
 # Hold cells of the routed top by start and end group
@@ -469,7 +387,6 @@ SIGNOFF_GRADE := -D grade=$(GRADE)
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   := $(BUILD)/signoff
 DESIGNS       := $(BUILD)/designs/vdiv_lane.json $(BUILD)/designs/vdiv_top.json
-ECO_DESIGN    := $(BUILD)/designs/vdiv_top_eco.json
 
 # Design descriptions of the grade, with its core clock period
 $(BUILD)/designs/%.json: designs/%.json designs/for_grade.py constraints/grade.tcl
@@ -481,7 +398,7 @@ CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-docs test-model test-units test-function test-early test-equiv designs
 
-TEST_STEPS := test-docs test-model test-units test-function $(if $(ECO_GRADE),test-function-eco) ci-place \
+TEST_STEPS := test-docs test-model test-units test-function ci-place \
               test-equiv check-floorplan-lane check-floorplan-rejects check-scan-rejects test-early
 
 # Every step runs, and the last line counts the steps passed and failed.
@@ -517,14 +434,6 @@ test-function: $(DESIGNS)
 	$(SIGNOFF) run signoff/vdiv_lane.toml $(SIGNOFF_GRADE) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/ci_vdiv_lane
 
-# The ECO's patched RTL and bench, in the checks that need no layout
-ECO_CI_CHECKS ?= lock,design,bench
-
-.PHONY: test-function-eco
-test-function-eco: eco-sources $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/vdiv_top_eco.toml $(SIGNOFF_GRADE) --only $(ECO_CI_CHECKS) -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT)/ci_vdiv_top_eco
-
 test-equiv:
 	$(MAKE) equiv-lane EQUIV_LANE_DB=$(LANE)/3_1_global_place.odb EQUIV_LANE_DIR=$(LANE)/equiv_global_place
 
@@ -549,14 +458,13 @@ CELL_MODELS    ?= $(SIM_DIR)/cells.v
 KIT_LIBERTY    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*)
 
 LANE_SIM_STAGE   ?= $(if $(wildcard $(LANE)/6_final.odb),6_final,3_place)
-TOP_SIM_STAGE    ?= $(if $(wildcard $(RELEASE_TOP)/6_final.odb),6_final,3_place)
+TOP_SIM_STAGE    ?= $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
 LANE_SIM_NETLIST ?= $(SIM_DIR)/vdiv_lane_$(LANE_SIM_STAGE).v
-TOP_SIM_NETLIST  ?= $(SIM_DIR)/$(notdir $(RELEASE_TOP))_$(TOP_SIM_STAGE).v
-TOP_SYNTH_SIM    ?= $(if $(ECO_GRADE),$(SYNTH_ECO_NETLIST),$(SYNTH_TOP_NETLIST))
+TOP_SIM_NETLIST  ?= $(SIM_DIR)/vdiv_top_$(TOP_SIM_STAGE).v
 
 # The order written at the end of the flow, else the one written at stitching
 LANE_CHAIN_REPORT ?= $(firstword $(wildcard $(LANE)/reports/scan_chains.rpt $(LANE)/reports/3_2_scan_chains.rpt))
-TOP_CHAIN_REPORT  ?= $(firstword $(wildcard $(RELEASE_TOP)/reports/scan_chains.rpt $(RELEASE_TOP)/reports/3_2_scan_chains.rpt))
+TOP_CHAIN_REPORT  ?= $(firstword $(wildcard $(TOP)/reports/scan_chains.rpt $(TOP)/reports/3_2_scan_chains.rpt))
 
 # Each run can be given a bad input. SCAN_MUTATION (cut or swap) breaks chain
 # 3 in a copy of the netlist, a BIST case fault:LANE:BANK injects a fault into
@@ -590,8 +498,6 @@ $(SIM_DIR)/vdiv_lane_%.v: FORCE
 	$(call write_sim_netlist,$(LANE)/$*.odb)
 $(SIM_DIR)/vdiv_top_%.v: FORCE
 	$(call write_sim_netlist,$(TOP)/$*.odb)
-$(SIM_DIR)/vdiv_top_eco_%.v: FORCE
-	$(call write_sim_netlist,$(ECO)/$*.odb)
 
 sim-cells: $(CELL_MODELS)
 	SIM="$(NETLIST_SIM)" python3 tests/run_cell_check.py --models $(CELL_MODELS) --work $(SIM_DIR)/cell_check
@@ -609,13 +515,13 @@ sim-scan-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 
 sim-bist-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	SIM="$(NETLIST_SIM)" python3 tests/run_bist.py --models $(CELL_MODELS) \
-	    --lane-netlist $(LANE_SIM_NETLIST) --top-netlist $(TOP_SIM_NETLIST) --rtl $(RELEASE_RTL) \
+	    --lane-netlist $(LANE_SIM_NETLIST) --top-netlist $(TOP_SIM_NETLIST) --rtl rtl \
 	    $(addprefix --case ,$(BIST_CASES)) --work $(SIM_DIR)/bist_top
 
 sim-xcheck-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	SIM="$(NETLIST_SIM)" python3 tests/run_xcheck.py --models $(CELL_MODELS) \
-	    --run synthesized $(SYNTH_LANE_NETLIST) $(TOP_SYNTH_SIM) \
-	    --run $(TOP_SIM_STAGE) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST) --rtl $(RELEASE_RTL) \
+	    --run synthesized $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST) \
+	    --run $(TOP_SIM_STAGE) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST) --rtl rtl \
 	    $(if $(XCHECK_FORCE),--force-x $(XCHECK_FORCE)) --work $(SIM_DIR)/xcheck_top
 
 # Every step runs, and the last line counts the steps passed and failed.
@@ -640,7 +546,7 @@ sim-netlists:
 # steps passed and failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top $(if $(ECO_GRADE),signoff-top-eco) sim-netlists \
+SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists \
                  flat-timing check-layout-lane check-layout-top check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -657,7 +563,6 @@ signoff:
 
 signoff-layout:
 	$(MAKE) --no-print-directory layout
-	$(if $(ECO_GRADE),$(MAKE) --no-print-directory eco)
 
 # The verdict is the command's last line.
 signoff-lane signoff-top: signoff-%: $(DESIGNS)
@@ -667,24 +572,17 @@ signoff-lane signoff-top: signoff-%: $(DESIGNS)
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*-$(GRADE): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 
-.PHONY: signoff-top-eco
-signoff-top-eco: eco-sources $(ECO_DESIGN)
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/vdiv_top_eco.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(SIGNOFF_OUT)/vdiv_top_eco 2>&1 | tee $(SIGNOFF_OUT)/vdiv_top_eco.log || true
-	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_top_eco.log); echo "vdiv_top_eco-$(GRADE): $$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
-
-# The chain orders and BIST map in handoff/GRADE are regenerated from the
-# grade's final layouts and must equal the committed ones.
+# The pin and chain orders, BIST map and spare table in handoff/GRADE are
+# regenerated from the grade's final layouts and must equal the committed
+# ones.
 HANDOFF_TABLES := handoff/$(GRADE)
 HANDOFF_CHECK  := $(BUILD)/handoff_check
 
 check-handoff:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
-	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(RELEASE_TOP)/6_final.def \
-	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(RELEASE_TOP)/reports/scan_chains.rpt \
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_CHECK)
 	diff -r $(HANDOFF_TABLES) $(HANDOFF_CHECK)
 
@@ -703,7 +601,7 @@ FLAT_STA             ?= sta -no_init -no_splash -threads 4 -exit
 FLAT_MODES           ?= func shift capture bist
 FLAT_CORNERS         ?= SS FF
 FLAT_LANE_RUN        ?= $(SIGNOFF_OUT)/vdiv_lane
-FLAT_TOP_RUN         ?= $(SIGNOFF_OUT)/$(notdir $(RELEASE_TOP))
+FLAT_TOP_RUN         ?= $(SIGNOFF_OUT)/vdiv_top
 FLAT_LANE_NETLIST    ?= $(FLAT_LANE_RUN)/layout/final.v
 FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_LANE_PARASITICS ?= $(FLAT_LANE_RUN)/parasitics
@@ -714,10 +612,11 @@ FLAT_SESSIONS        := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_COR
 # layout flow. The lane's clock insertion comes from flat timing at SS.
 LAYOUT_CHECK         := python3 tests/check_layout.py
 LANE_LAYOUT_DEF      ?= $(LANE)/6_final.def
-TOP_LAYOUT_DEF       ?= $(RELEASE_TOP)/6_final.def
+TOP_LAYOUT_DEF       ?= $(TOP)/6_final.def
 FLAT_CLOCK_REPORT    ?= $(FLAT)/func/SS/clock.tsv
+BAD_LAYOUTS          := $(BUILD)/bad_layouts
 
-.PHONY: flat-timing check-layout-lane check-layout-top check-layout-rejects
+.PHONY: flat-timing check-layout-lane check-layout-top check-layout-rejects check-spare-rejects
 
 flat-timing:
 	@mkdir -p $(FLAT)
@@ -749,27 +648,33 @@ check-layout-rejects:
 	    --expect-fail lane.slvt_share --expect-fail lane.chain_lengths --expect-fail lane.scan_links \
 	    --expect-fail lane.clock_insertion --expect-fail lane.instances
 
+# A copy of the routed lane without one spare module, at a corner of the
+# grid, since an interior module's neighbours still reach every cell
+check-spare-rejects:
+	python3 tests/make_bad_layouts.py $(LANE_LAYOUT_DEF) $(BAD_LAYOUTS)
+	$(LAYOUT_CHECK) --lane $(BAD_LAYOUTS)/spare_missing.def --expect-fail lane.spares --expect-fail lane.spare_reach
+
 # ============================================================================
 # Hand-off
 # ============================================================================
 
-# The pin orders, chain orders and BIST map of each grade are committed in
-# handoff/GRADE with their generator. The views for chip integration are collected under
+# The pin orders, chain orders, BIST map and spare table of each grade are
+# committed in handoff/GRADE with their generator. The views for chip integration are collected under
 # build/handoff/, since netlists, layouts and parasitics are not committed.
 HANDOFF_VIEWS := $(BUILD)/handoff
 
 .PHONY: handoff handoff-views
 
-handoff: $(LANE)/6_final.def $(RELEASE_TOP)/6_final.def flow/handoff.py
-	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(RELEASE_TOP)/6_final.def \
-	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(RELEASE_TOP)/reports/scan_chains.rpt \
+handoff: $(LANE)/6_final.def $(TOP)/6_final.def flow/handoff.py
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_TABLES)
 
 HANDOFF_TAGS      := ss tt ff
 HANDOFF_LANE_SPEF := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_lane_$(tag).spef)
 HANDOFF_TOP_SPEF  := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_top_$(tag).spef)
 LANE_VIEW_FILES   := $(LANE)/vdiv_lane.lef $(foreach tag,$(HANDOFF_TAGS),$(LANE)/vdiv_lane_$(tag).lib)
-TOP_VIEW_FILES    := $(RELEASE_TOP)/vdiv_top.lef $(foreach tag,$(HANDOFF_TAGS),$(RELEASE_TOP)/vdiv_top_$(tag).lib)
+TOP_VIEW_FILES    := $(TOP)/vdiv_top.lef $(foreach tag,$(HANDOFF_TAGS),$(TOP)/vdiv_top_$(tag).lib)
 
 # Parasitics of each level's final database, one file a corner
 define parasitics
@@ -784,27 +689,27 @@ $(LANE)/parasitics.sum: $(LANE)/6_final.odb flow/parasitics.tcl FORCE
 $(HANDOFF_LANE_SPEF) &: $(LANE)/parasitics.sum
 	$(call parasitics,$(LANE),vdiv_lane)
 
-$(RELEASE_TOP)/parasitics.sum: $(RELEASE_TOP)/6_final.odb flow/parasitics.tcl FORCE
+$(TOP)/parasitics.sum: $(TOP)/6_final.odb flow/parasitics.tcl FORCE
 	$(stamp)
-$(HANDOFF_TOP_SPEF) &: $(RELEASE_TOP)/parasitics.sum
-	$(call parasitics,$(RELEASE_TOP),vdiv_top)
+$(HANDOFF_TOP_SPEF) &: $(TOP)/parasitics.sum
+	$(call parasitics,$(TOP),vdiv_top)
 
 # The top's abstract, and its models in the functional mode, each corner's
 # from a session of its own with the lanes' view of that corner
 TOP_CORNER_TAGS := slow:ss typical:tt fast:ff
 TOP_VIEW_SDC    := constraints/vdiv_top_func.sdc
 
-$(RELEASE_TOP)/views.sum: $(RELEASE_TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) flow/top_views.tcl \
+$(TOP)/views.sum: $(TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) flow/top_views.tcl \
                   flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc constraints/grade.tcl FORCE
 	$(stamp)
-$(TOP_VIEW_FILES) &: $(RELEASE_TOP)/views.sum
+$(TOP_VIEW_FILES) &: $(TOP)/views.sum
 	for pair in $(TOP_CORNER_TAGS); do \
 	    corner=$${pair%:*}; tag=$${pair#*:}; \
-	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(RELEASE_TOP)/vdiv_top.lef); \
-	    env BUILD_DIR=$(RELEASE_TOP) LANE_DIR=$(LANE) SDC_FILE=$(TOP_VIEW_SDC) CORNER=$$corner CORNER_TAG=$$tag \
+	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(TOP)/vdiv_top.lef); \
+	    env BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FILE=$(TOP_VIEW_SDC) CORNER=$$corner CORNER_TAG=$$tag \
 	        SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_$$tag.spef $$abstract \
-	        $(PNR) flow/top_views.tcl > $(RELEASE_TOP)/logs/top_views_$$tag.log 2>&1 \
-	        || { tail -20 $(RELEASE_TOP)/logs/top_views_$$tag.log; exit 1; }; \
+	        $(PNR) flow/top_views.tcl > $(TOP)/logs/top_views_$$tag.log 2>&1 \
+	        || { tail -20 $(TOP)/logs/top_views_$$tag.log; exit 1; }; \
 	done
 
 # The constraints of every mode, with the budgets' reference pins resolved
@@ -821,24 +726,24 @@ $(HANDOFF_LANE_SDC): $(HANDOFF_VIEWS)/vdiv_lane_%.sdc: constraints/vdiv_lane_%.s
 
 $(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc constraints/vdiv_top.sdc constraints/grade.tcl \
                     $(HANDOFF_TOP_SPEF) $(LANE)/vdiv_lane_ss.lib flow/mode_sdc.tcl
-	BUILD_DIR=$(RELEASE_TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
+	BUILD_DIR=$(TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
 	    LANE_VIEW=$(LANE)/vdiv_lane_ss.lib \
-	    $(PNR) flow/mode_sdc.tcl > $(RELEASE_TOP)/logs/mode_sdc_$*.log 2>&1 \
-	    || { tail -20 $(RELEASE_TOP)/logs/mode_sdc_$*.log; exit 1; }
+	    $(PNR) flow/mode_sdc.tcl > $(TOP)/logs/mode_sdc_$*.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/mode_sdc_$*.log; exit 1; }
 
-handoff-views: handoff $(LANE)/6_final.gds $(RELEASE_TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
+handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
                $(HANDOFF_LANE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC) \
-               $(LANE)/6_final.odb $(LANE)/6_final.def $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/6_final.def
+               $(LANE)/6_final.odb $(LANE)/6_final.def $(TOP)/6_final.odb $(TOP)/6_final.def
 	mkdir -p $(HANDOFF_VIEWS)
 	cp $(LANE)/6_final.odb $(HANDOFF_VIEWS)/vdiv_lane.odb
 	cp $(LANE)/6_final.def $(HANDOFF_VIEWS)/vdiv_lane.def
 	cp $(LANE)/6_final.gds $(HANDOFF_VIEWS)/vdiv_lane.gds
 	cp $(LANE)/6_final.v $(HANDOFF_VIEWS)/vdiv_lane.v
 	cp $(LANE_VIEW_FILES) $(HANDOFF_VIEWS)/
-	cp $(RELEASE_TOP)/6_final.odb $(HANDOFF_VIEWS)/vdiv_top.odb
-	cp $(RELEASE_TOP)/6_final.def $(HANDOFF_VIEWS)/vdiv_top.def
-	cp $(RELEASE_TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
-	cp $(RELEASE_TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
+	cp $(TOP)/6_final.odb $(HANDOFF_VIEWS)/vdiv_top.odb
+	cp $(TOP)/6_final.def $(HANDOFF_VIEWS)/vdiv_top.def
+	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
 	cp $(TOP_VIEW_FILES) $(HANDOFF_VIEWS)/
 	cp $(HANDOFF_TABLES)/*.csv $(HANDOFF_VIEWS)/
 	ls -l $(HANDOFF_VIEWS)

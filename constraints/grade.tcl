@@ -1,10 +1,10 @@
 # ============================================================================
-# grade.tcl -- core clock period of each speed grade
+# grade.tcl -- core clock period of the speed grade
 # ============================================================================
 
-# Grade and core clock period (ps)
+# Grade and core clock period (ps). The 900 MHz layouts also serve the
+# 800 MHz bin.
 set grade_periods {
-    800  1250
     900  1111
 }
 

@@ -33,6 +33,17 @@ global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -p
 global_connect
 
 # ----------------------------------------------------------------------------
+# Spare modules
+# ----------------------------------------------------------------------------
+
+# A grid over the whole core, since logic also fills the gaps between the
+# banks. The pitch keeps every cell within 25 um of a spare of each kind.
+source [file join [file dirname [info script]] spares.tcl]
+set core [[ord::get_db_block] getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {spare_um $value}]
+add_spare_modules [list [concat $core_box 22.5]] {clk} $::env(BUILD_DIR)/reports/3_1_spares.rpt
+
+# ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
 

@@ -124,12 +124,39 @@ proc output_point {kind iterm} {
 # Chain trace and rules
 # ----------------------------------------------------------------------------
 
+# Chain lengths of the lane, from its stitch report
+proc lane_chain_lengths {} {
+    set path [file join $::env(LANE_DIR) reports 3_2_scan.rpt]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^chain lengths\s+([0-9 ]+)$} $text -> lengths]} {
+        error "scan: no chain lengths in $path"
+    }
+    return [lsort -integer -unique $lengths]
+}
+
+# Scan flops and latches are held in place while repair runs, since its
+# moves off sagging rails can take a cell 20 um and stretch a link past the
+# limit. The clock and scan enable keep their buffers.
+proc hold_scan_places {hold} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+            incr count
+        }
+    }
+    puts "scan: $count scan cells [expr {$hold ? {held} : {released}}]"
+}
+
 # Traces chain k from scan_in[k] to scan_out[k] and checks hop length, lane
 # order, lockup latches at lane entries and clock changes, synchronizer
-# stages and chain lengths. The lane chains hold 696 or 697 flops each, so
+# stages and chain lengths. The lane chains differ by one flop at most, so
 # the worst case of the lane's share is taken. Writes the order to the
 # report and stops the flow on any fault.
-proc check_scan_chains {report_file {limit 40.0} {lane_chain_lengths {696 697}}} {
+proc check_scan_chains {report_file {limit 40.0}} {
+    set lane_chain_lengths [lane_chain_lengths]
     set block  [ord::get_db_block]
     set faults {}
     set chained [dict create]

@@ -110,8 +110,10 @@ report_clock_skew -hold -digits 1 >> $reports/4_cts_latency.rpt
 # ============================================================================
 
 keep_grant_root
+hold_scan_places 1
 repair_design
 repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
+hold_scan_places 0
 
 detailed_placement
 optimize_mirroring

@@ -79,6 +79,7 @@ puts "grt: $delayed crossing registers delayed"
 
 keep_grant_root
 estimate_parasitics -global_routing
+hold_scan_places 1
 repair_design
 repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
 
@@ -94,6 +95,7 @@ keep_grant_cone 1
 repair_timing -hold -hold_margin 0 -setup_margin $setup_guard {*}$hold_repair_args
 keep_grant_cone 0
 keep_grant_root
+hold_scan_places 0
 set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 

@@ -204,9 +204,15 @@ set registers [lmap chain {0 1 2 3 4 5 6 7} {format %d,register $chain}]
 set strips    [lmap chain {0 1 2 3 4 5 6 7} {format %d,strip $chain}]
 
 # The west half of the column climbs and the east half descends, since
-# scan_in lies west of scan_out on the south edge.
+# scan_in lies west of scan_out on the south edge. The register port's flops
+# join the climbs, so where the column holds too few clk flops for four in
+# each descent, the descents take two thirds of them.
 deal $register_items 2 1 $registers
-deal $column_items   2 1 [concat $climbs $descents]
+if {[llength $column_items] >= 2 * 4 * 8} {
+    deal $column_items 2 1 [concat $climbs $descents]
+} else {
+    deal $column_items 2 1 [concat $climbs $descents $descents]
+}
 deal $strip_items    1 2 $strips
 
 # ----------------------------------------------------------------------------
@@ -301,6 +307,10 @@ proc fill_gaps {links limit} {
                 set link [lindex $links $index]
                 if {[lindex $link 0] ni $choice || [llength [lindex $link 1]] != 1 ||
                     [lindex $link 4] ni $choice_clocks || [lindex $link 1] in $moved} {
+                    continue
+                }
+                # Spare flops stay in their modules.
+                if {[string match spare_* [lindex $link 1 0]]} {
                     continue
                 }
                 if {$index > 0 && $index < [llength $links] - 1} {

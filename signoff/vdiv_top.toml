@@ -10,7 +10,7 @@ patience = 4
 # The speed grade, given by make as -D grade=GRADE. Its clock period is set
 # in constraints/grade.tcl, which the mode constraints read through GRADE.
 [vars]
-grade = "800"
+grade = "900"
 
 [files]
 synth = "build/$grade/vdiv_top/synth.v"

@@ -10,6 +10,8 @@ import re
 import sys
 from pathlib import Path
 
+import numpy
+
 from check_floorplan import (FILL_CELL, KIT_LEFS, LANE_COUNT, LANE_ESTIMATE, LANE_INSTANCES, LATCH,
                              SCAN_CHAINS, SCAN_FLOP, SIZE_GROWTH, SIZE_TOLERANCE, TAP_CELL, TOP_ESTIMATE, TOP_INSTANCES,
                              UNIT_ESTIMATE, UNIT_INSTANCES,
@@ -23,6 +25,7 @@ SLVT_SHARE         = 0.25
 CHAIN_SPREAD       = 0.01
 SCAN_LINK_LIMIT    = 40.0
 LANE_INSERTION_PS  = 250.0
+SPARE_REACH_LIMIT  = 25.0
 
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
 LANE_NAME = re.compile(r"^u_lane\d+$")
@@ -177,9 +180,10 @@ def links(layout):
     return following, found
 
 
-def chains(layout, following, lane_chains=None):
+def chains(layout, following, lane_chains=None, members=None):
     """Each chain from its scan_in port as (input, output, flops). A lane
-    that the chain passes adds the flops of its own chain from that input."""
+    that the chain passes adds the flops of its own chain from that input.
+    Members, if given, gets the scan_in port of every element passed."""
     found = []
     visited = set()
     inputs = sorted((name for name in layout.pins if bus_base(name)[0] == "scan_in"),
@@ -196,6 +200,8 @@ def chains(layout, following, lane_chains=None):
             if element in visited:
                 raise CheckError(f"chain from {port} meets {pin_name(element)} again")
             visited.add(element)
+            if members is not None:
+                members[element] = port
             if sink[0] == "PIN":
                 found.append((port, sink[1], flops))
                 break
@@ -215,6 +221,254 @@ def chains(layout, following, lane_chains=None):
     if stray:
         raise CheckError(f"{len(stray):,} scan flops on no chain, such as {stray[0]}")
     return found
+
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Kinds of a spare module with their masters and counts. The flop is left
+# free for repair, so any scan flop may stand in its place.
+SPARE_KINDS = (
+    ("inv",   "INVx1_ASAP7_75t_L",   2),
+    ("nand2", "NAND2x1_ASAP7_75t_L", 2),
+    ("nor2",  "NOR2x1_ASAP7_75t_L",  2),
+    ("aoi21", "AOI21x1_ASAP7_75t_L", 1),
+    ("oai21", "OAI21x1_ASAP7_75t_L", 1),
+    ("ao22",  "AO22x1_ASAP7_75t_L",  1),
+    ("xor2",  "XOR2x1_ASAP7_75t_L",  1),
+    ("buf",   "BUFx4_ASAP7_75t_L",   1),
+    ("flop",  "SDFHx1_ASAP7_75t_L",  1),
+    ("tiehi", "TIEHIx1_ASAP7_75t_L", 1),
+    ("tielo", "TIELOx1_ASAP7_75t_L", 1),
+)
+SPARE_MASTERS  = {name: master for name, master, _ in SPARE_KINDS}
+SPARE_SUFFIXES = [name if count == 1 else f"{name}_{index}"
+                  for name, _, count in SPARE_KINDS for index in range(count)]
+SPARE_TIES     = ("tiehi", "tielo")
+SPARE_CELL     = re.compile(r"^spare_(\d{2})_(" + "|".join(SPARE_SUFFIXES) + r")$")
+TIE_CELL       = re.compile(r"^TIE(HI|LO)x")
+CLOCK_GATE     = re.compile(r"^ICGx")
+CLOCK_PORTS    = ("clk", "reg_clk")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def spare_cells(layout):
+    """Every spare cell as (module, kind, instance), and the cells that carry
+    a spare's name without fitting the module's pattern."""
+    found = []
+    stray = []
+    for name in layout.components:
+        bare = plain(name)
+        if not bare.startswith("spare_"):
+            continue
+        match = SPARE_CELL.match(bare)
+        if not match:
+            stray.append(bare)
+            continue
+        kind_name = re.sub(r"_\d$", "", match.group(2))
+        found.append((f"spare_{match.group(1)}", kind_name, name))
+    if not found:
+        raise CheckError("no spare cells")
+    return found, stray
+
+
+def faults(problems):
+    return f"{len(problems)} fault{'s' if len(problems) > 1 else ''}, such as {problems[0]}"
+
+
+def centre(layout, instance):
+    box = layout.box(layout.components[instance])
+    return layout.microns((box[0] + box[2]) / 2), layout.microns((box[1] + box[3]) / 2)
+
+
+def output_drivers(layout, net):
+    return [(instance, pin) for instance, pin in layout.connections.get(net, [])
+            if instance != "PIN" and layout.pin_direction(instance, pin) == "OUTPUT"]
+
+
+def clock_root(layout, instance):
+    """The clock port that reaches a register through buffers, inverters and
+    clock gates, or a sentence on where the trace stopped."""
+    net = layout.net_of.get((instance, "CLK"))
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        pairs = layout.connections.get(net, [])
+        drivers = output_drivers(layout, net) or [pair for pair in pairs if pair[0] == "PIN"]
+        if len(drivers) != 1:
+            return None, f"clock net {net} has {len(drivers)} drivers"
+        source, pin = drivers[0]
+        if source == "PIN":
+            return pin, None
+        master_name = layout.components[source]["master"]
+        if CLOCK_GATE.match(master_name):
+            net = layout.net_of.get((source, "CLK"))
+        elif kind(layout, source) == "repeater":
+            net = layout.net_of.get((source, signal_pins(layout.master(layout.components[source]), "INPUT")[0]))
+        else:
+            return None, f"clock from {plain(source)}/{pin}, a {master_name}"
+    return None, "clock not driven" if net is None else f"clock loop at {net}"
+
+
+# -----------------------------------------------------------------------------
+# Spare checks of either level
+# -----------------------------------------------------------------------------
+
+def spare_count(layout):
+    cells, stray = spare_cells(layout)
+    modules = {}
+    for module, kind_name, instance in cells:
+        modules.setdefault(module, []).append((kind_name, instance))
+    problems = [f"{name} is no spare cell" for name in stray]
+
+    numbers = sorted(int(module[6:]) for module in modules)
+    problems += [f"spare_{number:02d} is missing" for number in range(numbers[-1] + 1)
+                 if number not in numbers]
+    expected = set(SPARE_SUFFIXES)
+    spread = 0.0
+    for module, module_cells in sorted(modules.items()):
+        names = {plain(instance)[len(module) + 1:] for _, instance in module_cells}
+        problems += [f"{module} has no {name}" for name in sorted(expected - names)]
+        for kind_name, instance in module_cells:
+            master_name = layout.components[instance]["master"]
+            if master_name != SPARE_MASTERS[kind_name] and not (kind_name == "flop" and SCAN_FLOP.match(master_name)):
+                problems.append(f"{plain(instance)} is a {master_name}")
+        points = numpy.array([centre(layout, instance) for _, instance in module_cells])
+        spread = max(spread, float(numpy.max(numpy.hypot(*(points - points.mean(axis=0)).T))))
+
+    counts = {name: 0 for name, _, _ in SPARE_KINDS}
+    for _, kind_name, _ in cells:
+        counts[kind_name] += 1
+    figure = f"{len(modules)} modules: " + ", ".join(f"{name} {count}" for name, count in counts.items())
+    figure += f", cells within {spread:.1f} um of their module's centre"
+    if problems:
+        figure += f", {faults(problems)}"
+    return not problems, figure, f"modules from spare_00 without a gap, each with its {len(SPARE_SUFFIXES)} cells"
+
+
+def spare_ties(layout):
+    cells, _ = spare_cells(layout)
+    tied = 0
+    problems = []
+    for _, kind_name, instance in cells:
+        if kind_name in SPARE_TIES:
+            continue
+        master = layout.master(layout.components[instance])
+        pins = ["D"] if kind_name == "flop" else signal_pins(master, "INPUT")
+        for pin in pins:
+            net = layout.net_of.get((instance, pin))
+            drivers = output_drivers(layout, net) if net else []
+            ties = [layout.components[source]["master"] for source, _ in drivers]
+            value = TIE_CELL.match(ties[0]) if len(ties) == 1 else None
+            if value and (kind_name != "flop" or value.group(1) == "LO"):
+                tied += 1
+            elif net is None:
+                problems.append(f"{plain(instance)}/{pin} is unconnected")
+            else:
+                problems.append(f"{plain(instance)}/{pin} is on {plain(net)}, driven by "
+                                f"{', '.join(ties) if ties else 'no cell'}")
+    if not tied and not problems:
+        raise CheckError("no spare inputs")
+    figure = f"{tied:,} of {tied + len(problems):,} inputs tied"
+    if problems:
+        figure += f", {len(problems)} not, such as {problems[0]}"
+    return not problems, figure, "gate inputs on a TIEHI or TIELO, flop D on a TIELO"
+
+
+def spare_outputs(layout):
+    cells, _ = spare_cells(layout)
+    unconnected = floating = 0
+    problems = []
+    for _, kind_name, instance in cells:
+        if kind_name in SPARE_TIES or kind_name == "flop":
+            continue
+        for pin in signal_pins(layout.master(layout.components[instance]), "OUTPUT"):
+            net = layout.net_of.get((instance, pin))
+            if net is None:
+                unconnected += 1
+                continue
+            loads = [pair for pair in layout.connections[net] if pair != (instance, pin)]
+            if loads:
+                problems.append(f"{plain(instance)}/{pin} drives {len(loads)} pins on {plain(net)}")
+            else:
+                floating += 1
+    if not unconnected + floating + len(problems):
+        raise CheckError("no spare gate outputs")
+    figure = f"{unconnected + floating + len(problems):,} outputs, {unconnected:,} unconnected, " \
+             f"{floating:,} on a net without load"
+    if problems:
+        figure += f", {len(problems)} loaded, such as {problems[0]}"
+    return not problems, figure, "every gate output without load"
+
+
+def spare_flops(layout, members, chain_error):
+    cells, _ = spare_cells(layout)
+    flops = [instance for _, kind_name, instance in cells if kind_name == "flop"]
+    if not flops:
+        raise CheckError("no spare flops")
+    roots = {}
+    problems = []
+    chained = set()
+    for instance in flops:
+        if instance in members:
+            chained.add(members[instance])
+        else:
+            problems.append(f"{plain(instance)} is on no chain")
+        root, fault = clock_root(layout, instance)
+        if root in CLOCK_PORTS:
+            roots[root] = roots.get(root, 0) + 1
+        else:
+            problems.append(f"{plain(instance)} {fault or f'is clocked from port {root}'}")
+    figure = f"{len(flops)} flops on {len(chained)} chains, clocked from " + \
+             ", ".join(f"{port} {count}" for port, count in sorted(roots.items()))
+    if chain_error:
+        problems.append(chain_error)
+    if problems:
+        figure += f", {faults(problems)}"
+    return not problems, figure, f"each on a scan chain, clocked from {' or '.join(CLOCK_PORTS)} through the tree"
+
+
+def spare_reach(layout):
+    """The largest distance from a logic cell to the nearest spare of a kind,
+    over all kinds, by brute force over the spares of each kind."""
+    cells, _ = spare_cells(layout)
+    spare_names = {instance for _, _, instance in cells}
+    logic = []
+    for name, component in layout.components.items():
+        master_name = component["master"]
+        if name in spare_names or TAP_CELL.match(master_name) or FILL_CELL.match(master_name):
+            continue
+        if layout.master(component)["class"] != "CORE":
+            continue
+        logic.append(name)
+    if not logic:
+        raise CheckError("no logic cells")
+    points = numpy.array([centre(layout, name) for name in logic])
+
+    worst = None
+    worst_manhattan = None
+    for kind_name, _, _ in SPARE_KINDS:
+        spares = numpy.array([centre(layout, instance) for _, spare_kind, instance in cells if spare_kind == kind_name])
+        if not len(spares):
+            raise CheckError(f"no spare {kind_name}")
+        dx = numpy.abs(points[:, 0:1] - spares[:, 0])
+        dy = numpy.abs(points[:, 1:2] - spares[:, 1])
+        euclid = numpy.hypot(dx, dy).min(axis=1)
+        manhattan = (dx + dy).min(axis=1)
+        index = int(euclid.argmax())
+        if worst is None or euclid[index] > worst[0]:
+            worst = (float(euclid[index]), kind_name, logic[index])
+        if worst_manhattan is None or manhattan.max() > worst_manhattan[0]:
+            worst_manhattan = (float(manhattan.max()), kind_name)
+    distance, kind_name, name = worst
+    x, y = centre(layout, name)
+    figure = (f"{kind_name} {distance:.2f} um from {plain(name)} at ({x:.2f}, {y:.2f}) over {len(logic):,} cells, "
+              f"Manhattan {worst_manhattan[0]:.2f} um ({worst_manhattan[1]}) for information")
+    return distance <= SPARE_REACH_LIMIT, figure, f"every kind within {SPARE_REACH_LIMIT:.0f} um"
 
 
 # =============================================================================
@@ -267,6 +521,22 @@ class Context:
             lane_chains = {entry: (exit_pin, flops) for entry, exit_pin, flops in self.lane_chains()}
             return chains(self.top(), self.top_links()[0], lane_chains)
         return self.load("top chains", build)
+
+    def members(self, level):
+        """The chain of every scan element that the walk reaches, and the
+        walk's error, if any, kept for the spare flops."""
+        def build():
+            members = {}
+            try:
+                if level == "lane":
+                    chains(self.lane(), self.lane_links()[0], members=members)
+                else:
+                    lane_chains = {entry: (exit_pin, flops) for entry, exit_pin, flops in self.lane_chains()}
+                    chains(self.top(), self.top_links()[0], lane_chains, members)
+            except CheckError as error:
+                return members, str(error)
+            return members, None
+        return self.load(f"{level} members", build)
 
 
 CHECKS = []
@@ -369,6 +639,31 @@ def lane_instances(context):
     return plan(count, LANE_INSTANCES, LANE_ESTIMATE, f"{count:,} with {taps:,} taps")
 
 
+@check("lane.spares", "lane")
+def lane_spares(context):
+    return spare_count(context.lane())
+
+
+@check("lane.spare_ties", "lane")
+def lane_spare_ties(context):
+    return spare_ties(context.lane())
+
+
+@check("lane.spare_outputs", "lane")
+def lane_spare_outputs(context):
+    return spare_outputs(context.lane())
+
+
+@check("lane.spare_flops", "lane")
+def lane_spare_flops(context):
+    return spare_flops(context.lane(), *context.members("lane"))
+
+
+@check("lane.spare_reach", "lane")
+def lane_spare_reach(context):
+    return spare_reach(context.lane())
+
+
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
@@ -410,6 +705,31 @@ def unit_instances(context):
     total = len(lanes) * lane_count + top_count
     figure = f"{total:,} = {len(lanes)} x {lane_count:,} + {top_count:,}"
     return plan(total, UNIT_INSTANCES, UNIT_ESTIMATE, figure)
+
+
+@check("top.spares", "top")
+def top_spares(context):
+    return spare_count(context.top())
+
+
+@check("top.spare_ties", "top")
+def top_spare_ties(context):
+    return spare_ties(context.top())
+
+
+@check("top.spare_outputs", "top")
+def top_spare_outputs(context):
+    return spare_outputs(context.top())
+
+
+@check("top.spare_flops", "top")
+def top_spare_flops(context):
+    return spare_flops(context.top(), *context.members("top"))
+
+
+@check("top.spare_reach", "top")
+def top_spare_reach(context):
+    return spare_reach(context.top())
 
 
 # =============================================================================

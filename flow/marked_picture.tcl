@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_picture.tcl -- ECO top picture and the places of its new cells
+# marked_picture.tcl -- layout picture and the places of marked cells
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -9,29 +9,48 @@ foreach flavour {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_lef $::env(BLOCK_LEF)
+if {[info exists ::env(BLOCK_LEF)]} {
+    read_lef $::env(BLOCK_LEF)
+}
 read_def $::env(DEF_FILE)
 
-# Components of the start layout, by name
+# Cells are marked by name (MARK_PATTERN), or as those that the start
+# layout of an ECO (START_DEF) does not hold.
+set pattern [expr {[info exists ::env(MARK_PATTERN)] ? $::env(MARK_PATTERN) : ""}]
 set start [dict create]
-set channel [open $::env(START_DEF)]
-set inside 0
-while {[gets $channel line] >= 0} {
-    if {[regexp {^COMPONENTS } $line]} {
-        set inside 1
-    } elseif {[regexp {^END COMPONENTS} $line]} {
-        break
-    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} {
-        dict set start $name 1
+if {[info exists ::env(START_DEF)]} {
+    set channel [open $::env(START_DEF)]
+    set inside 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS } $line]} {
+            set inside 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} {
+            dict set start $name 1
+        }
     }
+    close $channel
+    if {[dict size $start] == 0} {
+        error "marked_picture: no components read from $::env(START_DEF)"
+    }
+} elseif {$pattern eq ""} {
+    error "marked_picture: give MARK_PATTERN or START_DEF"
 }
-close $channel
-if {[dict size $start] == 0} {
-    error "eco_picture: no components read from $::env(START_DEF)"
+
+proc marked {name master} {
+    global pattern start
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+        return 0
+    }
+    if {$pattern ne ""} {
+        return [string match $pattern $name]
+    }
+    return [expr {![dict exists $start $name]}]
 }
 
 # The picture covers the die exactly, so a cell's pixel follows from its
-# place. The new cells' pixels are written for the marking step.
+# place. The marked cells' pixels are written for the marking step.
 set block  [ord::get_db_block]
 set die    [$block getDieArea]
 set unit   [expr {double([$block getDbUnitsPerMicron])}]
@@ -43,7 +62,7 @@ set marks [open $::env(MARKS) w]
 set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    if {![marked $name [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -53,7 +72,10 @@ foreach inst [$block getInsts] {
     incr count
 }
 close $marks
-puts "eco_picture: $count new cells marked"
+if {$count == 0} {
+    error "marked_picture: no cell marked"
+}
+puts "marked_picture: $count cells marked"
 
 set options {}
 foreach layer {M1 M2 M5 M6 M7 M8 M9} {

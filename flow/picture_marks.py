@@ -1,9 +1,9 @@
 # ============================================================================
-# eco_marks.py -- new cells marked on the ECO top picture
+# picture_marks.py -- marked cells drawn on a layout picture
 # ============================================================================
 
-# Run by KLayout with -rd picture_file and -rd marks_file, whose lines hold a
-# pixel column, a pixel row and a cell name.
+# Run by KLayout with -rd picture_file, -rd marks_file, whose lines hold a
+# pixel column, a pixel row and a cell name, and -rd colour as #rrggbb.
 
 import pya
 
@@ -20,14 +20,14 @@ for line in open(marks_file):
 if not marks:
     raise RuntimeError("no marks in " + marks_file)
 
-# Each new cell is a red square of 3 pixels, drawn over the layout.
-red = pya.QColor(255, 40, 40).rgb
+# Each marked cell is a square of 3 pixels, drawn over the layout.
+mark = pya.QColor(colour).rgb
 for x, y in marks:
     for column in range(int(x) - 1, int(x) + 2):
         for row in range(int(y) - 1, int(y) + 2):
             if 0 <= column < picture.width() and 0 <= row < picture.height():
-                picture.setPixel(column, row, red)
+                picture.setPixel(column, row, mark)
 
 if not picture.save(picture_file):
     raise RuntimeError("cannot write " + picture_file)
-print("eco_marks: %d cells marked in %s" % (len(marks), picture_file))
+print("picture_marks: %d cells marked in %s" % (len(marks), picture_file))
