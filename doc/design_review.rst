@@ -7,16 +7,24 @@ VDIV Design Review
 ==================
 
 The plan was reviewed by reading, with concrete cases worked through it step
-by step, before design work began. Each fault found is listed below with its
-failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Rows 12 to 16 come from a second reading of the plan,
-rows 17 to 21 from the review of the 900 MHz speed grade (specification,
-section 12), which worked its cases on the records of release 1.0 and ran
-the bench on the RTL at a period of 1.111 ns, and rows 22 to 25 from the
-review of the writeback stall counter as a functional ECO (specification,
-section 13).
-The fixes are stated as the RTL implements them, and the runs are named as
-the bench (tb/vdiv_tb.sv) names them.
+by step, before design work began, and every later change of the
+architecture was reviewed in the same way. Each fault found is listed with
+its failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. The fixes are stated as the RTL implements them, and
+the runs are named as the bench (tb/vdiv_tb.sv) names them.
+
+1 Plan and Releases 1.1 and 1.2
+===============================
+
+Rows 1 to 11 come from the first review of the plan, rows 12 to 16 from a
+second reading of it, rows 17 to 21 from the review of the 900 MHz speed
+grade (specification, section 12), which worked its cases on the records of
+release 1.0 and ran the bench on the RTL at a period of 1.111 ns, and rows
+22 to 25 from the review of the writeback stall counter as a functional ECO
+(specification, section 13). Revision 2.0 builds one implementation and
+folds the ECO into rtl/ and tb/ (specification, section 14.1), so the fixes
+of rows 18 and 22 to 25, which name GRADE=800 or the ECO top, describe
+releases 1.1 and 1.2. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +331,96 @@ the bench (tb/vdiv_tb.sv) names them.
        GRADE=900 and rtl/ at GRADE=800.
      - The TAP and BIST and the four-state simulations on the ECO netlist,
        and at GRADE=800.
+
+2 Spare Cells and Metal-Only ECO (Releases 2.0 and 2.1)
+=======================================================
+
+Revision 2.0 lays out both levels again with spare cells (specification,
+section 14). Release 2.1 is planned as a change in metal only on the routed
+top of revision 2.0, which makes ``WB_STALLS`` read-clear with spare gates
+and tie cells of the top. The plan of both was reviewed on the project as
+built, and its findings are listed below. Release 2.1 is not yet built, so
+the rows that it covers name runs that are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The plan took the locked bench to be release 1.2's patched bench,
+       but the lock holds release 1.1's bench, which expects IDCODE
+       0x0000_1001 and revision 0x0001. Folding the patches into tb/ then
+       fails the lock check, and keeping tb/ equal to the lock fails the
+       bench on the RTL of revision 2.0.
+     - High
+     - The bench file leaves the lock for the fold. tb/ is release 1.1's
+       bench with the bench patch of release 1.2 and the new IDCODE
+       constant only, and the bench of revision 2.0 is locked again before
+       release 2.1 begins.
+     - The lock check and the bench in CI and in the release run, and a
+       comparison of tb/ with release 1.1's bench plus the bench patch of
+       release 1.2 and the new IDCODE, recorded with the release. To be run
+       in the release run of 2.0.
+   * - 27
+     - An incremental detailed route on the routed top moves neighbouring
+       wires and the clock trunks on M5 and M6, and lowering the top
+       routing layer on a routed database stops at the old guides. A change
+       that holds M6 to M9 and every other wire then fails the ``frozen``
+       layers item. Release 1.2 rerouted 1,185 nets, most of them
+       neighbours of the change.
+     - High
+     - Release 2.1 routes the changed nets on M1 to M4 in a session of their
+       own from the DEF of revision 2.0, with every other net special, and
+       splices their wiring into the patched DEF. M6 to M9 are held, and the
+       nets rerouted are held to the changed nets.
+     - Release 2.1's ``frozen`` check and goals, and a layer-by-layer
+       comparison of the GDS files of revision 2.0 and release 2.1. Covered
+       in release 2.1, which has not been run yet.
+   * - 28
+     - The plan kept release 1.2's IDCODE 0x1000_1001 for revision 2.0,
+       which has new placement, new chains and spare flops. A tester that
+       chooses patterns by IDCODE would load patterns of release 1.2 into
+       parts of revision 2.0, with every bit after the first difference in
+       the wrong flop.
+     - Medium
+     - The IDCODE version field reads 2 in revision 2.0 (0x2000_1001) and
+       will read 3 in release 2.1. ``ID`` bits [31:16] keep giving the
+       register map, 0x0002 in revision 2.0 and 0x0003 in release 2.1.
+     - The bench's IDCODE check, and the TAP and BIST simulation on the
+       final netlist, whose expected value is read from the RTL
+       (0x2000_1001). To be run in the release run of 2.0.
+   * - 29
+     - A read-clear read that ``reg_rst_n`` cuts off after the core has
+       served it restarts the counter, and its count reaches no one. The
+       reset run already cuts requests at six delays, so a check that the
+       values read plus the final count equal the stalls would fail there
+       on correct hardware, or the case would go untested.
+     - Medium
+     - The Interface Description of release 2.1 will state that such a read
+       loses its count. The bench cuts a ``WB_STALLS`` read at each of the
+       reset run's delays and takes the restart as falling at an unknown
+       point there.
+     - The reset run of release 2.1's bench, which is not yet written.
+   * - 30
+     - A spare scan flop rewired to ``tck`` stays on a ``clk`` chain, which
+       shift never clocks from ``tck``, and has no reset from ``trst_n``. A
+       spare flop rewired to ``reg_clk`` sits between ``clk`` flops without
+       a lockup latch.
+     - Medium
+     - Spare flops take ``clk`` or, beside the register port, ``reg_clk``
+       from the start, so the stitch gives them their lockup latches. The
+       TAP gets spare gates only, and a fix that needs a new TAP flop needs
+       base layers (specification, sections 14.2 and 14.3).
+     - The scan shift simulation through every chain of the top of revision
+       2.0, and the layout check of the spares (``lane.spare_flops`` and
+       ``top.spare_flops``, every spare flop on a chain and clocked from
+       ``clk`` or ``reg_clk``). To be run in the release run of 2.0.
+
+Two low findings were fixed as well. The kit has no multiplexer cell, so a
+module holds an AO22, and the top's north strip and west column need more
+modules than a lane at the same pitch (42 in revision 2.0).

@@ -9,13 +9,19 @@ VDIV Integration Datasheet
 1 Unit and Outline
 ==================
 
-VDIV is the vector integer divide unit of one core, in ASAP7 at 800 MHz,
-with a 900 MHz speed grade that drops into the same place (section 11). The
-chip places it 64 times, once per core, as the hard block ``vdiv_top``. The
-top holds eight placements of the hardened lane ``vdiv_lane`` (``u_lane0`` to
-``u_lane7``) in a row along its south edge. Both levels are signed off
-(``signoff_lane_3``, ``signoff_top_2``), and release 1.0 repeats both runs
-from a fresh clone (``release_1``).
+VDIV is the vector integer divide unit of one core, in ASAP7. It is laid
+out at 900 MHz, and the same layout serves the chip's 800 MHz bin (section
+12). The chip places it 64 times, once per core, as the hard block
+``vdiv_top``. The top holds eight placements of the hardened lane
+``vdiv_lane`` (``u_lane0`` to ``u_lane7``) in a row along its south edge.
+Release 1.0 signed off both levels (``signoff_lane_3``, ``signoff_top_2``)
+and repeated both runs from a fresh clone (``release_1``).
+
+This datasheet describes revision 2.0. It keeps the outlines, pins, bumps
+and grid of releases 1.0 and 1.1 and adds spare cells for changes in metal
+only (section 9). Each figure names the run that made it, and most are of
+release 1.0. The figures of revision 2.0 are recorded in its run records and
+the README.
 
 The outlines are listed below.
 
@@ -29,10 +35,10 @@ Block           Outline (um)      Source
 The lanes stand unrotated at y = 2.16 um, 80.352 um apart from x = 51.84 um
 (``top_route_3``), with channels of 9.61 um between them.
 
-The pin orders are given in handoff/GRADE/vdiv_top_pins.csv and
-handoff/GRADE/vdiv_lane_pins.csv (GRADE 800 or 900, which place every pin
-alike), one row per pin with its edge, its position
-along the edge, direction, layer and centre. Both are generated from the
+The pin orders are given in handoff/900/vdiv_top_pins.csv and
+handoff/900/vdiv_lane_pins.csv, one row per pin with its edge, its position
+along the edge, direction, layer and centre. Every release places the pins
+alike. Both are generated from the
 routed layouts (``make handoff``). The pins of the top are placed by edge
 and layer as listed below.
 
@@ -63,13 +69,19 @@ x = 343.6 and 348.0 um.
 2 Hand-off Views
 ================
 
-``make handoff-views`` collects the views of both levels in build/handoff/,
-each file named after its level (``vdiv_lane.odb``, ``vdiv_top_ss.lib``),
-together with the hand-off tables of the grade in handoff/GRADE. Both levels carry the same
-set, listed below with the run that judged each view. The lane's views were
-judged by ``signoff_lane_3`` and the top's by ``signoff_top_2``. The
-release run of each release, listed in the README, judged them again from a
-fresh clone.
+``make handoff-views`` collects the views of both levels in
+build/900/handoff/, each file named after its level (``vdiv_lane.odb``,
+``vdiv_top_ss.lib``), together with the hand-off tables in handoff/900. The
+tables are the pin orders, the chain orders, the BIST map and the spare
+table (section 9). The views are those of the 900 MHz implementation, taken
+from the flow's own final databases of both levels. Release 1.0.1, the
+800 MHz implementation, is built from its own commit (``be4f82d``), and
+handoff/800 is not part of the head.
+
+Both levels carry the same set of views, listed below with the run that
+judged each view. In release 1.0 the lane's views were judged by
+``signoff_lane_3`` and the top's by ``signoff_top_2``. The release run of
+each release, listed in the README, judges them again from a fresh clone.
 
 ============  =========================  ===============================================  =============================================
 View          Corner or mode             Content                                          Judged by
@@ -167,7 +179,7 @@ Unit       2.4%       1.95%                     Sum of the two
 
 The drops are counted from the bump feed points, so the drop in the bumps,
 the package and the chip's grid above them is not included and must come
-out of the chip's own budget. The figures are estimates (section 9).
+out of the chip's own budget. The figures are estimates (section 10).
 
 4 Clocks
 ========
@@ -307,9 +319,11 @@ elements) and 4.3 (Writeback).
 
 Every flop except the TAP's is a scan flop whose scan output inverts. The
 chains are listed below. The order of every chain is given in
-handoff/GRADE/vdiv_top_chains.csv, where a lane element stands for that
-lane's chain of the same number, and in handoff/GRADE/vdiv_lane_chains.csv.
-The grades' layouts differ, so each grade has its own chain orders.
+handoff/900/vdiv_top_chains.csv, where a lane element stands for that
+lane's chain of the same number, and in handoff/900/vdiv_lane_chains.csv.
+The chains follow each layout's placement, so every layout has its own
+chain orders. The counts below are those of release 1.0. The chains of
+revision 2.0 also hold the spare flops (section 9), so its counts differ.
 
 =====  ======  ============================  =====================  ==================
 Level  Chains  Scan flops per chain          Latches per chain      Source
@@ -365,8 +379,8 @@ select BYPASS.
 ======  ============  ======  ==============================================
 Code    Instruction   Length  Data register
 ======  ============  ======  ==============================================
-0b0001  IDCODE        32      0x10001001 from revision 0x0002, 0x00001001
-                              before, the instruction after reset
+0b0001  IDCODE        32      0x2000_1001 in release 2.0 (section 13),
+                              the instruction after reset
 0b0010  SCAN_CFG      1       ``test_mode``
 0b0011  BIST_RUN      1       ``bist_mode``
 0b0100  BIST_STATUS   26      ``{fail[23:0], active, done}``, read only
@@ -414,11 +428,80 @@ the end of the BIST_RUN scan (``signoff_lane_2``).
 Each macro has a sticky fail bit, bit 3 x lane + bank of ``fail``, with bank
 0 for the dividend bank, 1 for the divisor bank and 2 for the result bank.
 ``fail`` is read through BIST_STATUS at bits [25:2] and in the
-``BIST_RESULT`` register at bits [31:8]. handoff/GRADE/bist_map.csv gives the
+``BIST_RESULT`` register at bits [31:8]. handoff/900/bist_map.csv gives the
 lane, bank and instance of each fail bit.
 
-9 Estimates
-===========
+9 Spare Cells
+=============
+
+Both levels of revision 2.0 hold spare modules for changes made in metal
+only. Each module ``spare_NN`` holds two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, an AO22, an XOR2, a ``BUFx4`` buffer, an ``SDFHx1`` scan
+flop and a tie cell of each value, all LVT. Every gate input is tied to one
+of the module's tie nets (``spare_NN_high``, ``spare_NN_low``), and no gate
+output drives a load. The gates, the tie cells and the tie nets are
+dont_touch. The cells and their input ties are listed in the VDIV Design
+Specification, section 14.2.
+
+The modules are placed as listed below. Every logic cell has a spare of
+each kind within the reach limit of the specification, section 14.4.
+
+=====  ==========================================  =======
+Level  Place                                       Modules
+=====  ==========================================  =======
+Lane   Grid of 3 x 6 over the whole core           18
+Top    Row of 30 along the north strip             30
+Top    Grid of 2 x 6 over the west column          12
+=====  ==========================================  =======
+
+Each lane holds its own 18 modules, so the unit has 8 x 18 + 42 = 186.
+
+The spare flop has D tied low, takes the scan enable of a neighbouring
+register and lies on a scan chain like any flop, with the lockup latches
+that the stitch gave it. It is clocked by ``clk`` or, beside the register
+port in the top, by ``reg_clk``. The TAP is not scanned, so no spare flop
+is clocked by ``tck``.
+
+The spare cells are listed in handoff/900/vdiv_spares.csv, one row per
+cell, with the columns listed below. flow/handoff.py writes it from the
+final layouts (``make handoff``), and ``make check-handoff`` regenerates it
+and compares it with the committed file.
+
+==============  ==========================================================
+Column          Content
+==============  ==========================================================
+``level``       ``lane`` or ``top``. A lane row stands for the same cell in
+                each of ``u_lane0`` to ``u_lane7``
+``module``      Module (``spare_07``)
+``kind``        ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+                ``ao22``, ``xor2``, ``buf``, ``flop``, ``tiehi`` or
+                ``tielo``
+``instance``    Instance in its level (``spare_07_nand2_1``)
+``master``      Cell of the kit
+``x_um``,       Placement origin of the cell in its level's DEF, in um
+``y_um``
+``clock``       For a flop, the clock port that reaches it through the
+                clock tree (``clk`` or ``reg_clk``). Empty for other cells
+==============  ==========================================================
+
+A change in metal only uses the spares by the following rules.
+
+* For each gate that the change needs, the nearest spare of the kind is
+  taken from the table. Its input pins are moved from the tie nets to the
+  new nets, and its output is connected to its loads. No cell is added,
+  removed, moved or resized.
+* A gate that the change disconnects stays in place, with its inputs tied
+  to the tie nets of its module.
+* A constant is taken from a tie cell, through its module's tie net.
+* The base layers stay as they are. Only wiring and vias change.
+* A spare flop is used only in the clock domain that the table gives for
+  it (``clk`` or ``reg_clk``), and it stays on its chain, so the chain
+  order and the lockup latches of the hand-off still hold.
+* A fix that needs a new flop in the TAP (``tck``) needs new base layers,
+  since the modules near the TAP give it gates only.
+
+10 Estimates
+============
 
 The register-file macro has a typical-only timing view, which every corner
 reads with a derate of 10%, and its power is assumed at 3 mW. The figures
@@ -435,28 +518,33 @@ Static drop, lane                   0.29%                   ``signoff_lane_3``
 Static drop, top                    1.66%                   ``signoff_top_2``
 ==================================  ======================  =====================================
 
-10 Hand-off Tables and Netlist Simulations
+11 Hand-off Tables and Netlist Simulations
 ==========================================
 
-The chain order and BIST map are generated by flow/handoff.py from the final
-layouts. The scan shift and BIST simulations (``make sim-netlists``) run on
-the netlists written from the same databases, and ``make check-handoff``
-regenerates the tables from those layouts and compares them with the
-committed ones. Both ran in the release run, recorded in ``release_1``.
+The pin orders, chain orders, BIST map and spare table are generated by
+flow/handoff.py from the final layouts. The scan shift and BIST simulations
+(``make sim-netlists``) run on the netlists written from the same
+databases, and ``make check-handoff`` regenerates the tables from those
+layouts and compares them with the committed ones. Both ran in the release
+run of release 1.0, recorded in ``release_1``, and both are part of the
+release run of revision 2.0.
 
-11 Speed Grades
+12 Speed Grades
 ===============
 
-The unit comes in two speed grades, built from the same RTL and flow, each
-an implementation of its own (``make handoff-views GRADE=800`` or
-``GRADE=900``). The outlines, pin orders, bumps, grid, port budgets and
-cycle counts are equal, so either grade drops into the same floorplan and
-needs no change in the register file or the issue stage. Only the core
-clock's period differs. The rest of this datasheet gives the 800 MHz grade
-where a figure differs, and the 900 MHz grade's figures are listed below.
+Make builds one implementation, at 900 MHz, and its parts serve both the
+900 MHz and the 800 MHz bins of the chip. At 1.25 ns every setup
+requirement and bound is looser, hold does not depend on the period, and
+the power and drop are lower (specification, section 12.4). Release 1.0.1
+is the 800 MHz implementation, built from its own commit (``be4f82d``). The
+outlines, pin orders, bumps, grid, port budgets and cycle counts of the two
+are equal, so either drops into the same floorplan and needs no change in
+the register file or the issue stage. Only the core clock's period differs.
+The rest of this datasheet gives the figures of release 1.0.1 where a
+figure differs, and the 900 MHz figures of release 1.1 are listed below.
 
 ================================  ======================  ======================  ======================
-Figure                            800 MHz                 900 MHz                 900 MHz source
+Figure                            800 MHz, release 1.0.1  900 MHz, release 1.1    Source of release 1.1
 ================================  ======================  ======================  ======================
 ``clk`` period                    1.25 ns                 1.111 ns                --
 Crossing and reset bounds         1.25 ns                 1.111 ns                --
@@ -475,35 +563,37 @@ Flat setup at SS, hold at FF      +10.1 ps, +3.0 ps       0.0 ps, +1.6 ps       
 flat, SS
 ================================  ======================  ======================  ======================
 
-Each grade has its own chain orders (handoff/800 and handoff/900), since
-the chains follow each layout's placement. The pin orders and BIST maps of
-the two grades are equal. A part of the 900 MHz grade also serves the
-800 MHz bin: every setup requirement and bound is looser at 1.25 ns, hold
-does not depend on the period, and the power and drop are lower
-(specification, section 12.4).
+The chains follow each layout's placement, so every layout has its own
+chain orders. handoff/900 holds those of revision 2.0, and release 1.0.1's
+are in handoff/ at its own commit. The pin orders and BIST maps are the
+same in every release.
 
-12 Revisions
+13 Revisions
 ============
 
 Software and test tell the revisions apart by ``ID`` bits [31:16] and by
-the IDCODE version field, bits [31:28]. Release 1.2 changes the 900 MHz
-implementation by a functional ECO on its routed top, which adds the
-``WB_STALLS`` counter at address 0x07 (VDIV Interface Description, section
-5). The revisions are listed below.
+the IDCODE version field, bits [31:28] (VDIV Interface Description,
+sections 5 and 7.1). The releases are listed below.
 
-========  ===========  ==========  =====================  ==========================
-``ID``    IDCODE       Releases    Implementation         ``WB_STALLS`` (0x07)
-[31:16]
-========  ===========  ==========  =====================  ==========================
-0x0001    0x00001001   1.0, 1.0.1  800 MHz (GRADE=800)    Unlisted, reads 0
-0x0001    0x00001001   1.1         900 MHz (GRADE=900)    Unlisted, reads 0
-0x0002    0x10001001   1.2         900 MHz (GRADE=900)    Stall cycles of the
-                                                          writeback port
-========  ===========  ==========  =====================  ==========================
+========  ===========  ==========  ===================================  ====================
+``ID``    IDCODE       Releases    Layout                               ``WB_STALLS``
+[31:16]                                                                 (0x07)
+========  ===========  ==========  ===================================  ====================
+0x0001    0x0000_1001  1.0, 1.0.1  800 MHz                              Unlisted, reads 0
+0x0001    0x0000_1001  1.1         900 MHz                              Unlisted, reads 0
+0x0002    0x1000_1001  1.2         900 MHz, ECO on the routed top of    Stall cycles of the
+                                   release 1.1                          writeback port
+0x0002    0x2000_1001  2.0         900 MHz, both levels laid out        Stall cycles of the
+                                   again with spare cells               writeback port
+========  ===========  ==========  ===================================  ====================
 
-The ECO changes no port, pin, cycle count, other register or reset
-behaviour, and no lane. The outline, pin order and bumps of the top are
-those of release 1.1, so revision 0x0002 drops into the same floorplan. Its
-chain order differs, since each of the 33 new flops joins a chain beside
-its neighbours: the chain table in handoff/900 is that of revision 0x0002,
-and a pattern set written for release 1.1 does not fit it.
+Release 1.2 added ``WB_STALLS`` by a functional ECO on the routed top of
+release 1.1, with 33 new flops in the chains. Revision 2.0 has the same
+function and registers, from RTL with the ECO folded in, and its released
+top is the flow's own top, laid out again with the spare cells. No port,
+pin, cycle count, other register or reset behaviour changes from release
+1.1, and the outline, pin order and bumps of the top are those of release
+1.1, so revision 2.0 drops into the same floorplan. Its placement and chain
+order are new, so a pattern set written for release 1.1 or 1.2 does not fit
+it, and its IDCODE differs from theirs for that reason. handoff/900 holds
+the tables of revision 2.0.

@@ -307,12 +307,23 @@ Addr    Name               Access  Description
 0x07    ``WB_STALLS``      RW      Writeback stall cycles; a write clears it
 ======  =================  ======  =========================================
 
-``WB_STALLS`` exists from revision 0x0002 (``ID`` bits [31:16]). In revision
-0x0001 address 0x07 is unlisted and reads 0. It counts the ``clk`` cycles in
-which ``wb_valid`` is 1 and ``wb_gnt`` is 0, that is the cycles in which a
-finished group waits for the writeback port. Release 1.2 of the 900 MHz
-implementation is revision 0x0002. The 800 MHz implementation of release
-1.0.1 and the 900 MHz implementation of release 1.1 are revision 0x0001.
+``WB_STALLS`` counts the ``clk`` cycles in which ``wb_valid`` is 1 and
+``wb_gnt`` is 0, that is the cycles in which a finished group waits for the
+writeback port. It exists from revision 0x0002 (``ID`` bits [31:16]). In
+revision 0x0001 address 0x07 is unlisted and reads 0.
+
+The revision and the IDCODE of each release are listed below. The revision
+gives the register map. A tester chooses its scan patterns by IDCODE, so
+releases 1.2 and 2.0, whose placement and scan chains differ, share a
+revision and differ in the IDCODE version field (section 7.1).
+
+===============  ================  ============  ===========================
+Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
+===============  ================  ============  ===========================
+1.0, 1.0.1, 1.1  0x0001            0x0000_1001   Unlisted, reads 0
+1.2              0x0002            0x1000_1001   Writeback stall cycles
+2.0              0x0002            0x2000_1001   Writeback stall cycles
+===============  ================  ============  ===========================
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
 read 0.
@@ -402,7 +413,7 @@ are listed below. Codes not listed select BYPASS.
 =======  ===============  ======  ==========================================
 Code     Instruction      Length  Data register
 =======  ===============  ======  ==========================================
-0b0001   IDCODE           32      0x10001001 (reset instruction)
+0b0001   IDCODE           32      0x2000_1001 (reset instruction)
 0b0010   SCAN_CFG         1       ``test_mode``
 0b0011   BIST_RUN         1       ``bist_mode``
 0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only
@@ -411,8 +422,8 @@ Code     Instruction      Length  Data register
 
 IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
 it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
-[31:28] the version. The version is 1 in revision 0x0002 and 0 in revision
-0x0001, whose IDCODE is 0x00001001. SCAN_CFG and BIST_RUN capture the present value of
+[31:28] the version, which is 2 in release 2.0. The IDCODE of every release
+is listed in section 5. SCAN_CFG and BIST_RUN capture the present value of
 their register and load the shifted value at Update-DR. BIST_STATUS captures
 the values synchronized into ``tck``, with ``done`` in bit 0.
 

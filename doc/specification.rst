@@ -10,17 +10,20 @@ VDIV Design Specification
 ========
 
 VDIV is the vector integer divide unit of one server core, built in ASAP7 for
-800 MHz at the SS corner, with a faster grade at 900 MHz (section 12). It
+800 MHz at the SS corner and laid out at 900 MHz, so that one layout serves
+both speed bins of the chip (section 12). It
 computes signed and unsigned quotients and remainders of 8- to 64-bit
 elements. Its ports, transfers, registers, resets
 and TAP instructions are specified in the VDIV Interface Description, which
 this specification refers to by section and does not repeat.
 
 This specification describes the design as the RTL in rtl/ implements it.
-The RTL is frozen at commit ``09c6dd0``, the last change that a run or a
-review called for. A later change to rtl/ must name its reason, a report, a
-review finding or a failing test. Figures that only a run can give are
-recorded in runs/.
+The RTL of releases 1.0 to 1.1 is frozen at commit ``09c6dd0``, the last
+change that a run or a review called for. Revision 2.0 changes it only by
+the writeback stall counter and the revision fields that release 1.2
+shipped as an ECO (section 14.1). A later change to rtl/ must name its
+reason, a report, a review finding or a failing test. Figures that only a
+run can give are recorded in runs/.
 
 The unit has two levels. The lane (``vdiv_lane``) is hardened once and placed
 eight times as ``u_lane0`` to ``u_lane7``. Lane l carries bits
@@ -1151,8 +1154,6 @@ Configuration                    Design                           Bench
                                                                   through
                                                                   ``dut.u_lane0``
 ``signoff/vdiv_top.toml``        ``designs/vdiv_top.json``        The top's bench
-``signoff/vdiv_top_eco.toml``    ``designs/vdiv_top_eco.json``    The top's bench
-                                                                  with eco/tb.patch
 ===============================  ===============================  ====================
 
 The bench (tb/vdiv_tb.sv) selects its run with ``+test=`` and its stimulus
@@ -1231,37 +1232,37 @@ check.
 12 Speed Grade
 ==============
 
-The unit is built in two speed grades of the same part. The 900 MHz grade
-serves the chip's faster bin and drops into the same floorplan: the lane and
-top outlines, pin orders, bumps and grid pitches are those of the 800 MHz
-grade. Each grade is an implementation of its own, synthesized and laid out
-at its own period from the same RTL, constraints and flow.
+The unit is laid out at 900 MHz, and the same layouts serve the chip's
+800 MHz bin (section 12.4). They drop into the floorplan of release 1.0,
+whose lane and top outlines, pin orders, bumps and grid pitches they keep.
+Release 1.1 was the first 900 MHz implementation, and revision 2.0 lays out
+both levels again at the same period with spare cells (section 14).
 
-12.1 Grades
------------
+12.1 Grade
+----------
 
-The make variable GRADE selects the grade. Its core clock period is set once,
-in constraints/grade.tcl, which the flow's and the modes' constraints read
-through GRADE. designs/for_grade.py writes the grade's design descriptions
-from designs/ with that period, and the sign-off configurations take the
-grade as ``-D grade=GRADE``. The grades are listed below.
+The core clock period is set once, in constraints/grade.tcl, which the
+flow's and the modes' constraints read. The Makefile fixes GRADE at 900,
+designs/for_grade.py writes the design descriptions with that period, and
+the sign-off configurations take the grade as ``-D grade=900``. The grade is
+listed below.
 
 =======  ==========  =====================================  ==============
 Grade    ``clk``     Sign-off names                         Build folder
 =======  ==========  =====================================  ==============
-800      1.25 ns     ``vdiv_lane-800``, ``vdiv_top-800``    build/800
 900      1.111 ns    ``vdiv_lane-900``, ``vdiv_top-900``    build/900
 =======  ==========  =====================================  ==============
 
-Within a grade the lane is signed off first, and the top reads that grade's
-lane views and the lane's sign-off report. Open items name the grade in
-tb/pending.
+The lane is signed off first, and the top reads the lane's views and
+sign-off report. Open items name the grade in tb/pending. Release 1.0.1 is
+the 800 MHz implementation (1.25 ns). It is built from its own commit,
+``be4f82d``, and its run records and rows stay in runs/.
 
 12.2 What the grade keeps
 -------------------------
 
-Only the core clock's period changes. The items below are the same in both
-grades:
+The grade changes only the core clock's period against release 1.0.1. The
+items below are the same:
 
 * Every cycle count: the latency of 44 cycles, the drain latency of 9, the
   BIST run and the register port's round trip. No pipeline stage is added,
@@ -1284,9 +1285,10 @@ grades:
 12.3 Path classes at 1.111 ns
 -----------------------------
 
-The layouts of release 1.0, timed at 1.111 ns (``grade900_study``), miss in
-three classes. Every other class keeps a margin. The classes are listed
-below with the worst slack of that study in ps, flat, and the fix.
+This section and section 12.5 give the figures of release 1.1. The layouts
+of release 1.0, timed at 1.111 ns (``grade900_study``), miss in three
+classes. Every other class keeps a margin. The classes are listed below
+with the worst slack of that study in ps, flat, and the fix.
 
 ==================================  =========  =============================================
 Class                               1.0 at     Fix
@@ -1311,23 +1313,22 @@ budgets with it.
 12.4 The 800 MHz bin
 --------------------
 
-A part of the 900 MHz grade may be sold in the 800 MHz bin without a sign-off
-of its own. At 1.25 ns every setup requirement, crossing bound and scan
-budget is looser than at 1.111 ns, while the port budgets are the same
-absolute figures, so every setup and bounded path that meets at 1.111 ns
-meets at 1.25 ns. Hold does not depend on the period. Dynamic power, and
-with it the static drop, falls with the clock. The 800 MHz grade (release
-1.0) remains an implementation of its own, built by GRADE=800.
+A part built from the 900 MHz layouts may be sold in the 800 MHz bin
+without a sign-off of its own. At 1.25 ns every setup requirement, crossing
+bound and scan budget is looser than at 1.111 ns, while the port budgets are
+the same absolute figures, so every setup and bounded path that meets at
+1.111 ns meets at 1.25 ns. Hold does not depend on the period. Dynamic
+power, and with it the static drop, falls with the clock.
 
-12.5 Results
-------------
+12.5 Results of release 1.1
+---------------------------
 
-The grade's layouts meet every limit in the grade's working sign-off runs
+The layouts of release 1.1 met every limit in its working sign-off runs
 (``signoff_900_1``). The figures of each level are listed below beside
-those of the 800 MHz grade (``release_1_0_1``).
+those of release 1.0.1 at 800 MHz (``release_1_0_1``).
 
 =====================================  ==========  ==========  ==========  ==========
-Figure                                 Lane 800    Lane 900    Top 800     Top 900
+Figure                                 Lane 1.0.1  Lane 1.1    Top 1.0.1   Top 1.1
 =====================================  ==========  ==========  ==========  ==========
 Setup slack, SS (ns)                   +0.127      +0.104      +0.015      0.000
 Hold slack, FF (ns)                    +0.007      +0.009      +0.004      +0.006
@@ -1337,24 +1338,27 @@ Static drop                            0.29%       0.34%       1.66%       1.80%
 Power at the workload (mW)             28.99       31.41       238.6       258.8
 =====================================  ==========  ==========  ==========  ==========
 
-The lane's limiting path runs from the recurrence's carry register into the
+The lane's limiting path ran from the recurrence's carry register into the
 final stage, the class that missed by 1.1 ps on the layouts of release
-1.0. At the top the scan entry latches borrow, as they did in the study,
-and the paths out of them meet. The grade's own synthesis and layout at
-1.111 ns closed every class within the lane outline, whose utilization rose
-by 0.3 points. The lane's SLVT share fell to 0.4%, and the top's rose from
-11.2% to 12.5%, far inside the 25% allowed. Flat timing across both levels
-meets every mode, with hold at FF at +1.6 ps on the operand feed-through
-into lane 7 (``flat_timing_900_1``).
+1.0. At the top the scan entry latches borrowed, as they did in the study,
+and the paths out of them met. Synthesis and layout at 1.111 ns closed
+every class within the lane outline, whose utilization rose by 0.3 points.
+The lane's SLVT share fell to 0.4%, and the top's rose from 11.2% to 12.5%,
+far inside the 25% allowed. Flat timing across both levels met every mode,
+with hold at FF at +1.6 ps on the operand feed-through into lane 7
+(``flat_timing_900_1``). The figures of revision 2.0 are given in section
+14.6.
 
 13 Functional ECO (Release 1.2)
 ===============================
 
-Release 1.2 adds the ``WB_STALLS`` counter to the 900 MHz implementation as
-a functional ECO on its routed top. The writeback port is shared with other
-pipes, and the counter lets software see how long finished groups wait for
-``wb_gnt``. The lanes are not touched, and GRADE=800 stays the layout of
-release 1.0.1 without the counter.
+Release 1.2 added the ``WB_STALLS`` counter to the 900 MHz implementation.
+The writeback port is shared with other pipes, and the counter lets software
+see how long finished groups wait for ``wb_gnt``. Release 1.2 shipped the
+change as a functional ECO on the routed top of release 1.1, with the lanes
+untouched. Revision 2.0 folds the change into rtl/ and tb/ and lays the top
+out again with the flow (section 14.1), so the ECO's own stages no longer
+run. This section is the record of release 1.2.
 
 13.1 The change
 ---------------
@@ -1362,9 +1366,9 @@ release 1.0.1 without the counter.
 ``WB_STALLS`` (address 0x07) counts the ``clk`` cycles in which
 ``wb_valid`` is 1 and ``wb_gnt`` is 0, as the other counters do: 32 bits,
 wrapping, cleared by the core reset and by a write, and at most three
-cycles behind its event. ``ID`` bits [31:16] read 0x0002 and the IDCODE
-version field reads 1 (VDIV Interface Description, sections 5 and 7.1). No
-port, cycle count, other register or reset behaviour changes.
+cycles behind its event. ``ID`` bits [31:16] read 0x0002, and the IDCODE
+version field read 1 in release 1.2 (VDIV Interface Description, sections 5
+and 7.1). No port, cycle count, other register or reset behaviour changes.
 
 The grant has the least margin of the top's inputs, so the stall condition
 is registered in one flop (``u_wb_buffer.wb_stall``) next to the head
@@ -1375,88 +1379,44 @@ to the counter crosses the top within the cycle.
 13.2 Method
 -----------
 
-rtl/ and tb/ stay as in release 1.1, so make still rebuilds release 1.1's
-top database, which is the ECO's start. eco/rtl.patch and eco/tb.patch are
-applied by make to copies in build/900/eco. The ECO then runs in the stages
-listed below, each saving its database in build/900/vdiv_top_eco.
+rtl/ and tb/ stayed as in release 1.1, so that make rebuilt release 1.1's
+top database as the ECO's start. The RTL and bench changes were patches in
+eco/, applied by make to copies. The patched RTL was synthesized, and the
+fan-in cones of the new registers and of the changed ones (``ack_rdata[31:0]``
+and ``u_tap.dr_shift[28]``) were copied into the routed top, where they
+replaced the old cones. The new cells were placed and repaired with every
+start cell locked, the new flops joined the clock tree and the scan chains
+beside their neighbours, and the changed nets were routed incrementally.
+Of the ECO's scripts, flow/eco_final.tcl and flow/eco_frozen.py remain for
+the next change.
 
-==================  ========================  =================================
-Stage               Script                    Work
-==================  ========================  =================================
-Synthesis           tools/synth.tcl           The patched RTL with the top's
-                                              settings and constraints
-Cones               flow/eco_cones.py         Fan-in cones of the new
-                                              registers and of the changed
-                                              ones (``ack_rdata[31:0]``,
-                                              ``u_tap.dr_shift[28]``), back to
-                                              registers, ports and lane pins
-``7_1_insert``      flow/eco_insert.tcl       Cones copied into the routed
-                                              top, old cones removed, new
-                                              cells placed with the start
-                                              cells locked, clock and scan
-                                              joined, new cells repaired,
-                                              changed nets routed globally
-``7_2_route``       flow/eco_route.tcl        Fill, detailed route, repair on
-                                              extracted wires
-``6_final``         flow/eco_final.tcl        Checks, databases, netlist,
-                                              chain report and timing
-==================  ========================  =================================
+13.3 Sign-off and views
+-----------------------
 
-Register names match between the netlists, and gate and net names do not.
-A cone's leaf joins the database net of the same register, port or lane pin,
-or the nearest net behind that driver's buffers. The new cells are first
-placed at the mean of their connections, with the stall flop at the buffer
-head, and then spread over the free sites by the placer and legalized while
-every start cell is locked. Gates of the old cones are removed back from
-the changed registers' data pins, as long as their outputs load nothing.
-Each new flop is a scan flop on the leaf clock net of its nearest ungated
-``clk`` flop, with that flop's scan enable. It takes the place in the scan
-link between two ``clk`` flops that lengthens the link least, on a chain
-that is not the longest, so that the chains stay even and no link exceeds
-30 um. The insertion writes a chain report in the stitch stage's format.
-
-Repair sizes only new cells and adds buffers, with every start cell kept,
-and the grant's cone is kept as in the frozen flow. The insertion and
-placement are judged on the global routes before detailed routing.
-
-13.3 What sign-off holds
-------------------------
-
-signoff/vdiv_top_eco.toml (``vdiv_top_eco-900``) includes the top's
-limits unchanged, reads the lane's report of the grade, and takes the
-patched copies as its design and bench. Its ``[frozen]`` table starts from
-the top of release 1.1 and keeps the ports, pins, pin order, outline, the
-place of every start cell, the clock tree and the M8 and M9 grid. The
-removed gates of the changed cones and the new flops on the clock tree are
-excepted, written from the insertion's report by flow/eco_frozen.py. Goals
-bound the change: at most 800 cells added and 150 removed, none moved or
-resized, and at most 2,400 nets rerouted. ``equiv`` compares the ECO's
-final netlist with the synthesized patched RTL, and ``rtl`` with the
-patched RTL. A planted fault holds the stall flop at 0, and the bench must
-fail with it.
-
-At GRADE=900 the ECO top is the released top. The netlist simulations,
-flat timing, the layout checks, the hand-off views and the hand-off check
-read its database, chain report and sign-off folder, and handoff/900 is
-written from it. The simulations take the expected IDCODE from the RTL that
-built each netlist.
+The ECO had its own sign-off configuration (``vdiv_top_eco-900``), with the
+top's limits unchanged, a ``[frozen]`` table that kept the start cells,
+pins, clock tree and M8 and M9 grid of release 1.1, and goals that bounded
+the cells added, removed and moved and the nets rerouted. In release 1.2
+the ECO top was the released top, and handoff/900 was written from it.
 
 13.4 Tests
 ----------
 
-The bench of release 1.1 stays locked, and eco/tb.patch makes the ECO's
-bench from a copy. It checks ``WB_STALLS`` in the runs that already
-withhold grants (``+test=random``, ``+test=fullpool``, ``+test=regport`` and
-``+test=reset``) against a count of the port cycles with ``wb_valid`` at 1
-and ``wb_gnt`` at 0. A read must lie between the count three cycles before
-its request and the count at its acknowledge, each less the count at the
-latest or the earliest point at which a write or a core reset may have
-cleared it. The register-port run also clears the counter on a quiet unit
-and checks the exact count that follows. The counter is read in the first
-cycles after each core reset and after each register-port reset, which does
-not clear it. Every check of ``ID`` and IDCODE expects the new values. The
-workload run keeps its grant high in every cycle, so its throughput and its
-activity for power are those of release 1.1.
+In release 1.2 the bench of release 1.1 stayed locked, and eco/tb.patch
+made the ECO's bench from a copy. Revision 2.0's tb/ holds the same checks
+with the IDCODE of section 14.1. It checks ``WB_STALLS`` in the runs that
+already withhold grants (``+test=random``, ``+test=fullpool``,
+``+test=regport`` and ``+test=reset``) against a count of the port cycles
+with ``wb_valid`` at 1 and ``wb_gnt`` at 0. A read must lie between the
+count three cycles before its request and the count at its acknowledge,
+each less the count at the latest or the earliest point at which a write or
+a core reset may have cleared it. The register-port run also clears the
+counter on a quiet unit and checks the exact count that follows. The
+counter is read in the first cycles after each core reset and after each
+register-port reset, which does not clear it. Every check of ``ID`` and
+IDCODE expects the values of the revision. The workload run keeps its grant
+high in every cycle, so its throughput and its activity for power are those
+of release 1.1.
 
 The checks accept every value that the interface allows, so a few faults
 stay unseen. A counter that lags its event by four cycles passes, since a
@@ -1486,17 +1446,195 @@ Top SLVT share                             12.5%           12.6%
 Chain spread, longest connection           0.1%, 26.7 um   0.3%, 26.7 um
 =========================================  ==============  ==============
 
-Two findings shaped the method. Cones put at one point and legalized at
-once scattered the counter's carry chain, which then missed by 753 ps, so
-the placer spreads the new cells first and repair sizes them. Repairs that
-could touch start paths padded those that came out a few ps under the hold
-guard band on the new extraction, and delay cells on the grant's branches
-cost the grant half its margin, so the repairs keep every start cell and
-every net that joins no new cell, and the stall flop's cone stands at the
-buffer head. Release 1.2 signed off the lane, the top and the ECO top from a
-fresh clone, with the same figures (``release_1_2``).
+The layouts that shaped the method are recorded in ``eco_layout_1`` as
+well. Release 1.2 signed off the lane, the top and the ECO top from a fresh
+clone, with the same figures (``release_1_2``).
 
-14 References
+14 Spare Cells and Revision 2.0
+===============================
+
+Revision 2.0 lays out both levels again at 900 MHz with spare cells, from
+RTL that holds the function of release 1.2. The layouts of releases 1.0 to
+1.2 have no spare cells, so any fix to them needs new base layers. With the
+spares of revision 2.0, a small fix can be made in metal only, by rewiring
+spare cells that stand near the logic it changes.
+
+14.1 Revision 2.0
+-----------------
+
+The RTL and bench patches of release 1.2 are folded into rtl/ and tb/.
+``WB_STALLS`` stands at address 0x07 in ``u_regs_core`` and counts from the
+registered stall flop ``u_wb_buffer.wb_stall`` (section 13.1). ``ID`` bits
+[31:16] read 0x0002 as in release 1.2, since they give the register map,
+which is unchanged. The IDCODE version field, bits [31:28], reads 2 (VDIV
+Interface Description, sections 5 and 7.1). A tester chooses its patterns by
+IDCODE, and revision 2.0 has new placement, new chains and spare flops, so
+it cannot share the IDCODE of release 1.2. No other RTL or bench change is
+made. tb/ is release 1.1's bench with the bench patch of release 1.2 and
+the new IDCODE constant.
+
+eco/ holds no patch. The ECO's cone, insertion and routing scripts and its
+sign-off configuration are removed. The scripts that drew the ECO's new
+cells became flow/marked_picture.tcl and flow/picture_marks.py, which now
+draw the spare cells.
+
+Make builds one implementation, at 900 MHz, signed off as ``vdiv_lane-900``
+and ``vdiv_top-900`` (section 12.1). It also serves the 800 MHz bin
+(section 12.4). Release 1.0.1 stays the 800 MHz implementation, built from
+its own commit. handoff/800 has left the head, and runs/ keeps the records
+and rows of every release.
+
+The lane and top outlines, pins, pin orders, bumps, power grid and the
+lane's M6 reservation are those of release 1.1, so revision 2.0 drops into
+the same chip floorplan.
+
+14.2 Spare modules
+------------------
+
+Each module ``spare_NN`` holds the 14 LVT cells listed below. An instance is
+named after its module and the suffix given (``spare_07_nand2_1``).
+
+==========  ==========================  =======================  =====  ==========
+Kind        Suffixes                    Cell                     Count  Input tie
+==========  ==========================  =======================  =====  ==========
+Inverter    ``inv_0``, ``inv_1``        ``INVx1_ASAP7_75t_L``    2      Low
+NAND2       ``nand2_0``, ``nand2_1``    ``NAND2x1_ASAP7_75t_L``  2      High
+NOR2        ``nor2_0``, ``nor2_1``      ``NOR2x1_ASAP7_75t_L``   2      Low
+AOI21       ``aoi21``                   ``AOI21x1_ASAP7_75t_L``  1      High
+OAI21       ``oai21``                   ``OAI21x1_ASAP7_75t_L``  1      Low
+AO22        ``ao22``                    ``AO22x1_ASAP7_75t_L``   1      High
+XOR2        ``xor2``                    ``XOR2x1_ASAP7_75t_L``   1      Low
+Buffer      ``buf``                     ``BUFx4_ASAP7_75t_L``    1      Low
+Scan flop   ``flop``                    ``SDFHx1_ASAP7_75t_L``   1      D low
+Tie high    ``tiehi``                   ``TIEHIx1_ASAP7_75t_L``  1      --
+Tie low     ``tielo``                   ``TIELOx1_ASAP7_75t_L``  1      --
+==========  ==========================  =======================  =====  ==========
+
+The kit has no multiplexer cell, so the AO22 stands in for one. The tie
+cells drive the module's tie nets ``spare_NN_high`` and ``spare_NN_low``,
+which hold every gate input and give a fix its constants. Gate outputs
+drive nothing. The gates, the tie cells and the two tie nets are
+dont_touch, so repair neither sizes nor uses them.
+
+The spare flop has D tied low and takes the scan enable of its nearest
+register. It takes a functional clock from the start (section 14.3) and is
+stitched into the scan chains like any flop, so the stitch gives it its
+lockup latches and a fix that uses it keeps its chain. The flop is not
+dont_touch. The TAP (``tck``) is not scanned, so the modules near it give it
+gates only, and a fix that needs a new TAP flop needs base layers.
+
+The 18 modules of the lane hold 252 cells and the 42 of the top hold 588,
+about 1% and 2.5% of the instances that each level had in release 1.1
+(30,008 and 24,025, ``grade900_layout_1``). The top's share is the larger
+because its north strip is long and thin, so its row needs 30 modules at
+the pitch.
+
+14.3 Placement
+--------------
+
+flow/spares.tcl creates the modules at the end of each level's global
+placement stage (flow/lane_global_place.tcl, flow/top_global_place.tcl).
+They stand on an even grid over the level's standard-cell area, with the
+count on each axis that brings the pitch nearest the target, 22.5 um in the
+lane and 23 um in the top. The grids are listed below, columns by rows.
+
+=====  ===========================  =======  ============  =======
+Level  Region                       Grid     Pitch (um)    Modules
+=====  ===========================  =======  ============  =======
+Lane   Whole core                   3 x 6    22.9 x 23.2   18
+Top    North strip                  30 x 1   22.8          30
+Top    West column                  2 x 6    20.0 x 23.9   12
+=====  ===========================  =======  ============  =======
+
+The lane's grid covers the whole core, because logic also fills the gaps
+between the banks. For each grid point the script searches the rows within
+3 um, then within 6 and 12 um, for the free two-row footprint that covers
+the least placed cell area. A footprint must avoid macros, the lane blocks
+with a halo of 1 um and hard placement blockages. The stage stops with an
+error if no footprint is free within 12 um.
+
+A spare flop takes the clock of the ungated register nearest its grid point
+when that register lies within 15 um, measured along the axes. That clock is
+``clk`` or, beside the register port in the top, ``reg_clk``. A flop with no
+register that near takes ``clk``. The flop is on its clock net before the
+tree is built, so the tree drives it as a sink.
+
+Detailed placement, the clock tree, scan stitching, repair and routing then
+run as in release 1.1. The top's stitch leaves spare flops in their modules
+when it fills gaps, so it does not move a spare flop to bridge a long link.
+
+14.4 Checks
+-----------
+
+tests/check_layout.py checks the spares of each level on the routed layout
+(``make check-layout-lane``, ``make check-layout-top``). The checks are
+listed below. Each runs at both levels, as ``lane.`` and ``top.``.
+
+=================  ========================================================
+Check              Requirement
+=================  ========================================================
+``spares``         Modules numbered from ``spare_00`` without a gap, each
+                   with its 14 cells, counted by kind. The flop may be any
+                   scan flop, since repair may size it
+``spare_ties``     Every gate input on a TIEHI or TIELO output, and the
+                   flop's D on a TIELO
+``spare_outputs``  Every gate output without load
+``spare_flops``    Every spare flop on a scan chain, clocked from ``clk`` or
+                   ``reg_clk`` through the clock tree
+``spare_reach``    Every logic cell within 25 um of a spare of each kind
+=================  ========================================================
+
+The reach is measured in a straight line from centre to centre, over every
+standard cell of the level except well taps, fill and the spares. The
+pitches of section 14.3 are chosen to meet it.
+
+``make check-spare-rejects`` removes one module from a copy of the routed
+lane DEF (tests/make_bad_layouts.py) and expects ``lane.spares`` and
+``lane.spare_reach`` to fail. It removes the module nearest the die's
+north-west corner, because the neighbours of an interior module still reach
+every cell.
+
+The hand-off gains handoff/900/vdiv_spares.csv, one row per spare cell with
+its level, module, kind, instance, master and place, and for a flop the
+clock port that reaches it through the tree. flow/handoff.py writes it from
+the final layouts, and ``make check-handoff`` regenerates it and compares it
+with the committed file.
+
+14.5 Flow changes
+-----------------
+
+Three changes to the flow go with the spares.
+
+The lane's flow constraints pad its operand inputs for 10 ps more hold than
+sign-off asks (``set_input_delay -min -10`` in
+constraints/vdiv_lane_flow.sdc). The top feeds the operands through from its
+ports with a budget counted from its own mean clock arrival, and the lanes
+at the east end of the trunk are clocked after that mean. Flat timing
+therefore reads hold into their input registers some 5 ps worse than the
+lane's own view gives. It found +1.6 ps at FF into lane 7 in release 1.1
+(``flat_timing_900_1``) and +0.9 ps in shift at FF in release 1.2
+(``release_1_2``), where the top's sign-off read +6 to +7 ps. The sign-off
+constraints are unchanged.
+
+The top holds its scan flops and latches in place (FIRM) while repair runs
+in the clock tree and global route stages, and releases them for detailed
+placement. Repair moves cells off sagging supply rails, and such moves took
+one flop 20 um and stretched a scan link to 41.9 um, over the limit of
+40 um.
+
+The top's stitch deals the west column's ``clk`` flops between the climbs
+and the descents of the chains (section 8.1). The register port's flops
+join the climbs. Where the column holds fewer than 64 ``clk`` flops, four
+for each climb and descent of the eight chains, the descents take two
+thirds of them, so that each descent keeps its four top flops.
+
+14.6 Results
+------------
+
+The figures of revision 2.0 are recorded in its run records in runs/ and in
+the README.
+
+15 References
 =============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"
