@@ -547,7 +547,7 @@ sim-netlists:
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists \
-                 flat-timing check-layout-lane check-layout-top check-handoff
+                 flat-timing check-layout-lane check-layout-top check-spare-rejects check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -1603,7 +1603,7 @@ with the committed file.
 14.5 Flow changes
 -----------------
 
-Three changes to the flow go with the spares.
+Five changes to the flow go with the spares.
 
 The lane's flow constraints pad its operand inputs for 10 ps more hold than
 sign-off asks (``set_input_delay -min -10`` in
@@ -1627,6 +1627,21 @@ and the descents of the chains (section 8.1). The register port's flops
 join the climbs. Where the column holds fewer than 64 ``clk`` flops, four
 for each climb and descent of the eight chains, the descents take two
 thirds of them, so that each descent keeps its four top flops.
+
+Each climb ends on a ``clk`` flop, because the lane's lockup latch at its
+end is on ``clk`` and has no scan multiplexer in front of it, so a
+``reg_clk`` flop there would be an unsynchronized crossing into the latch.
+The stitch moves the climb's highest ``clk`` flop to its end and takes no
+flop out of a link that ends at a latch of another clock. The chain check
+of every stage stops the flow on a latch that takes the chain from an
+element of another clock.
+
+Setup repair on the clock tree stage's estimates swaps far more cells to
+SLVT than the global routes need, and the share varied between 15% and 28%
+of the top's cells for the same netlist. In the global route stage, after
+setup repair, every SLVT cell whose outputs keep 80 ps of setup slack or
+more goes back to LVT, and a second setup repair with LVT cells alone mends
+what that costs. The top's share is then about 17%.
 
 14.6 Results
 ------------

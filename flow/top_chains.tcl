@@ -218,6 +218,9 @@ proc check_scan_chains {report_file {limit 40.0}} {
             if {$kind eq "flop" && $previous_kind eq "flop" && $clock ne $previous_clock} {
                 lappend faults "chain $chain changes clock from $previous_name to $name without a lockup latch"
             }
+            if {$kind eq "latch" && $previous_kind in {flop latch} && $clock ne $previous_clock} {
+                lappend faults "chain $chain: latch $name on $clock takes $previous_name on $previous_clock"
+            }
             if {$previous_kind eq "flop" && [regexp {^(.*sync[^.]*\.)meta(.*)$} $previous_name -> head tail]} {
                 if {$name ne "${head}stable$tail"} {
                     lappend faults "chain $chain: $previous_name is followed by $name, not by its second stage"

@@ -151,3 +151,52 @@ proc keep_grant_cone {keep} {
     }
     puts "grant: [llength $cone] nets of the grant's cone [expr {$keep ? {kept} : {released}}]"
 }
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+
+# Repair on placement-stage estimates swaps far more cells to SLVT than the
+# global routes need, and the count varies widely between runs (15% to 28%
+# of the top's cells for the same netlist). Every SLVT cell whose outputs keep
+# min_slack ps of setup slack or more goes back to LVT, and setup repair then
+# mends what the swaps cost with LVT cells alone.
+proc recover_lvt {min_slack} {
+    set db [ord::get_db]
+    set candidates {}
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem] || [regexp {^(FILLER|DECAP|TAP)} $stem]} {
+            continue
+        }
+        incr slvt
+        set lvt [$db findMaster ${stem}_ASAP7_75t_L]
+        if {$lvt eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        set worst 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst < 1e8 && $worst >= $min_slack} {
+            lappend candidates [list $inst [$lvt getName]]
+        }
+    }
+    foreach candidate $candidates {
+        lassign $candidate inst lvt
+        replace_cell [$inst getName] $lvt
+    }
+    puts "vt: [llength $candidates] of $slvt SLVT cells with $min_slack ps or more back to LVT"
+}
+

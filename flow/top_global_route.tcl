@@ -82,6 +82,11 @@ estimate_parasitics -global_routing
 hold_scan_places 1
 repair_design
 repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
+recover_lvt 80
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin $setup_guard -skip_pin_swap
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use $dont_use_cells
 
 # Hold buffers may use the kit's delay cells, which the general bar on
 # fractional drives takes away. The grant's cone is kept meanwhile, so that

@@ -319,6 +319,10 @@ proc fill_gaps {links limit} {
                     if {[manhattan [lrange $before 2 3] [lrange $after 2 3]] > $limit} {
                         continue
                     }
+                    # A latch at a fixed point takes only its own clock.
+                    if {[llength [lindex $after 1]] == 0 && [lindex $before 4] ne [lindex $after 4]} {
+                        continue
+                    }
                 }
                 set distance [manhattan [lrange $link 2 3] $target]
                 if {$distance < $best_distance} {
@@ -369,9 +373,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set fixed_point($chain,exit)  $exit_point
     set fixed_point($chain,lane)  $lane_point
 
-    # The register port's flops join the climb where they stand.
+    # The register port's flops join the climb where they stand. The lane's
+    # lockup latch is on clk and has no scan multiplexer in front of it, so
+    # the climb must end on a clk flop: the highest one is moved to its end.
     set climb [lsort -real -index 3 [concat [links_of register $plan($chain,register)] \
                                             [links_of climb $plan($chain,climb)]]]
+    if {[lindex $climb end 4] ne "clk"} {
+        set last_clk [lindex [lsearch -all -exact -index 4 $climb clk] end]
+        if {$last_clk eq ""} {
+            error "stitch: chain $chain climbs through no clk flop"
+        }
+        set climb [concat [lreplace $climb $last_clk $last_clk] [list [lindex $climb $last_clk]]]
+    }
     set front [concat [list [list entry {} {*}$entry_point clk]] $climb \
                       [list [list lane {} {*}$lane_point clk]]]
     set back  [concat [list [list lane_out {} {*}$lane_out clk]] \
