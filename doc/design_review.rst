@@ -362,10 +362,13 @@ the rows that it covers name runs that are still to come.
        bench with the bench patch of release 1.2 and the new IDCODE
        constant only, and the bench of revision 2.0 is locked again before
        release 2.1 begins.
-     - The lock check and the bench in CI and in the release run, and a
-       comparison of tb/ with release 1.1's bench plus the bench patch of
-       release 1.2 and the new IDCODE, recorded with the release. To be run
-       in the release run of 2.0.
+     - The lock check and the bench in CI and in the release run
+       (``release_2_0``). tb/vdiv_tb.sv was compared with release 1.1's
+       bench (commit ``f4e5f27``) with release 1.2's bench patch (commit
+       ``e9c9ce9``) applied and the IDCODE constant changed: the files are
+       equal, and the other files of tb/ equal release 1.1's. rtl/ equals
+       release 1.1's RTL with release 1.2's RTL patch and the one IDCODE
+       change in the same way.
    * - 27
      - An incremental detailed route on the routed top moves neighbouring
        wires and the clock trunks on M5 and M6, and lowering the top
@@ -391,9 +394,10 @@ the rows that it covers name runs that are still to come.
      - The IDCODE version field reads 2 in revision 2.0 (0x2000_1001) and
        will read 3 in release 2.1. ``ID`` bits [31:16] keep giving the
        register map, 0x0002 in revision 2.0 and 0x0003 in release 2.1.
-     - The bench's IDCODE check, and the TAP and BIST simulation on the
-       final netlist, whose expected value is read from the RTL
-       (0x2000_1001). To be run in the release run of 2.0.
+     - The bench's IDCODE check, and the TAP and BIST and four-state
+       simulations on the synthesized and final netlists, whose expected
+       value is read from the RTL: each read 0x2000_1001 in the release run
+       (``release_2_0``).
    * - 29
      - A read-clear read that ``reg_rst_n`` cuts off after the core has
        served it restarts the counter, and its count reaches no one. The
@@ -417,9 +421,10 @@ the rows that it covers name runs that are still to come.
        TAP gets spare gates only, and a fix that needs a new TAP flop needs
        base layers (specification, sections 14.2 and 14.3).
      - The scan shift simulation through every chain of the top of revision
-       2.0, and the layout check of the spares (``lane.spare_flops`` and
-       ``top.spare_flops``, every spare flop on a chain and clocked from
-       ``clk`` or ``reg_clk``). To be run in the release run of 2.0.
+       2.0 (45 passed), and the layout check of the spares
+       (``lane.spare_flops``, 18 flops on ``clk``, and ``top.spare_flops``,
+       41 on ``clk`` and 1 on ``reg_clk``, every one on a chain), both in
+       the release run (``release_2_0``).
 
 Two low findings were fixed as well. The kit has no multiplexer cell, so a
 module holds an AO22, and the top's north strip and west column need more

@@ -1524,10 +1524,11 @@ dont_touch. The TAP (``tck``) is not scanned, so the modules near it give it
 gates only, and a fix that needs a new TAP flop needs base layers.
 
 The 18 modules of the lane hold 252 cells and the 42 of the top hold 588,
-about 1% and 2.5% of the instances that each level had in release 1.1
-(30,008 and 24,025, ``grade900_layout_1``). The top's share is the larger
-because its north strip is long and thin, so its row needs 30 modules at
-the pitch.
+0.8% and 2.4% of each level's instances in revision 2.0 (30,305 and 24,681,
+``release_2_0``). The top's share is the larger because its north strip is
+long and thin, so its row needs 30 modules at the pitch. A regular grid at
+a pitch of 20 to 25 um fits no more than 3 x 6 modules over the lane's
+core.
 
 14.3 Placement
 --------------
@@ -1646,8 +1647,33 @@ what that costs. The top's share is then about 17%.
 14.6 Results
 ------------
 
-The figures of revision 2.0 are recorded in its run records in runs/ and in
-the README.
+Revision 2.0 was signed off from a fresh clone of its commit
+(``release_2_0``), with the figures listed below against release 1.2,
+whose lane is release 1.1's and whose top is the ECO top. Slack is
+sign-off's in the functional mode, and flat timing's where named. The runs
+that shaped the flow changes of section 14.5 are recorded in
+``spares_layout_1``.
+
+=========================================  ================  ================
+Figure                                     Release 1.2       Revision 2.0
+=========================================  ================  ================
+Lane setup, SS; hold, FF                   +104.4, +8.6 ps   +91.7, +8.6 ps
+Top setup at flip-flops, macros, outputs   +55.1 ps          +32.8 ps
+Top hold, FF                               +7.0 ps           +8.2 ps
+Flat hold, FF, operand feed-through        +2.7 ps (func),   +7.9 ps (func
+                                           +0.9 ps (shift)   and shift)
+Lane utilization, floorplan and routed     53.0%, 55.1%      53.3%, 55.5%
+SLVT share, lane and top                   0.4%, 12.6%       0.5%, 16.8%
+Unit instances                             264,489           267,121
+Static drop, lane and top                  0.34%, 1.80%      0.33%, 1.80%
+Largest distance to a spare of a kind      --                19.0 um (lane),
+                                                             16.9 um (top)
+=========================================  ================  ================
+
+The operand padding of section 14.5 moved the feed-through's flat hold
+clear of the thinnest margins, which now lie on the top's own input
+registers. The top's grant keeps the least setup margin, as before, with
+22 ps less than in release 1.2 (``spares_layout_1``, section 7).
 
 15 References
 =============

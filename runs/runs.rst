@@ -39,6 +39,9 @@ flat_timing_900_1  both   flat timing  0.000       0           +0.002    --     
 release_1_1        both   release      0.000       0           +0.006    0         0      114,111
 eco_layout_1       top    route        0.000       0           +0.007    0         --     114,111
 release_1_2        both   release      0.000       0           +0.007    0         0      114,111
+spares_layout_1    lane   sign-off     +0.092      0           +0.009    0         0      10,008
+spares_layout_1    top    sign-off     0.000       0           +0.008    0         0      114,111
+release_2_0        both   release      0.000       0           +0.008    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
