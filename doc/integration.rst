@@ -491,7 +491,7 @@ A change in metal only uses the spares by the following rules.
   new nets, and its output is connected to its loads. No cell is added,
   removed, moved or resized.
 * A gate that the change disconnects stays in place, with its inputs tied
-  to the tie nets of its module.
+  to the tie net of the nearest module.
 * A constant is taken from a tie cell, through its module's tie net.
 * The base layers stay as they are. Only wiring and vias change.
 * A spare flop is used only in the clock domain that the table gives for
