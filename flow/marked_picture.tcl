@@ -14,11 +14,20 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(DEF_FILE)
 
-# Cells are marked by name (MARK_PATTERN), or as those that the start
-# layout of an ECO (START_DEF) does not hold.
+# Cells are marked by name (MARK_PATTERN), by a list of names in a file
+# (MARK_LIST), or as those that the start layout of an ECO (START_DEF) does
+# not hold.
 set pattern [expr {[info exists ::env(MARK_PATTERN)] ? $::env(MARK_PATTERN) : ""}]
 set start [dict create]
-if {[info exists ::env(START_DEF)]} {
+set listed [dict create]
+if {[info exists ::env(MARK_LIST)]} {
+    foreach name [split [string trim [read [open $::env(MARK_LIST)]]] "\n"] {
+        dict set listed $name 1
+    }
+    if {[dict size $listed] == 0} {
+        error "marked_picture: no names in $::env(MARK_LIST)"
+    }
+} elseif {[info exists ::env(START_DEF)]} {
     set channel [open $::env(START_DEF)]
     set inside 0
     while {[gets $channel line] >= 0} {
@@ -35,13 +44,16 @@ if {[info exists ::env(START_DEF)]} {
         error "marked_picture: no components read from $::env(START_DEF)"
     }
 } elseif {$pattern eq ""} {
-    error "marked_picture: give MARK_PATTERN or START_DEF"
+    error "marked_picture: give MARK_PATTERN, MARK_LIST or START_DEF"
 }
 
 proc marked {name master} {
-    global pattern start
+    global pattern start listed
     if {[regexp {^(FILLER|DECAP)} $master]} {
         return 0
+    }
+    if {[dict size $listed] > 0} {
+        return [dict exists $listed $name]
     }
     if {$pattern ne ""} {
         return [string match $pattern $name]

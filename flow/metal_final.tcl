@@ -1,12 +1,19 @@
 # ============================================================================
-# eco_final.tcl -- ECO top checks, databases and final reports
+# metal_final.tcl -- metal-changed top checks, databases and reports
 # ============================================================================
 
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] top_chains.tcl]
 
-read_db $::env(BUILD_DIR)/7_2_route.odb
+# The spliced DEF is read on the kit's layouts and the lane's abstract.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(LANE_DIR)/vdiv_lane.lef
+read_def $::env(BUILD_DIR)/7_2_route.def
 set_top_wires
 set_routing_layers -signal M2-M7 -clock M2-M7
 set ::clock_tree_built 1
