@@ -350,9 +350,25 @@ def spare_count(layout):
     return not problems, figure, f"modules from spare_00 without a gap, each with its {len(SPARE_SUFFIXES)} cells"
 
 
+def spares_in_use(layout, cells):
+    """Spare gates whose output a metal change has connected to logic."""
+    used = set()
+    for _, kind_name, instance in cells:
+        if kind_name in SPARE_TIES or kind_name == "flop":
+            continue
+        for pin in signal_pins(layout.master(layout.components[instance]), "OUTPUT"):
+            net = layout.net_of.get((instance, pin))
+            if net is not None and any(pair != (instance, pin) for pair in layout.connections[net]):
+                used.add(instance)
+    return used
+
+
 def spare_ties(layout):
+    """Free spares have every input tied. A spare in use may take logic on
+    its inputs, each driven by one cell, and keeps the rest tied."""
     cells, _ = spare_cells(layout)
-    tied = 0
+    used = spares_in_use(layout, cells)
+    tied = driven = 0
     problems = []
     for _, kind_name, instance in cells:
         if kind_name in SPARE_TIES:
@@ -366,6 +382,8 @@ def spare_ties(layout):
             value = TIE_CELL.match(ties[0]) if len(ties) == 1 else None
             if value and (kind_name != "flop" or value.group(1) == "LO"):
                 tied += 1
+            elif instance in used and len(drivers) == 1:
+                driven += 1
             elif net is None:
                 problems.append(f"{plain(instance)}/{pin} is unconnected")
             else:
@@ -373,36 +391,49 @@ def spare_ties(layout):
                                 f"{', '.join(ties) if ties else 'no cell'}")
     if not tied and not problems:
         raise CheckError("no spare inputs")
-    figure = f"{tied:,} of {tied + len(problems):,} inputs tied"
+    figure = f"{tied:,} of {tied + driven + len(problems):,} inputs tied"
+    if used:
+        figure += f", {driven} driven by logic on {len(used)} spares in use"
     if problems:
         figure += f", {len(problems)} not, such as {problems[0]}"
-    return not problems, figure, "gate inputs on a TIEHI or TIELO, flop D on a TIELO"
+    return not problems, figure, "free gate inputs on a TIEHI or TIELO, flop D on a TIELO"
 
 
 def spare_outputs(layout):
+    """A free spare gate's output drives nothing. A gate in use drives logic
+    and takes logic on one input at least, since with every input tied it
+    would drive a constant."""
     cells, _ = spare_cells(layout)
     unconnected = floating = 0
+    loaded = []
     problems = []
     for _, kind_name, instance in cells:
         if kind_name in SPARE_TIES or kind_name == "flop":
             continue
-        for pin in signal_pins(layout.master(layout.components[instance]), "OUTPUT"):
+        master = layout.master(layout.components[instance])
+        for pin in signal_pins(master, "OUTPUT"):
             net = layout.net_of.get((instance, pin))
             if net is None:
                 unconnected += 1
                 continue
             loads = [pair for pair in layout.connections[net] if pair != (instance, pin)]
-            if loads:
-                problems.append(f"{plain(instance)}/{pin} drives {len(loads)} pins on {plain(net)}")
-            else:
+            if not loads:
                 floating += 1
-    if not unconnected + floating + len(problems):
+                continue
+            loaded.append(f"{plain(instance)}/{pin} drives {len(loads)} pins on {plain(net)}")
+            inputs = [layout.net_of.get((instance, name)) for name in signal_pins(master, "INPUT")]
+            if not any(net and not any(TIE_CELL.match(layout.components[source]["master"])
+                                       for source, _ in output_drivers(layout, net)) for net in inputs):
+                problems.append(f"{plain(instance)}/{pin} drives {plain(net)} with every input tied")
+    if not unconnected + floating + len(loaded):
         raise CheckError("no spare gate outputs")
-    figure = f"{unconnected + floating + len(problems):,} outputs, {unconnected:,} unconnected, " \
+    figure = f"{unconnected + floating + len(loaded):,} outputs, {unconnected:,} unconnected, " \
              f"{floating:,} on a net without load"
+    if loaded:
+        figure += f", {len(loaded)} in use, such as {loaded[0]}"
     if problems:
-        figure += f", {len(problems)} loaded, such as {problems[0]}"
-    return not problems, figure, "every gate output without load"
+        figure += f", {faults(problems)}"
+    return not problems, figure, "free gate outputs without load, gates in use with a logic input"
 
 
 def spare_flops(layout, members, chain_error):
