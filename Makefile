@@ -358,7 +358,7 @@ $(METAL)/6_final_spares.png: $(METAL)/6_final.def $(LANE)/vdiv_lane.lef flow/mar
 	DEF_FILE=$(METAL)/6_final.def MARK_LIST=$(METAL)/reports/7_1_spares_used.txt MARKS=$(@D)/reports/spare_marks.txt \
 	    PICTURE=$@ BLOCK_LEF=$(LANE)/vdiv_lane.lef QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/marked_picture.tcl 2>&1 | tee $(@D)/logs/picture.log
-	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/spare_marks.txt -rd colour='#ff2020'
+	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/spare_marks.txt -rd colour='#ff2020' -rd size=7
 	klayout -zz -r flow/picture_palette.py -rd picture_file=$@
 
 # ============================================================================

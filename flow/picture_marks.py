@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run by KLayout with -rd picture_file, -rd marks_file, whose lines hold a
-# pixel column, a pixel row and a cell name, and -rd colour as #rrggbb.
+# pixel column, a pixel row and a cell name, -rd colour as #rrggbb, and
+# -rd size, the width of a mark in pixels.
 
 import pya
 
@@ -20,11 +21,13 @@ for line in open(marks_file):
 if not marks:
     raise RuntimeError("no marks in " + marks_file)
 
-# Each marked cell is a square of 3 pixels, drawn over the layout.
+# Each marked cell is a square, 3 pixels wide unless -rd size says
+# otherwise, drawn over the layout.
 mark = pya.QColor(colour).rgb
+half = int(globals().get("size", "3")) // 2
 for x, y in marks:
-    for column in range(int(x) - 1, int(x) + 2):
-        for row in range(int(y) - 1, int(y) + 2):
+    for column in range(int(x) - half, int(x) + half + 1):
+        for row in range(int(y) - half, int(y) + half + 1):
             if 0 <= column < picture.width() and 0 <= row < picture.height():
                 picture.setPixel(column, row, mark)
 

@@ -8,6 +8,11 @@ lists the masks whose shapes differ. A metal-only change may alter M1 to M9
 and V1 to V9. It fails if a base layer changed.
 
     compare_masks.py START_GDS NEW_GDS [--report FILE] [--expect-fail base_layers]
+                     [--difference-gds FILE]
+
+With --difference-gds it also writes the shapes of each changed metal layer
+that one file holds and the other does not, flattened below the top cell,
+hardened blocks left out, on the layer's own number.
 """
 
 import argparse
@@ -131,7 +136,33 @@ def compare(start_path, new_path):
             for (child, *_), count in moved.items():
                 for key in start_below.get(child, set()) | new_below.get(child, set()):
                     changed[key].add(f"cell {name}: {count} instances of {child}")
-    return keys, changed
+    cells = sorted({where.split(":")[0].split()[1] for places in changed.values() for where in places})
+    return keys, changed, cells
+
+
+def write_difference(start_path, new_path, keys, changed, output):
+    start, start_layers = read(start_path)
+    new, new_layers = read(new_path)
+    result = db.Layout()
+    result.dbu = new.dbu
+    top = result.create_cell(new.top_cell().name + "_difference")
+    count = 0
+    for key in keys:
+        if key not in changed or layer_kind(*key) != "metal":
+            continue
+        regions = []
+        for layout, layers in ((start, start_layers), (new, new_layers)):
+            shapes = layout.top_cell().begin_shapes_rec(layers[key]) if key in layers else None
+            region = db.Region()
+            if shapes is not None:
+                shapes.unselect_cells("vdiv_lane*")
+                region = db.Region(shapes)
+            regions.append(region)
+        difference = regions[0] ^ regions[1]
+        top.shapes(result.layer(*key)).insert(difference)
+        count += difference.count()
+    result.write(output)
+    print(f"compare_masks: {count} shapes of difference written to {output}")
 
 
 def main():
@@ -139,10 +170,11 @@ def main():
     parser.add_argument("start_gds")
     parser.add_argument("new_gds")
     parser.add_argument("--report")
+    parser.add_argument("--difference-gds")
     parser.add_argument("--expect-fail", action="append", default=[], choices=["base_layers"])
     options = parser.parse_args()
 
-    keys, changed = compare(options.start_gds, options.new_gds)
+    keys, changed, cells = compare(options.start_gds, options.new_gds)
     lines = [f"Masks of {options.new_gds} against {options.start_gds}", "",
              f"  {'layer':<12} {'GDS':>7}  {'kind':<6} {'state':<10} where"]
     for key in keys:
@@ -152,7 +184,8 @@ def main():
         lines.append(f"  {layer_name(*key):<12} {'%d/%d' % key:>7}  {kind:<6} {state:<10} {where}")
     masks_changed = [layer_name(*key) for key in keys if key in changed and layer_kind(*key) != "other"]
     base_changed = [layer_name(*key) for key in keys if key in changed and layer_kind(*key) == "base"]
-    lines += ["", "Masks changed: " + (", ".join(masks_changed) if masks_changed else "none"),
+    lines += ["", "Cells whose own shapes or instances differ: " + (", ".join(cells) if cells else "none"),
+              "Masks changed: " + (", ".join(masks_changed) if masks_changed else "none"),
               "Base layers changed: " + (", ".join(base_changed) if base_changed else "none")]
     verdict = "FAIL base_layers" if base_changed else "PASS base_layers"
     lines.append(verdict)
@@ -161,6 +194,9 @@ def main():
     if options.report:
         with open(options.report, "w") as handle:
             handle.write(text)
+
+    if options.difference_gds:
+        write_difference(options.start_gds, options.new_gds, keys, changed, options.difference_gds)
 
     failed = {"base_layers"} if base_changed else set()
     expected = set(options.expect_fail)
