@@ -336,11 +336,12 @@ releases 1.1 and 1.2. The findings are listed below.
 =======================================================
 
 Revision 2.0 lays out both levels again with spare cells (specification,
-section 14). Release 2.1 is planned as a change in metal only on the routed
-top of revision 2.0, which makes ``WB_STALLS`` read-clear with spare gates
-and tie cells of the top. The plan of both was reviewed on the project as
-built, and its findings are listed below. Release 2.1 is not yet built, so
-the rows that it covers name runs that are still to come.
+section 14). Release 2.1 is a change in metal only on the routed top of
+revision 2.0, which makes ``WB_STALLS`` read-clear with spare gates and tie
+cells of the top (specification, section 15). The plan of both was
+reviewed on the project as built, and its findings are rows 26 to 30. Rows
+31 to 36 are faults that the work on release 2.1 found in its own first
+attempts.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +382,12 @@ the rows that it covers name runs that are still to come.
        own from the DEF of revision 2.0, with every other net special, and
        splices their wiring into the patched DEF. M6 to M9 are held, and the
        nets rerouted are held to the changed nets.
-     - Release 2.1's ``frozen`` check and goals, and a layer-by-layer
-       comparison of the GDS files of revision 2.0 and release 2.1. Covered
-       in release 2.1, which has not been run yet.
+     - Release 2.1's ``frozen`` check (14 items, M6 to M9 and V6 to V8
+       unchanged) and goals (26 nets rerouted, no cell added, removed,
+       moved or resized), and the layer-by-layer comparison of the GDS
+       files of revision 2.0 and release 2.1, which finds M1 to M4 and V1
+       to V3 changed and every base layer unchanged (``metal_change_1``,
+       ``release_2_1``).
    * - 28
      - The plan kept release 1.2's IDCODE 0x1000_1001 for revision 2.0,
        which has new placement, new chains and spare flops. A tester that
@@ -405,11 +409,15 @@ the rows that it covers name runs that are still to come.
        values read plus the final count equal the stalls would fail there
        on correct hardware, or the case would go untested.
      - Medium
-     - The Interface Description of release 2.1 will state that such a read
-       loses its count. The bench cuts a ``WB_STALLS`` read at each of the
-       reset run's delays and takes the restart as falling at an unknown
-       point there.
-     - The reset run of release 2.1's bench, which is not yet written.
+     - The Interface Description states that such a read loses its count
+       (sections 5 and 6.2). The bench cuts a ``WB_STALLS`` read at each of
+       the reset run's delays and takes the restart as falling at an
+       unknown point up to the next acknowledge.
+     - The reset run of release 2.1's bench, in which five of the six
+       reads were cut and the sixth was answered before its cut. With the
+       cut reads taken as never restarting, the correct RTL fails the
+       bench (``WB_STALLS read 15, expected 103 to 107``), so the cut reads
+       do restart the counter, and the open bound is needed.
    * - 30
      - A spare scan flop rewired to ``tck`` stays on a ``clk`` chain, which
        shift never clocks from ``tck``, and has no reset from ``trst_n``. A
@@ -426,6 +434,58 @@ the rows that it covers name runs that are still to come.
        41 on ``clk`` and 1 on ``reg_clk``, every one on a chain), both in
        the release run (``release_2_0``).
 
-Two low findings were fixed as well. The kit has no multiplexer cell, so a
+   * - 31
+     - The first change joined the stall flop's buffer tree at the tap
+       nearest its new gate, ``net4593``, whose wiring rises to M6. Routed
+       again on M2 to M4, the net lost its VIA56, and the ``frozen`` check
+       failed its M6 item (``VIA56 gone from 44.892 150.032``).
+     - High
+     - A new load joins a buffer tree at a tap whose wiring stays at M4
+       or below where one exists, here the flop's own output net. The
+       change report gives the highest layer of each changed net's old
+       wiring.
+     - ``frozen`` in release 2.1's sign-off, and the mask comparison
+       (``metal_change_1``).
+   * - 32
+     - The revision's term first joined the read term of ``ack_rdata[16]``
+       through an AO22, so that net lost its load. Its wiring rose to M5,
+       and routing it again changed M5 and V4.
+     - Medium
+     - The term joins at the register's D, whose net stays at M3, with a
+       NAND2, a NOR2 and an AO22 in place of one AO22.
+     - The mask comparison, which finds M1 to M4 and V1 to V3 changed
+       (``metal_change_1``).
+   * - 33
+     - A new load on a net ahead of a crossing's hold delay cells (the
+       ``req_we`` chain into ``clk``) would bypass the hold fix.
+     - Medium
+     - A tap that feeds a delay cell is not taken.
+     - Hold at FF in release 2.1's sign-off in every mode.
+   * - 34
+     - The layout check of revision 2.0 fails every spare gate whose output
+       drives a load, so the released top of release 2.1 would fail
+       ``top.spare_outputs``, and no check judged a spare in use.
+     - Medium
+     - A spare in use must take logic on one input at least, and its other
+       inputs stay tied. A copy of the released top with such a gate's
+       inputs tied again fails ``top.spare_outputs``.
+     - ``make check-spare-rejects`` and the layout check of the released
+       top (``release_2_1``).
+   * - 35
+     - The spare gates and tie nets are dont_touch, so the database refuses
+       to disconnect their pins (ODB-0370).
+     - Low
+     - The change script lifts the mark for each edit and sets it again.
+     - The change stage (``metal_change_1``).
+   * - 36
+     - The top's global route, route and ECO stages count tools/tools.mk
+       among their inputs, since the router's repair hook lives there, so
+       adding the synthesis of the patched RTL ran them again.
+     - Low
+     - None. The stages wrote byte-identical databases, so the final
+       stage and the metal change did not run again.
+     - The content stamps of the top's stages.
+
+Two low findings of the plan were fixed as well. The kit has no multiplexer cell, so a
 module holds an AO22, and the top's north strip and west column need more
 modules than a lane at the same pitch (42 in revision 2.0).

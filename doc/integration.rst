@@ -17,11 +17,12 @@ out at 900 MHz, and the same layout serves the chip's 800 MHz bin (section
 Release 1.0 signed off both levels (``signoff_lane_3``, ``signoff_top_2``)
 and repeated both runs from a fresh clone (``release_1``).
 
-This datasheet describes revision 2.0. It keeps the outlines, pins, bumps
-and grid of releases 1.0 and 1.1 and adds spare cells for changes in metal
-only (section 9). Each figure names the run that made it, and most are of
-release 1.0. The figures of revision 2.0 are recorded in its run records and
-the README.
+This datasheet describes release 2.1, which is revision 2.0 with a change
+made in metal only (section 13). Revision 2.0 keeps the outlines, pins,
+bumps and grid of releases 1.0 and 1.1 and adds spare cells for such changes
+(section 9). Each figure names the run that made it, and most are of release
+1.0. The figures of revisions 2.0 and 2.1 are recorded in their run records
+and the README.
 
 The outlines are listed below.
 
@@ -379,7 +380,7 @@ select BYPASS.
 ======  ============  ======  ==============================================
 Code    Instruction   Length  Data register
 ======  ============  ======  ==============================================
-0b0001  IDCODE        32      0x2000_1001 in release 2.0 (section 13),
+0b0001  IDCODE        32      0x3000_1001 in release 2.1 (section 13),
                               the instruction after reset
 0b0010  SCAN_CFG      1       ``test_mode``
 0b0011  BIST_RUN      1       ``bist_mode``
@@ -482,7 +483,14 @@ Column          Content
 ``y_um``
 ``clock``       For a flop, the clock port that reaches it through the
                 clock tree (``clk`` or ``reg_clk``). Empty for other cells
+``used``        ``yes`` for a spare that a metal change has put to use,
+                ``no`` for a free one. Empty for tie cells
+``drives``      For a spare in use, the net on its output and that net's
+                loads (``instance/pin``)
 ==============  ==========================================================
+
+Release 2.1 uses six spare gates of the top, listed with ``used`` = ``yes``
+(VDIV Design Specification, section 15). The lanes' spares are all free.
 
 A change in metal only uses the spares by the following rules.
 
@@ -564,7 +572,8 @@ flat, SS
 ================================  ======================  ======================  ======================
 
 The chains follow each layout's placement, so every layout has its own
-chain orders. handoff/900 holds those of revision 2.0, and release 1.0.1's
+chain orders. handoff/900 holds those of revision 2.0, which release 2.1
+keeps, and release 1.0.1's
 are in handoff/ at its own commit. The pin orders and BIST maps are the
 same in every release.
 
@@ -585,6 +594,8 @@ sections 5 and 7.1). The releases are listed below.
                                    release 1.1                          writeback port
 0x0002    0x2000_1001  2.0         900 MHz, both levels laid out        Stall cycles of the
                                    again with spare cells               writeback port
+0x0003    0x3000_1001  2.1         900 MHz, revision 2.0 changed in     Same, cleared by any
+                                   metal only with six spare gates      access
 ========  ===========  ==========  ===================================  ====================
 
 Release 1.2 added ``WB_STALLS`` by a functional ECO on the routed top of
@@ -595,5 +606,14 @@ pin, cycle count, other register or reset behaviour changes from release
 1.1, and the outline, pin order and bumps of the top are those of release
 1.1, so revision 2.0 drops into the same floorplan. Its placement and chain
 order are new, so a pattern set written for release 1.1 or 1.2 does not fit
-it, and its IDCODE differs from theirs for that reason. handoff/900 holds
-the tables of revision 2.0.
+it, and its IDCODE differs from theirs for that reason.
+
+Release 2.1 makes ``WB_STALLS`` read-clear on the routed top of revision
+2.0, in metal only. Six spare gates of the top are rewired and 26 nets are
+routed again on M1 to M4. No cell is added, removed, moved or resized, so
+the base layers, the placement, the clock tree, the chain order and the
+lockup latches are those of revision 2.0, and a pattern set of revision 2.0
+loads the same bits. The patterns must still expect the new IDCODE and the
+changed capture values of the counter's cone. The lanes are not touched.
+handoff/900 holds the tables of release 2.1, which differ from those of
+revision 2.0 only in the spare table's ``used`` and ``drives`` columns.

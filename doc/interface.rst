@@ -285,7 +285,8 @@ register as it was in one ``clk`` cycle between the request and
 ``reg_ack``. Reads and writes are served in the order of their requests, and
 each is atomic with respect to the core's own updates: a write to a counter
 in a cycle in which the core also counts clears it, and the count of that
-cycle is lost.
+cycle is lost. ``WB_STALLS`` from revision 0x0003 is the exception (section
+5).
 
 5 Registers
 ===========
@@ -304,18 +305,32 @@ Addr    Name               Access  Description
 0x04    ``BEATS_DROPPED``  RW      Operand beats dropped; a write clears it
 0x05    ``GROUPS_DONE``    RW      Groups written back; a write clears it
 0x06    ``BIST_RESULT``    RO      Result of the last BIST run
-0x07    ``WB_STALLS``      RW      Writeback stall cycles; a write clears it
+0x07    ``WB_STALLS``      RC      Writeback stall cycles; any access clears it
 ======  =================  ======  =========================================
 
 ``WB_STALLS`` counts the ``clk`` cycles in which ``wb_valid`` is 1 and
 ``wb_gnt`` is 0, that is the cycles in which a finished group waits for the
-writeback port. It exists from revision 0x0002 (``ID`` bits [31:16]). In
-revision 0x0001 address 0x07 is unlisted and reads 0.
+writeback port. It follows its event by up to three cycles. From revision
+0x0003 (``ID`` bits [31:16]) any access clears it. A read returns the count
+and restarts it in the cycle in which the core serves the read. A stall
+registered in that cycle is the first count of the new interval, so that
+successive reads return every stall once. A write clears the counter in the
+same way, and the count before it is lost.
+
+A read that ``reg_rst_n`` cuts off after the core has served it has still
+restarted the counter, and its count is lost, since its data never reaches
+the port (section 6.2). Software that resets the register port during a
+read of ``WB_STALLS`` must allow for the lost interval.
+
+In revision 0x0002 a read leaves ``WB_STALLS`` as it is, and only a write
+clears it, with the count of the clearing cycle lost. In revision 0x0001
+address 0x07 is unlisted and reads 0.
 
 The revision and the IDCODE of each release are listed below. The revision
 gives the register map. A tester chooses its scan patterns by IDCODE, so
 releases 1.2 and 2.0, whose placement and scan chains differ, share a
-revision and differ in the IDCODE version field (section 7.1).
+revision and differ in the IDCODE version field (section 7.1). Release 2.1
+changes the function, so both fields change.
 
 ===============  ================  ============  ===========================
 Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
@@ -323,6 +338,7 @@ Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
 1.0, 1.0.1, 1.1  0x0001            0x0000_1001   Unlisted, reads 0
 1.2              0x0002            0x1000_1001   Writeback stall cycles
 2.0              0x0002            0x2000_1001   Writeback stall cycles
+2.1              0x0003            0x3000_1001   Same, cleared by any access
 ===============  ================  ============  ===========================
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
@@ -333,7 +349,7 @@ Register           Bits     Reset   Field
 =================  =======  ======  ==========================================
 ``ID``             [3:0]    --      NUM_DIVIDERS, dividers per lane
 ``ID``             [7:4]    8       Number of lanes
-``ID``             [31:16]  0x0002  Revision (0x0001 before release 1.2)
+``ID``             [31:16]  0x0003  Revision, see the table above
 ``CTRL``           [0]      1       ``enable``: 0 holds ``issue_ready`` low
 ``STATUS``         [0]      0       ``busy``: a micro-op is in flight
 ``STATUS``         [1]      0       ``bist_active``: the banks serve BIST
@@ -383,8 +399,10 @@ register port's ``reg_clk`` side only. It must be held low for at least three
 ``reg_clk`` cycles. ``reg_ack`` is 0 during the reset and
 requests are not taken. A request that was in progress when the reset began
 is lost on the ``reg_clk`` side. A write that had already reached the core
-takes effect. After ``reg_rst_n`` rises, the port needs five ``reg_clk``
-cycles to leave reset and to let any late acknowledge pass its synchronizer.
+takes effect, and so does a read of ``WB_STALLS`` that the core had served,
+which clears the counter (section 5). After ``reg_rst_n`` rises, the port
+needs five ``reg_clk`` cycles to leave reset and to let any late acknowledge
+pass its synchronizer.
 A request presented earlier waits and is then served as usual. The core and
 the TAP keep working.
 
@@ -413,7 +431,7 @@ are listed below. Codes not listed select BYPASS.
 =======  ===============  ======  ==========================================
 Code     Instruction      Length  Data register
 =======  ===============  ======  ==========================================
-0b0001   IDCODE           32      0x2000_1001 (reset instruction)
+0b0001   IDCODE           32      0x3000_1001 (reset instruction)
 0b0010   SCAN_CFG         1       ``test_mode``
 0b0011   BIST_RUN         1       ``bist_mode``
 0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only
@@ -422,7 +440,7 @@ Code     Instruction      Length  Data register
 
 IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
 it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
-[31:28] the version, which is 2 in release 2.0. The IDCODE of every release
+[31:28] the version, which is 3 in release 2.1. The IDCODE of every release
 is listed in section 5. SCAN_CFG and BIST_RUN capture the present value of
 their register and load the shifted value at Update-DR. BIST_STATUS captures
 the values synchronized into ``tck``, with ``done`` in bit 0.

@@ -21,9 +21,10 @@ This specification describes the design as the RTL in rtl/ implements it.
 The RTL of releases 1.0 to 1.1 is frozen at commit ``09c6dd0``, the last
 change that a run or a review called for. Revision 2.0 changes it only by
 the writeback stall counter and the revision fields that release 1.2
-shipped as an ECO (section 14.1). A later change to rtl/ must name its
-reason, a report, a review finding or a failing test. Figures that only a
-run can give are recorded in runs/.
+shipped as an ECO (section 14.1). Release 2.1 changes the function in metal
+only, and its RTL is rtl/ with the patch in eco/ (section 15). A later
+change to rtl/ must name its reason, a report, a review finding or a
+failing test. Figures that only a run can give are recorded in runs/.
 
 The unit has two levels. The lane (``vdiv_lane``) is hardened once and placed
 eight times as ``u_lane0`` to ``u_lane7``. Lane l carries bits
@@ -1387,8 +1388,7 @@ and ``u_tap.dr_shift[28]``) were copied into the routed top, where they
 replaced the old cones. The new cells were placed and repaired with every
 start cell locked, the new flops joined the clock tree and the scan chains
 beside their neighbours, and the changed nets were routed incrementally.
-Of the ECO's scripts, flow/eco_final.tcl and flow/eco_frozen.py remain for
-the next change.
+Its final stage became flow/metal_final.tcl of release 2.1 (section 15.3).
 
 13.3 Sign-off and views
 -----------------------
@@ -1577,9 +1577,11 @@ Check              Requirement
 ``spares``         Modules numbered from ``spare_00`` without a gap, each
                    with its 14 cells, counted by kind. The flop may be any
                    scan flop, since repair may size it
-``spare_ties``     Every gate input on a TIEHI or TIELO output, and the
-                   flop's D on a TIELO
-``spare_outputs``  Every gate output without load
+``spare_ties``     Every input of a free gate on a TIEHI or TIELO output,
+                   and the flop's D on a TIELO. A gate in use (release
+                   2.1) has each input tied or driven by one cell
+``spare_outputs``  Every free gate output without load. A gate in use
+                   takes logic on one input at least
 ``spare_flops``    Every spare flop on a scan chain, clocked from ``clk`` or
                    ``reg_clk`` through the clock tree
 ``spare_reach``    Every logic cell within 25 um of a spare of each kind
@@ -1593,7 +1595,9 @@ pitches of section 14.3 are chosen to meet it.
 lane DEF (tests/make_bad_layouts.py) and expects ``lane.spares`` and
 ``lane.spare_reach`` to fail. It removes the module nearest the die's
 north-west corner, because the neighbours of an interior module still reach
-every cell.
+every cell. From release 2.1 it also ties the inputs of the first spare in
+use in a copy of the released top's DEF again, and expects
+``top.spare_outputs`` to fail.
 
 The hand-off gains handoff/900/vdiv_spares.csv, one row per spare cell with
 its level, module, kind, instance, master and place, and for a flop the
@@ -1675,7 +1679,165 @@ clear of the thinnest margins, which now lie on the top's own input
 registers. The top's grant keeps the least setup margin, as before, with
 22 ps less than in release 1.2 (``spares_layout_1``, section 7).
 
-15 References
+15 Read-Clear Stall Counter, Release 2.1
+========================================
+
+Release 2.1 makes ``WB_STALLS`` read-clear on the routed top of revision
+2.0, in metal only, with the top's spare gates. Software that samples the
+counter by a read and a clearing write loses the stalls counted between
+the two, so a read now restarts the counter. The lane is not touched.
+
+15.1 The change
+---------------
+
+From revision 0x0003 any access to ``WB_STALLS`` clears it in the cycle in
+which the core serves the access. A read returns the count of that cycle,
+and a stall registered in the same cycle becomes the first count of the new
+interval. ``ID`` bits [31:16] read 0x0003, and the IDCODE version field
+reads 3 (0x3000_1001). A read that ``reg_rst_n`` cuts off after the core
+has served it loses its count (VDIV Interface Description, sections 5 and
+6.2). No port, cycle count or other register changes. In the RTL, bit 0 of
+the counter takes ``wb_stall`` in a clearing cycle, the clear is qualified
+by ``serve`` in place of ``write``, and the two constants change.
+
+rtl/ and tb/ stay those of revision 2.0, so that make rebuilds the start of
+the change. eco/rtl.patch and eco/tb.patch make the release's RTL and
+bench as copies under build/900/metal. The patched RTL is synthesized for
+the equivalence proof alone.
+
+15.2 Gates
+----------
+
+flow/metal_change.tcl edits the routed top of revision 2.0 in one stage.
+It finds each gate to change by query from the registers that hold the
+function, checks the cells and signals around it, and stops where the
+netlist has another form. The address decode of register 0 is found by
+its function over the five address flops. For each new gate it takes the
+free spare of the kind with the least summed distance to the pins it
+connects. Only pins are rewired. The changes are listed below.
+
+==========================  =============================================  ===========================
+Function                    Change                                         Spare gates
+==========================  =============================================  ===========================
+Clear on any access         The counter's keep term (OA21) takes ~serve     --
+                            in place of ~write
+First stall of an interval  Bit 0's D gains stall & ~keep & ~rst            NOR2, AO22 (``spare_01``)
+``ID`` revision 0x0003      ``ack_rdata[16]``'s D gains serve & ~we &       NAND2, NOR2, AO22
+                            (address 0)                                     (``spare_41``)
+IDCODE version 3            ``dr_shift[28]`` takes the form of bit 29,       NAND2 (``spare_02``)
+                            which captures 1 under IDCODE
+==========================  =============================================  ===========================
+
+A net that joins a buffer tree is taken at a tap after the last delay
+cell, so that no new load bypasses a hold fix, and at the tap whose wiring
+stays at M4 or below where one exists. The ``ID`` term joins at the
+register's D and not at its read term, whose wiring rises to M5. Six spare
+gates are used and 26 nets change, 6 of them new. The stage's report
+(``reports/7_1_change.rpt``) lists the spares, the pins rewired and the
+changed nets. No gate is left without loads, so none had to be tied.
+
+15.3 Routing and masks
+----------------------
+
+The router moves neighbouring wires and clock trunks when it works on a
+routed database, and cannot lower its top layer there. flow/metal_route.tcl
+therefore reads the changed DEF in a session of its own, turns every other
+net into a special net whose wires stand as fixed special wires, and
+routes the 26 changed nets alone on M2 to M4. flow/metal_splice.py puts
+their wiring into the changed DEF in place of their empty entries, and
+every other line stays as it is. flow/metal_final.tcl reads the result,
+checks placement, supplies, chains and routing, and writes the final
+database.
+
+tests/compare_masks.py compares the GDS of revision 2.0's top with the new
+one cell by cell and layer by layer and lists the masks whose shapes
+differ. It fails if a base layer changed, and a gate stripe planted in a
+copy of the new GDS is caught (``make check-mask-rejects``). The lane's
+cell is compared as part of the top's and is unchanged.
+
+15.4 Sign-off and views
+-----------------------
+
+``signoff/vdiv_top_metal.toml`` (``vdiv_top_metal-900``) includes the top's
+locked limits unchanged and the settings shared with ``vdiv_top-900``
+(``signoff/vdiv_top_common.toml``), and reads the lane's sign-off report.
+Its design and bench are the patched copies, and equivalence compares the
+final netlist with the patched RTL's. Its ``[frozen]`` table starts from
+revision 2.0's top and keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, with M6 to M9 and the vias between
+them held. Its goals hold the cells added, removed, moved and resized at 0
+and the nets rerouted at 26. Two planted faults must fail the patched
+bench: a read that does not clear, and a clearing cycle that drops its
+stall.
+
+The metal top is the released top. The netlist simulations, flat timing,
+the layout checks, ``make handoff-views`` and ``make check-handoff`` read
+it, and handoff/900 is written from it. The spare table marks each spare in
+use and the net it drives. The chain order is revision 2.0's.
+
+15.5 Tests
+----------
+
+The patched bench checks the counter in the runs that withhold grants
+(``+test=random`` with two seeds, ``+test=fullpool``, ``+test=regport`` and
+``+test=reset``). Every access restarts the count at a point between the
+stalls up to three edges before its request and those up to ``reg_ack``,
+and the bench keeps that point as a lower and an upper bound. A read must
+lie in its own window less those bounds, and it then moves both bounds by
+the value read. A write sets them to its window, since its count is lost.
+
+Conservation is checked exactly where the bench can make the restart
+exact. It holds the grant high from before a read or a clear, so that no
+stall falls in its window, and then checks that the values read since the
+last exact restart, the counts lost to clears and cut reads and the new
+value add up to the stalls seen at the port. Each of these runs must hold
+reads in consecutive accesses, reads served in stall cycles (the grant held
+low while a group waits) and a clearing write, and ends with an exact read
+on a quiet unit. In the reset run a ``WB_STALLS`` read is cut by
+``reg_rst_n`` at each of the run's six delays. A cut read may or may not
+have been served, so its restart is taken to fall anywhere up to the next
+request's acknowledge. ``ID`` and IDCODE are read as 0x0003 and 0x3000_1001.
+The workload run is unchanged, with its throughput of revision 2.0.
+
+Both planted faults fail the bench in all five of these runs. Some faults
+stay unseen. A write's clearing-cycle stall cannot be told apart at the
+ports, so a fault that dropped it for writes alone would pass. Across a
+clear with stalls in its window, or a cut read, conservation is bounded to
+a window, not exact. A cut read is accepted whether it restarted the
+counter or not. The lag of at most three cycles, the counter's wrap and a
+core reset during a ``WB_STALLS`` access are not tested, as in revision
+2.0. The random runs draw other traffic than revision 2.0's, since the new
+register cases take from the same generator.
+
+15.6 Results
+------------
+
+The change was signed off group by group on the working layout
+(``metal_change_1``), with the figures listed below against revision 2.0's
+release run. Slack is sign-off's in the functional mode.
+
+=========================================  ================  ================
+Figure                                     Revision 2.0      Release 2.1
+=========================================  ================  ================
+Spare gates used                           --                6 (2 AO22,
+                                                             2 NOR2, 2 NAND2)
+Nets changed and routed again              --                26
+Cells added, removed, moved, resized       --                0
+Masks changed                              --                M1 to M4, V1 to
+                                                             V3
+Top setup, SS                              0.000 ns          0.000 ns
+Top setup at flip-flops, macros, outputs   +32.8 ps          +32.8 ps
+Top hold, SS and FF, every mode            +20.8, +8.2 ps    +20.8, +8.6 ps
+Flat setup, SS, and hold, FF               0.0, +7.6 ps      0.0, +7.6 ps
+Static drop, top                           1.80%             1.80%
+Power at the workload, top                 259.3 mW          259.3 mW
+=========================================  ================  ================
+
+The first change, which took the nearest tap of each tree, lost a via on
+M6 and failed the ``frozen`` check (``metal_change_1``, section 3), which
+gave the tap rule of section 15.2.
+
+16 References
 =============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"
