@@ -255,7 +255,7 @@ define patched_copy
 	rm -rf $(METAL_SOURCES)/$(1).part
 	mkdir -p $(METAL_SOURCES)/$(1).part
 	cp -r $(1) $(METAL_SOURCES)/$(1).part/
-	patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES)/$(1).part < $(2)
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(METAL_SOURCES)/$(1).part < $(2)
 	rm -rf $(METAL_SOURCES)/$(1)
 	mv $(METAL_SOURCES)/$(1).part/$(1) $(METAL_SOURCES)/$(1)
 	rm -rf $(METAL_SOURCES)/$(1).part
@@ -282,9 +282,11 @@ metal-sources: $(METAL_SOURCES)/rtl/patched $(METAL_SOURCES)/tb/patched
 # The change rewires spare gates of the release 2.0 top by pins. The changed
 # nets are then routed alone on M2 to M4, in a session where every other net
 # is special, and spliced into the changed DEF, so that no other wire moves.
-$(METAL)/7_1_change.sum: $(TOP)/6_final.odb flow/metal_change.tcl FORCE
+$(METAL)/7_1_change.sum: $(TOP)/6_final.odb $(TOP)/6_final.def eco/start_def.sha256 flow/metal_change.tcl FORCE
 	$(stamp)
 $(METAL)/7_1_change.def: $(METAL)/7_1_change.sum
+	@echo "$$(grep -v '^#' eco/start_def.sha256)  $(TOP)/6_final.def" | sha256sum --check --quiet \
+	    || { echo "the start top is not release 2.0's (eco/start_def.sha256)"; exit 1; }
 	$(call layout,flow/metal_change.tcl,START_DB=$(TOP)/6_final.odb)
 
 $(METAL)/7_2_route.sum: $(METAL)/7_1_change.def $(LANE)/vdiv_lane.lef flow/metal_route.tcl flow/metal_splice.py \
@@ -649,7 +651,8 @@ sim-netlists:
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top signoff-top-metal sim-netlists flat-timing \
-                 check-layout-lane check-layout-top check-spare-rejects check-masks check-mask-rejects check-handoff
+                 check-layout-lane check-layout-top check-spare-rejects check-masks check-mask-rejects \
+                 check-metal-rejects check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -763,15 +766,30 @@ check-layout-rejects:
 # comparison with a base-layer shape planted in a copy
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: check-masks check-mask-rejects
-check-masks:
+.PHONY: check-masks check-mask-rejects check-metal-rejects
+check-masks: $(TOP)/6_final.gds $(METAL)/6_final.gds
 	@mkdir -p $(METAL)/reports
 	$(KLAYOUT_PYTHON) tests/compare_masks.py $(TOP)/6_final.gds $(METAL)/6_final.gds --report $(METAL)/reports/masks.rpt
 
-check-mask-rejects:
+# A gate stripe added to the top cell, and a cell instance moved by one
+# site, each in a copy of the metal top's GDS
+MASK_PLANTS := base_layer_plant base_layer_move
+
+check-mask-rejects: $(TOP)/6_final.gds $(METAL)/6_final.gds
 	@mkdir -p $(BAD_LAYOUTS)
-	$(KLAYOUT_PYTHON) tests/plant_gds.py $(METAL)/6_final.gds tests/cases/base_layer_plant.txt $(BAD_LAYOUTS)/metal_planted.gds
-	$(KLAYOUT_PYTHON) tests/compare_masks.py $(TOP)/6_final.gds $(BAD_LAYOUTS)/metal_planted.gds --expect-fail base_layers
+	for plant in $(MASK_PLANTS); do \
+	    $(KLAYOUT_PYTHON) tests/plant_gds.py $(METAL)/6_final.gds tests/cases/$$plant.txt $(BAD_LAYOUTS)/$$plant.gds \
+	        && $(KLAYOUT_PYTHON) tests/compare_masks.py $(TOP)/6_final.gds $(BAD_LAYOUTS)/$$plant.gds \
+	               --expect-fail base_layers | tail -4 || exit 1; \
+	done
+
+# The change stage must stop when a changed net's wiring rises above the
+# routing limit, here lowered to M3 so that the working change meets it.
+check-metal-rejects: $(TOP)/6_final.odb flow/metal_change.tcl
+	@mkdir -p $(BAD_LAYOUTS)/metal_level/reports
+	! BUILD_DIR=$(BAD_LAYOUTS)/metal_level START_DB=$(TOP)/6_final.odb TOP_METAL_LEVEL=3 \
+	    $(PNR) flow/metal_change.tcl > $(BAD_LAYOUTS)/metal_level/metal_change.log 2>&1
+	grep 'changed nets whose wiring rises above M3' $(BAD_LAYOUTS)/metal_level/metal_change.log
 
 # A copy of the routed lane without one spare module, at a corner of the
 # grid, since an interior module's neighbours still reach every cell, and a

@@ -197,8 +197,9 @@ proc nearest_pin {net point} {
 
 # The tap of a buffer tree nearest to a point. A changed net is routed again
 # on M2 to M4 alone, so a tap whose wiring rises above M4 comes last: its
-# upper wires would be lost.
-set top_metal_level 4
+# upper wires would be lost. TOP_METAL_LEVEL lowers the limit for the
+# stage's reject case.
+set top_metal_level [expr {[info exists ::env(TOP_METAL_LEVEL)] ? $::env(TOP_METAL_LEVEL) : 4}]
 
 proc nearest_tap {net point} {
     set best ""
@@ -563,12 +564,22 @@ while {[llength $pending] > 0} {
 
 # Every changed net loses its wiring, which reached pins it no longer has or
 # missed the new ones. The route stage routes them again.
+set too_high {}
 foreach name $changed_nets {
     set net [$block findNet $name]
     set old_level($name) [top_level $net]
+    if {$old_level($name) > $top_metal_level} {
+        lappend too_high "$name (M$old_level($name))"
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+}
+
+# Routed again on M2 to M4, such a net would lose its upper wires and change
+# a mask that the change keeps.
+if {[llength $too_high] > 0} {
+    error "metal_change: changed nets whose wiring rises above M$top_metal_level: [join $too_high {, }]"
 }
 
 # ============================================================================

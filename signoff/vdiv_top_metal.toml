@@ -10,7 +10,7 @@ patience = 4
 
 # Release 2.1: WB_STALLS becomes read-clear and the revision fields read 3,
 # made in metal only on the routed top of release 2.0 with its spare gates
-# (doc/specification.rst, section 15). The design and bench are the copies
+# (VDIV Design Specification, section 15). The design and bench are the copies
 # of rtl/ and tb/ with the patches in eco/ applied, and the synthesized
 # netlist is that of the patched RTL, for the equivalence proof.
 [vars]
@@ -27,7 +27,7 @@ gds   = "build/$grade/vdiv_top_metal/6_final.gds"
 
 # The change starts from the routed top of release 2.0, as make rebuilds it.
 # No cell is added, removed, moved or resized: spare gates and tie cells are
-# rewired, and only the changed nets are routed again, on M1 to M4. The
+# rewired, and only the changed nets are routed again, on M2 to M4. The
 # lanes' M6 reservation, the top's M7 buses and the M8 and M9 grid are held
 # with the vias between them.
 [frozen]
