@@ -341,7 +341,7 @@ revision 2.0, which makes ``WB_STALLS`` read-clear with spare gates and tie
 cells of the top (specification, section 15). The plan of both was
 reviewed on the project as built, and its findings are rows 26 to 30. Rows
 31 to 36 are faults that the work on release 2.1 found in its own first
-attempts.
+attempts, and rows 37 to 45 are those of a review of the built change.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ attempts.
        layers item. Release 1.2 rerouted 1,185 nets, most of them
        neighbours of the change.
      - High
-     - Release 2.1 routes the changed nets on M1 to M4 in a session of their
+     - Release 2.1 routes the changed nets on M2 to M4 in a session of their
        own from the DEF of revision 2.0, with every other net special, and
        splices their wiring into the patched DEF. M6 to M9 are held, and the
        nets rerouted are held to the changed nets.
@@ -485,6 +485,81 @@ attempts.
      - None. The stages wrote byte-identical databases, so the final
        stage and the metal change did not run again.
      - The content stamps of the top's stages.
+   * - 37
+     - The documents said that only a read cut off after the core served it
+       clears the counter. ``reg_rst_n`` passes a two-stage synchronizer,
+       so a read in progress when it falls, or started in the next two
+       ``reg_clk`` edges, can still reach the core about three ``clk``
+       cycles later and clear the counter.
+     - Medium
+     - The Interface Description states that such an access may or may not
+       reach the core, and that any restart falls before the next request
+       is served, as the bench models it.
+     - The reset run of release 2.1's bench, which takes the cut read's
+       restart as open up to the next acknowledge.
+   * - 38
+     - The integration datasheet named only the counter's cone as changing
+       its capture values, but ``ack_rdata[16]`` gains a term too.
+     - Medium
+     - The datasheet names both cones and asks for the expected responses
+       to be simulated again on the netlist of release 2.1.
+     - None beyond the text.
+   * - 39
+     - No check failed when a changed net's old wiring rose to M5: routing
+       it again on M2 to M4 changes M5 and V4, which neither ``frozen``
+       (M6 and above) nor the base-layer comparison judges.
+     - Medium
+     - The change stage stops when a changed net's wiring rises above M4.
+     - ``make check-metal-rejects`` runs the stage with the limit lowered to
+       M3 and sees it stop on ``_05198_``, ``_13405_`` and ``net1110``
+       (M4).
+   * - 40
+     - The change, ``frozen`` and the mask comparison all start from the
+       2.0 top as make rebuilds it, so a flow or tool change that moved
+       that top would move the start with it and pass unseen.
+     - Medium
+     - eco/start_def.sha256 holds the SHA-256 of release 2.0's top DEF, and
+       the change stage stops if the rebuilt start differs.
+     - The change stage, which passed on the working and the release
+       builds. A comparison with another file was seen to fail.
+   * - 41
+     - The mask comparison's reject case planted a box in the top cell's
+       own shapes only, so the path that sees a moved or swapped cell, the
+       likeliest fault of a metal change, was never seen to fail.
+     - Low
+     - A second case moves one inverter by a site, and the comparison
+       fails it on every base layer of the cell.
+     - ``make check-mask-rejects``.
+   * - 42
+     - Section 15.2 of the specification said a tree is joined after its
+       last delay cell, while the change script leaves out only the nets
+       that feed a delay cell themselves.
+     - Low
+     - The section now states the rule as the script applies it. Hold at
+       FF is signed off in every mode.
+     - Release 2.1's ``slack`` check.
+   * - 43
+     - Three files said the changed nets are routed on M1 to M4. They are
+       routed on M2 to M4, and M1 changes only by the pads of V1.
+     - Low
+     - The text says M2 to M4.
+     - None beyond the text.
+   * - 44
+     - make applies the patches in eco/ with the default fuzz, so a patch
+       could land on an rtl/ or tb/ that has drifted from revision 2.0.
+     - Low
+     - The patches are applied with no fuzz and forward only.
+     - ``make metal-sources``.
+   * - 45
+     - The Interface Description's table of concurrent requests had no row
+       for a ``WB_STALLS`` access and a stall in one cycle.
+     - Low
+     - A row states that the stall is the first count of the new interval.
+     - The bench's reads in stall cycles.
+
+Rows 37 to 45 come from a review of release 2.1's RTL patch, scripts,
+checks and documents by reading, after its working runs. It found no fault
+in the logic of the patch or of the gates the script builds.
 
 Two low findings of the plan were fixed as well. The kit has no multiplexer cell, so a
 module holds an AO22, and the top's north strip and west column need more

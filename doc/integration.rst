@@ -610,10 +610,12 @@ it, and its IDCODE differs from theirs for that reason.
 
 Release 2.1 makes ``WB_STALLS`` read-clear on the routed top of revision
 2.0, in metal only. Six spare gates of the top are rewired and 26 nets are
-routed again on M1 to M4. No cell is added, removed, moved or resized, so
+routed again on M2 to M4. No cell is added, removed, moved or resized, so
 the base layers, the placement, the clock tree, the chain order and the
 lockup latches are those of revision 2.0, and a pattern set of revision 2.0
-loads the same bits. The patterns must still expect the new IDCODE and the
-changed capture values of the counter's cone. The lanes are not touched.
+loads the same bits. The expected responses must be simulated again on
+the netlist of release 2.1, since the capture values of the counter
+(``stall_count[31:0]``) and of ``ack_rdata[16]`` change, as does the
+IDCODE. The lanes are not touched.
 handoff/900 holds the tables of release 2.1, which differ from those of
 revision 2.0 only in the spare table's ``used`` and ``drives`` columns.

@@ -317,9 +317,12 @@ registered in that cycle is the first count of the new interval, so that
 successive reads return every stall once. A write clears the counter in the
 same way, and the count before it is lost.
 
-A read that ``reg_rst_n`` cuts off after the core has served it has still
-restarted the counter, and its count is lost, since its data never reaches
-the port (section 6.2). Software that resets the register port during a
+A ``WB_STALLS`` access that is in progress when ``reg_rst_n`` falls, or
+that starts in the two ``reg_clk`` cycles after, may or may not reach the
+core, since the reset passes a two-stage synchronizer (section 6.2). If the
+core serves it, the counter restarts, and the count of a read is lost,
+since its data never reaches the port. Any such restart falls before the
+next request is served. Software that resets the register port during a
 read of ``WB_STALLS`` must allow for the lost interval.
 
 In revision 0x0002 a read leaves ``WB_STALLS`` as it is, and only a write
@@ -399,7 +402,7 @@ register port's ``reg_clk`` side only. It must be held low for at least three
 ``reg_clk`` cycles. ``reg_ack`` is 0 during the reset and
 requests are not taken. A request that was in progress when the reset began
 is lost on the ``reg_clk`` side. A write that had already reached the core
-takes effect, and so does a read of ``WB_STALLS`` that the core had served,
+takes effect, and so does a ``WB_STALLS`` read that reaches the core,
 which clears the counter (section 5). After ``reg_rst_n`` rises, the port
 needs five ``reg_clk`` cycles to leave reset and to let any late acknowledge
 pass its synchronizer.
@@ -547,4 +550,8 @@ BIST request during traffic                       Waits until the unit is idle (
 Issue and writeback in one cycle                  Both take place; the slot freed by the
                                                   writeback counts from the next cycle.
 A beat for a micro-op issued in the same cycle    Dropped (section 4.2 forbids it).
+A ``WB_STALLS`` access and a writeback stall      From revision 0x0003 the access returns
+registered in one cycle                           (or discards) the count before that cycle,
+                                                  and the stall is the first count of the
+                                                  new interval.
 ================================================  ===========================================

@@ -1694,9 +1694,9 @@ From revision 0x0003 any access to ``WB_STALLS`` clears it in the cycle in
 which the core serves the access. A read returns the count of that cycle,
 and a stall registered in the same cycle becomes the first count of the new
 interval. ``ID`` bits [31:16] read 0x0003, and the IDCODE version field
-reads 3 (0x3000_1001). A read that ``reg_rst_n`` cuts off after the core
-has served it loses its count (VDIV Interface Description, sections 5 and
-6.2). No port, cycle count or other register changes. In the RTL, bit 0 of
+reads 3 (0x3000_1001). A read that ``reg_rst_n`` cuts off may still reach
+the core, and then restarts the counter and loses its count (VDIV
+Interface Description, sections 5 and 6.2). No port, cycle count or other register changes. In the RTL, bit 0 of
 the counter takes ``wb_stall`` in a clearing cycle, the clear is qualified
 by ``serve`` in place of ``write``, and the two constants change.
 
@@ -1708,8 +1708,9 @@ the equivalence proof alone.
 15.2 Gates
 ----------
 
-flow/metal_change.tcl edits the routed top of revision 2.0 in one stage.
-It finds each gate to change by query from the registers that hold the
+flow/metal_change.tcl edits the routed top of revision 2.0 in one stage,
+after make has checked the rebuilt top's DEF against the SHA-256 of release
+2.0's in eco/start_def.sha256. It finds each gate to change by query from the registers that hold the
 function, checks the cells and signals around it, and stops where the
 netlist has another form. The address decode of register 0 is found by
 its function over the five address flops. For each new gate it takes the
@@ -1728,9 +1729,11 @@ IDCODE version 3            ``dr_shift[28]`` takes the form of bit 29,       NAN
                             which captures 1 under IDCODE
 ==========================  =============================================  ===========================
 
-A net that joins a buffer tree is taken at a tap after the last delay
-cell, so that no new load bypasses a hold fix, and at the tap whose wiring
-stays at M4 or below where one exists. The ``ID`` term joins at the
+A net that joins a buffer tree is never one that feeds a delay cell, so
+that no new load bypasses a hold fix next to it, and is the tap whose
+wiring stays at M4 or below where one exists. The stage stops if a changed
+net's old wiring rises above M4, since routing it again on M2 to M4 would
+change M5 or a held layer. The ``ID`` term joins at the
 register's D and not at its read term, whose wiring rises to M5. Six spare
 gates are used and 26 nets change, 6 of them new. The stage's report
 (``reports/7_1_change.rpt``) lists the spares, the pins rewired and the
@@ -1751,9 +1754,12 @@ database.
 
 tests/compare_masks.py compares the GDS of revision 2.0's top with the new
 one cell by cell and layer by layer and lists the masks whose shapes
-differ. It fails if a base layer changed, and a gate stripe planted in a
-copy of the new GDS is caught (``make check-mask-rejects``). The lane's
-cell is compared as part of the top's and is unchanged.
+differ. It fails if a base layer changed. A gate stripe planted in a copy
+of the new GDS, and an inverter moved there by one site, are each caught
+(``make check-mask-rejects``). The lane's cell is compared as part of the
+top's and is unchanged. ``make check-metal-rejects`` runs the change stage
+with its layer limit lowered to M3 and sees it stop on the changed nets
+whose wiring reaches M4.
 
 15.4 Sign-off and views
 -----------------------

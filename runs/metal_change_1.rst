@@ -36,7 +36,7 @@ spare gates it took are listed below, with the largest distance from each
 to the pins it connects (a load, or the nearest pin of an input's net).
 
 ====================  =====  ========  ===============  ============  =========================
-Instance              Kind   Module    Place (um)       Farthest pin  Function
+Instance              Kind   Module    Centre (um)      Farthest pin  Function
 ====================  =====  ========  ===============  ============  =========================
 ``spare_01_ao22``     AO22   spare_01  (37.50, 157.28)  13.54 um      Counter bit 0's D
 ``spare_01_nor2_1``   NOR2   spare_01  (36.23, 157.28)  59.79 um      stall & ~keep
@@ -47,7 +47,7 @@ Instance              Kind   Module    Place (um)       Farthest pin  Function
 ====================  =====  ========  ===============  ============  =========================
 
 By kind: two AO22, two NOR2 and two NAND2, from three modules. 24 pins were
-rewired, among them four pins of start cells: the counter's keep gate A1
+rewired, among them five pins of start cells: the counter's keep gate A1
 (``_24382_``, from ~write to ~serve), the D pins of
 ``u_regs_core.stall_count[0]`` and ``u_regs_core.ack_rdata[16]``, and A2
 and A3 of ``dr_shift[28]``'s gate (``_26229_``). No gate was left without
@@ -146,7 +146,26 @@ The netlist simulations ran on the final netlist of the metal top
 passed), TAP and BIST (17 passed, IDCODE 0x30001001 read from the patched
 RTL) and the four-state runs (32 passed).
 
-7 Not Checked Here
+7 Checks Added After Review
+===========================
+
+A review of the built change by reading (review rows 37 to 45) led to
+three more checks, run on the same layout at the head. The change stage now
+checks its start against the SHA-256 of release 2.0's top DEF and stops if
+a changed net's old wiring rises above M4. Run again, it wrote the same
+report, and its final DEF kept the same checksum. With its limit lowered to
+M3 it stops as it must (``make check-metal-rejects``)::
+
+    Error: metal_change.tcl, 583 metal_change: changed nets whose wiring rises above M3: _05198_ (M4), _13405_ (M4), net1110 (M4)
+
+The start check fails on another file. The mask comparison's reject cases
+now also move one inverter by a site (``make check-mask-rejects``)::
+
+    Base layers changed: NW, FIN, GATE, GCUT, ACTIVE, NSELECT, PSELECT, LIG, LISD, V0, SDT, LVT
+    FAIL base_layers
+    compare_masks: the planted change was caught
+
+8 Not Checked Here
 ==================
 
 The gate simulation, goals and record checks, and a whole run of the three
