@@ -92,3 +92,22 @@ vdiv_top_eco-900,setup_slack_ns,0
 vdiv_top_eco-900,synth_cells,15142
 vdiv_top_eco-900,timed_endpoints,44194
 vdiv_top_eco-900,wire_length_um,251710
+vdiv_top_metal-900,bench_bist_cycles,3721
+vdiv_top_metal-900,bench_cycles,3790
+vdiv_top_metal-900,bench_latency_cycles,44
+vdiv_top_metal-900,bench_results_per_kcycle,992
+vdiv_top_metal-900,bench_window_end_ns,3785
+vdiv_top_metal-900,bench_window_start_ns,449
+vdiv_top_metal-900,cell_area_um2,3318.1
+vdiv_top_metal-900,core_area_um2,110443
+vdiv_top_metal-900,die_area_um2,114110
+vdiv_top_metal-900,excepted_endpoints,2142
+vdiv_top_metal-900,exceptions,20
+vdiv_top_metal-900,hold_slack_ns,0.008602
+vdiv_top_metal-900,max_delays_ns,1.111
+vdiv_top_metal-900,period_ns,1.111
+vdiv_top_metal-900,power_mw,259.299
+vdiv_top_metal-900,setup_slack_ns,0
+vdiv_top_metal-900,synth_cells,15060
+vdiv_top_metal-900,timed_endpoints,44394
+vdiv_top_metal-900,wire_length_um,262863
