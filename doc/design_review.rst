@@ -413,8 +413,9 @@ attempts, and rows 37 to 45 are those of a review of the built change.
        (sections 5 and 6.2). The bench cuts a ``WB_STALLS`` read at each of
        the reset run's delays and takes the restart as falling at an
        unknown point up to the next acknowledge.
-     - The reset run of release 2.1's bench, in which five of the six
-       reads were cut and the sixth was answered before its cut. With the
+     - The reset run of release 2.1's bench (``release_2_1``), in which
+       five of the six reads were cut and the sixth was answered before its
+       cut. With the
        cut reads taken as never restarting, the correct RTL fails the
        bench (``WB_STALLS read 15, expected 103 to 107``), so the cut reads
        do restart the counter, and the open bound is needed.

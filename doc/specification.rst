@@ -1818,9 +1818,10 @@ register cases take from the same generator.
 15.6 Results
 ------------
 
-The change was signed off group by group on the working layout
-(``metal_change_1``), with the figures listed below against revision 2.0's
-release run. Slack is sign-off's in the functional mode.
+Release 2.1 was signed off from a fresh clone of its commit
+(``release_2_1``), with the figures listed below against revision 2.0's
+release run. The working runs that shaped the change are recorded in
+``metal_change_1``. Slack is sign-off's in the functional mode.
 
 =========================================  ================  ================
 Figure                                     Revision 2.0      Release 2.1

@@ -138,7 +138,7 @@ flip-flop, macro or output still has +32.8 ps, on the grant. The worst hold
 path at FF is the same issue port register as in revision 2.0, 0.4 ps
 better, since extraction of the rerouted neighbourhood differs. Flat
 timing gave setup 0.0 ps at SS and hold +7.6 ps at FF in every mode, with
-the operand feed-through at +9.1 ps, as in revision 2.0. Drop is 1.80% and
+the operand feed-through at +7.9 ps, as in revision 2.0. Drop is 1.80% and
 power 259.3 mW at the workload.
 
 The netlist simulations ran on the final netlist of the metal top

@@ -43,6 +43,7 @@ spares_layout_1    lane   sign-off     +0.092      0           +0.009    0      
 spares_layout_1    top    sign-off     0.000       0           +0.008    0         0      114,111
 release_2_0        both   release      0.000       0           +0.008    0         0      114,111
 metal_change_1     top    sign-off     0.000       0           +0.009    0         0      114,111
+release_2_1        both   release      0.000       0           +0.009    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
