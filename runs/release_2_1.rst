@@ -9,20 +9,20 @@ Release 2.1 Run
 1 Run
 =====
 
-Release 2.1 is commit ``4b1d904``. It makes ``WB_STALLS`` read-clear on the
+Release 2.1 is commit ``292f1e1``. It makes ``WB_STALLS`` read-clear on the
 routed top of revision 2.0 in metal only, with six spare gates of the top,
 and releases that top (specification, section 15). The repository was
 cloned afresh at that commit into a folder beside the locked limits, with
 an empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran
 there. ``make handoff-views`` then built the views in the same clone.
 
-The run took 121 minutes on 15 cores. The final DEF files of the lane, the
-2.0 top and the metal top equal those of the working runs byte for byte,
-and the 2.0 top's DEF equals that of ``release_2_0``, so the lane's layout
-and the start of the change are release 2.0's. ``--record`` added the 19
-rows of ``vdiv_top_metal-900`` to runs/signoff.csv and left the rows of the
-other two configurations as they were. The rows were committed after the
-release.
+The run took 130 minutes on 15 cores. The final DEF files of the lane,
+the 2.0 top and the metal top equal those of the working runs byte for
+byte, and the 2.0 top's DEF equals that of ``release_2_0``, as the change
+stage's start check confirms, so the lane's layout and the start of the
+change are release 2.0's. ``--record`` left runs/signoff.csv as committed:
+its 19 rows of ``vdiv_top_metal-900`` come from a first run of commit
+``4b1d904`` (section 4), whose figures this run repeated.
 
 2 Verdicts
 ==========
@@ -52,7 +52,7 @@ against a bound of 26. Both planted faults failed the patched bench in
 The project's own steps ended as listed below, and the run's last line
 was::
 
-    signoff: 12 passed, 0 failed
+    signoff: 13 passed, 0 failed
 
 =========================  ==========================================================
 Step                       Result
@@ -78,7 +78,11 @@ Step                       Result
                            ``top.spare_outputs``
 ``check-masks``            Masks changed: M1, M2, V1, V2, M3, V3, M4. Base layers
                            changed: none. Cells that differ: the top cell alone
-``check-mask-rejects``     The gate stripe planted in a copy is caught (GATE)
+``check-mask-rejects``     The gate stripe planted in a copy is caught (GATE), and
+                           so is an inverter moved by one site (every base layer
+                           of the cell)
+``check-metal-rejects``    The change stage, with its layer limit lowered to M3,
+                           stops on ``_05198_``, ``_13405_`` and ``net1110`` (M4)
 ``check-handoff``          The tables regenerated from the metal top equal
                            handoff/900
 =========================  ==========================================================
@@ -131,22 +135,21 @@ FF. Further down, the paths of its reports differ by 0.4 ps at most in
 hold and by up to 5.1 ps in setup at FF, none of them near a limit. The top's mutant survivor is the BIST's ``restore_count``
 constant, as before.
 
-4 After the Release
-===================
+4 First Run
+===========
 
-The head adds the checks that a review of the change asked for (review rows
-37 to 45): the change stage checks its start against release 2.0's top DEF
-and stops above M4, the mask comparison gains a reject case that moves a
-cell, and the patches apply without fuzz. In the same clone, updated to
-commit ``9a8c95e``, ``make metal check-mask-rejects check-metal-rejects
-check-handoff`` passed. The change stage ran again with the same report,
-the metal top's DEF kept its checksum, both planted mask changes were
-caught, and the change stage stopped with its limit lowered to M3.
+A first run of commit ``4b1d904``, before the checks that a review of the
+change asked for (review rows 37 to 45), took 121 minutes in a fresh clone
+and ended with the same three verdicts and counts and
+``signoff: 12 passed, 0 failed``. Its ``--record`` added the 19 rows of
+``vdiv_top_metal-900`` to runs/signoff.csv, which were committed. Its
+layouts and figures equal those of the release run. The review's checks
+were then run in that clone at commit ``9a8c95e`` and passed, before the
+whole run was repeated at the release commit.
 
 5 Not Checked Here
 ==================
 
 DRC is judged on the command's sample of the top's windows, as before, and
 the markers of rules that stock blocks break too are counted and not
-judged. The whole release run was not repeated at the head, whose changes
-are the checks above.
+judged.
