@@ -29,14 +29,6 @@ export THREADS      := 4
 LANE  := $(BUILD)/vdiv_lane
 TOP   := $(BUILD)/vdiv_top
 
-# From release 2.1 the top is released with a metal-only change on the
-# routed top that the flow builds. The change's RTL and bench are copies of
-# rtl/ and tb/ with the patches in eco/ applied.
-METAL         := $(BUILD)/vdiv_top_metal
-METAL_SOURCES := $(BUILD)/metal
-RELEASE_TOP   := $(METAL)
-RELEASE_RTL   := $(METAL_SOURCES)/rtl
-
 LANE_SDC        ?= constraints/vdiv_lane_flow.sdc
 LANE_REPORT_SDC ?= constraints/vdiv_lane_func.sdc
 TOP_SDC         ?= constraints/vdiv_top_flow.sdc
@@ -238,82 +230,7 @@ $(TOP)/6_final.gds: $(TOP)/gds.sum
 # table is written into the sign-off configuration, which is committed.
 .PHONY: top-bumps
 top-bumps: $(TOP)/1_floorplan.odb flow/top_bumps.py
-	python3 flow/top_bumps.py $(TOP)/1_floorplan.def signoff/vdiv_top_common.toml
-
-# ============================================================================
-# Sources of the metal-only change
-# ============================================================================
-
-# rtl/ and tb/ stay those of release 2.0, so that the flow above rebuilds the
-# start of the change. The patched copies serve the equivalence proof, the
-# bench and the netlist simulations of the changed top.
-METAL_RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.vh))
-METAL_TB_FILES  := $(sort $(wildcard tb/*.sv))
-
-define patched_copy
-	@mkdir -p $(METAL_SOURCES)
-	rm -rf $(METAL_SOURCES)/$(1).part
-	mkdir -p $(METAL_SOURCES)/$(1).part
-	cp -r $(1) $(METAL_SOURCES)/$(1).part/
-	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(METAL_SOURCES)/$(1).part < $(2)
-	rm -rf $(METAL_SOURCES)/$(1)
-	mv $(METAL_SOURCES)/$(1).part/$(1) $(METAL_SOURCES)/$(1)
-	rm -rf $(METAL_SOURCES)/$(1).part
-	touch $@
-endef
-
-$(METAL_SOURCES)/rtl.sum: $(METAL_RTL_FILES) eco/rtl.patch FORCE
-	$(stamp)
-$(METAL_SOURCES)/rtl/patched: $(METAL_SOURCES)/rtl.sum
-	$(call patched_copy,rtl,eco/rtl.patch)
-
-$(METAL_SOURCES)/tb.sum: $(METAL_TB_FILES) eco/tb.patch FORCE
-	$(stamp)
-$(METAL_SOURCES)/tb/patched: $(METAL_SOURCES)/tb.sum
-	$(call patched_copy,tb,eco/tb.patch)
-
-.PHONY: metal-sources
-metal-sources: $(METAL_SOURCES)/rtl/patched $(METAL_SOURCES)/tb/patched
-
-# ============================================================================
-# Metal-only change of the routed top
-# ============================================================================
-
-# The change rewires spare gates of the release 2.0 top by pins. The changed
-# nets are then routed alone on M2 to M4, in a session where every other net
-# is special, and spliced into the changed DEF, so that no other wire moves.
-$(METAL)/7_1_change.sum: $(TOP)/6_final.odb $(TOP)/6_final.def eco/start_def.sha256 flow/metal_change.tcl FORCE
-	$(stamp)
-$(METAL)/7_1_change.def: $(METAL)/7_1_change.sum
-	@echo "$$(grep -v '^#' eco/start_def.sha256)  $(TOP)/6_final.def" | sha256sum --check --quiet \
-	    || { echo "the start top is not release 2.0's (eco/start_def.sha256)"; exit 1; }
-	$(call layout,flow/metal_change.tcl,START_DB=$(TOP)/6_final.odb)
-
-$(METAL)/7_2_route.sum: $(METAL)/7_1_change.def $(LANE)/vdiv_lane.lef flow/metal_route.tcl flow/metal_splice.py \
-                        flow/kit.tcl FORCE
-	$(stamp)
-$(METAL)/7_2_route.def: $(METAL)/7_2_route.sum
-	$(call layout,flow/metal_route.tcl,LANE_DIR=$(LANE))
-	python3 flow/metal_splice.py $(@D)/7_1_change.def $(@D)/7_2_scratch.def $(@D)/reports/7_1_changed_nets.txt $@
-
-$(METAL)/6_final.sum: $(METAL)/7_2_route.def $(LANE_VIEWS) $(LANE_TIMING) flow/metal_final.tcl $(TOP_CORNERS) \
-                      $(TOP_CONSTRAINTS) $(COMMON) FORCE
-	$(stamp)
-$(METAL)/6_final.odb $(METAL)/6_final.def $(METAL)/6_final.v &: $(METAL)/6_final.sum
-	$(call layout,flow/metal_final.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
-
-$(METAL)/gds.sum: $(METAL)/6_final.def $(LANE)/vdiv_lane.lef $(LANE_GDS) flow/gds.py FORCE
-	$(stamp)
-$(METAL)/6_final.gds: $(METAL)/gds.sum
-	klayout -zz -r flow/gds.py -rd def_file=$(METAL)/6_final.def -rd gds_file_out=$@ \
-	    -rd block_lef=$(LANE)/vdiv_lane.lef -rd block_gds="$(LANE_GDS)" \
-	    -rd platform_dir=$(PLATFORM_DIR) 2>&1 | tee $(@D)/logs/gds.log
-
-.PHONY: metal-change metal-route metal-final metal
-metal-change: $(METAL)/7_1_change.def
-metal-route:  $(METAL)/7_2_route.def
-metal-final:  $(METAL)/6_final.odb
-metal:        $(METAL)/6_final.gds $(METAL)/6_final_spares.png $(SYNTH_METAL_NETLIST)
+	python3 flow/top_bumps.py $(TOP)/1_floorplan.def signoff/vdiv_top.toml
 
 # ============================================================================
 # Pictures
@@ -353,15 +270,6 @@ $(LANE)/6_final_spares.png: $(LANE)/6_final.def flow/marked_picture.tcl flow/pic
 $(TOP)/6_final_spares.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_picture.tcl flow/picture_marks.py \
                            flow/picture_palette.py
 	$(call spare_picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
-
-# The metal-changed top with the spares that the change uses in red
-$(METAL)/6_final_spares.png: $(METAL)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_picture.tcl flow/picture_marks.py \
-                             flow/picture_palette.py
-	DEF_FILE=$(METAL)/6_final.def MARK_LIST=$(METAL)/reports/7_1_spares_used.txt MARKS=$(@D)/reports/spare_marks.txt \
-	    PICTURE=$@ BLOCK_LEF=$(LANE)/vdiv_lane.lef QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/marked_picture.tcl 2>&1 | tee $(@D)/logs/picture.log
-	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/spare_marks.txt -rd colour='#ff2020' -rd size=7
-	klayout -zz -r flow/picture_palette.py -rd picture_file=$@
 
 # ============================================================================
 # Targets
@@ -490,7 +398,7 @@ CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-docs test-model test-units test-function test-early test-equiv designs
 
-TEST_STEPS := test-docs test-model test-units test-function test-function-metal ci-place \
+TEST_STEPS := test-docs test-model test-units test-function ci-place \
               test-equiv check-floorplan-lane check-floorplan-rejects check-scan-rejects test-early
 
 # Every step runs, and the last line counts the steps passed and failed.
@@ -526,16 +434,6 @@ test-function: $(DESIGNS)
 	$(SIGNOFF) run signoff/vdiv_lane.toml $(SIGNOFF_GRADE) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/ci_vdiv_lane
 
-# The metal-only change's patched RTL and bench, in the checks that need no
-# layout
-METAL_DESIGN    := $(BUILD)/designs/vdiv_top_metal.json
-METAL_CI_CHECKS ?= lock,design,bench
-
-.PHONY: test-function-metal
-test-function-metal: metal-sources $(METAL_DESIGN)
-	$(SIGNOFF) run signoff/vdiv_top_metal.toml $(SIGNOFF_GRADE) --only $(METAL_CI_CHECKS) -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT)/ci_vdiv_top_metal
-
 test-equiv:
 	$(MAKE) equiv-lane EQUIV_LANE_DB=$(LANE)/3_1_global_place.odb EQUIV_LANE_DIR=$(LANE)/equiv_global_place
 
@@ -560,13 +458,13 @@ CELL_MODELS    ?= $(SIM_DIR)/cells.v
 KIT_LIBERTY    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*)
 
 LANE_SIM_STAGE   ?= $(if $(wildcard $(LANE)/6_final.odb),6_final,3_place)
-TOP_SIM_STAGE    ?= $(if $(wildcard $(RELEASE_TOP)/6_final.odb),6_final,3_place)
+TOP_SIM_STAGE    ?= $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
 LANE_SIM_NETLIST ?= $(SIM_DIR)/vdiv_lane_$(LANE_SIM_STAGE).v
-TOP_SIM_NETLIST  ?= $(SIM_DIR)/$(notdir $(RELEASE_TOP))_$(TOP_SIM_STAGE).v
+TOP_SIM_NETLIST  ?= $(SIM_DIR)/vdiv_top_$(TOP_SIM_STAGE).v
 
 # The order written at the end of the flow, else the one written at stitching
 LANE_CHAIN_REPORT ?= $(firstword $(wildcard $(LANE)/reports/scan_chains.rpt $(LANE)/reports/3_2_scan_chains.rpt))
-TOP_CHAIN_REPORT  ?= $(firstword $(wildcard $(RELEASE_TOP)/reports/scan_chains.rpt $(RELEASE_TOP)/reports/3_2_scan_chains.rpt))
+TOP_CHAIN_REPORT  ?= $(firstword $(wildcard $(TOP)/reports/scan_chains.rpt $(TOP)/reports/3_2_scan_chains.rpt))
 
 # Each run can be given a bad input. SCAN_MUTATION (cut or swap) breaks chain
 # 3 in a copy of the netlist, a BIST case fault:LANE:BANK injects a fault into
@@ -600,8 +498,6 @@ $(SIM_DIR)/vdiv_lane_%.v: FORCE
 	$(call write_sim_netlist,$(LANE)/$*.odb)
 $(SIM_DIR)/vdiv_top_%.v: FORCE
 	$(call write_sim_netlist,$(TOP)/$*.odb)
-$(SIM_DIR)/vdiv_top_metal_%.v: FORCE
-	$(call write_sim_netlist,$(METAL)/$*.odb)
 
 sim-cells: $(CELL_MODELS)
 	SIM="$(NETLIST_SIM)" python3 tests/run_cell_check.py --models $(CELL_MODELS) --work $(SIM_DIR)/cell_check
@@ -619,13 +515,13 @@ sim-scan-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 
 sim-bist-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	SIM="$(NETLIST_SIM)" python3 tests/run_bist.py --models $(CELL_MODELS) \
-	    --lane-netlist $(LANE_SIM_NETLIST) --top-netlist $(TOP_SIM_NETLIST) --rtl $(RELEASE_RTL) \
+	    --lane-netlist $(LANE_SIM_NETLIST) --top-netlist $(TOP_SIM_NETLIST) --rtl rtl \
 	    $(addprefix --case ,$(BIST_CASES)) --work $(SIM_DIR)/bist_top
 
 sim-xcheck-top: $(CELL_MODELS) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	SIM="$(NETLIST_SIM)" python3 tests/run_xcheck.py --models $(CELL_MODELS) \
-	    --run synthesized $(SYNTH_LANE_NETLIST) $(SYNTH_METAL_NETLIST) \
-	    --run $(TOP_SIM_STAGE) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST) --rtl $(RELEASE_RTL) \
+	    --run synthesized $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST) \
+	    --run $(TOP_SIM_STAGE) $(LANE_SIM_NETLIST) $(TOP_SIM_NETLIST) --rtl rtl \
 	    $(if $(XCHECK_FORCE),--force-x $(XCHECK_FORCE)) --work $(SIM_DIR)/xcheck_top
 
 # Every step runs, and the last line counts the steps passed and failed.
@@ -650,9 +546,8 @@ sim-netlists:
 # steps passed and failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top signoff-top-metal sim-netlists flat-timing \
-                 check-layout-lane check-layout-top check-spare-rejects check-masks check-mask-rejects \
-                 check-metal-rejects check-handoff
+SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists \
+                 flat-timing check-layout-lane check-layout-top check-spare-rejects check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -668,7 +563,6 @@ signoff:
 
 signoff-layout:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory metal
 
 # The verdict is the command's last line.
 signoff-lane signoff-top: signoff-%: $(DESIGNS)
@@ -678,25 +572,17 @@ signoff-lane signoff-top: signoff-%: $(DESIGNS)
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_$*.log); echo "vdiv_$*-$(GRADE): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 
-# The metal-changed top, with its patched design and bench
-.PHONY: signoff-top-metal
-signoff-top-metal: metal-sources $(DESIGNS) $(METAL_DESIGN)
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/vdiv_top_metal.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(SIGNOFF_OUT)/vdiv_top_metal 2>&1 | tee $(SIGNOFF_OUT)/vdiv_top_metal.log || true
-	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/vdiv_top_metal.log); echo "vdiv_top_metal-$(GRADE): $$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
-
 # The pin and chain orders, BIST map and spare table in handoff/GRADE are
-# regenerated from the released layouts and must equal the committed ones.
+# regenerated from the grade's final layouts and must equal the committed
+# ones.
 HANDOFF_TABLES := handoff/$(GRADE)
 HANDOFF_CHECK  := $(BUILD)/handoff_check
 
 check-handoff:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
-	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(RELEASE_TOP)/6_final.def \
-	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(RELEASE_TOP)/reports/scan_chains.rpt \
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_CHECK)
 	diff -r $(HANDOFF_TABLES) $(HANDOFF_CHECK)
 
@@ -715,7 +601,7 @@ FLAT_STA             ?= sta -no_init -no_splash -threads 4 -exit
 FLAT_MODES           ?= func shift capture bist
 FLAT_CORNERS         ?= SS FF
 FLAT_LANE_RUN        ?= $(SIGNOFF_OUT)/vdiv_lane
-FLAT_TOP_RUN         ?= $(SIGNOFF_OUT)/$(notdir $(RELEASE_TOP))
+FLAT_TOP_RUN         ?= $(SIGNOFF_OUT)/vdiv_top
 FLAT_LANE_NETLIST    ?= $(FLAT_LANE_RUN)/layout/final.v
 FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_LANE_PARASITICS ?= $(FLAT_LANE_RUN)/parasitics
@@ -726,7 +612,7 @@ FLAT_SESSIONS        := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_COR
 # layout flow. The lane's clock insertion comes from flat timing at SS.
 LAYOUT_CHECK         := python3 tests/check_layout.py
 LANE_LAYOUT_DEF      ?= $(LANE)/6_final.def
-TOP_LAYOUT_DEF       ?= $(RELEASE_TOP)/6_final.def
+TOP_LAYOUT_DEF       ?= $(TOP)/6_final.def
 FLAT_CLOCK_REPORT    ?= $(FLAT)/func/SS/clock.tsv
 BAD_LAYOUTS          := $(BUILD)/bad_layouts
 
@@ -762,44 +648,11 @@ check-layout-rejects:
 	    --expect-fail lane.slvt_share --expect-fail lane.chain_lengths --expect-fail lane.scan_links \
 	    --expect-fail lane.clock_insertion --expect-fail lane.instances
 
-# Masks of the metal-changed top against the release 2.0 top, and the same
-# comparison with a base-layer shape planted in a copy
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
-.PHONY: check-masks check-mask-rejects check-metal-rejects
-check-masks: $(TOP)/6_final.gds $(METAL)/6_final.gds
-	@mkdir -p $(METAL)/reports
-	$(KLAYOUT_PYTHON) tests/compare_masks.py $(TOP)/6_final.gds $(METAL)/6_final.gds --report $(METAL)/reports/masks.rpt
-
-# A gate stripe added to the top cell, and a cell instance moved by one
-# site, each in a copy of the metal top's GDS
-MASK_PLANTS := base_layer_plant base_layer_move
-
-check-mask-rejects: $(TOP)/6_final.gds $(METAL)/6_final.gds
-	@mkdir -p $(BAD_LAYOUTS)
-	for plant in $(MASK_PLANTS); do \
-	    $(KLAYOUT_PYTHON) tests/plant_gds.py $(METAL)/6_final.gds tests/cases/$$plant.txt $(BAD_LAYOUTS)/$$plant.gds \
-	        && $(KLAYOUT_PYTHON) tests/compare_masks.py $(TOP)/6_final.gds $(BAD_LAYOUTS)/$$plant.gds \
-	               --expect-fail base_layers | tail -4 || exit 1; \
-	done
-
-# The change stage must stop when a changed net's wiring rises above the
-# routing limit, here lowered to M3 so that the working change meets it.
-check-metal-rejects: $(TOP)/6_final.odb flow/metal_change.tcl
-	@mkdir -p $(BAD_LAYOUTS)/metal_level/reports
-	! BUILD_DIR=$(BAD_LAYOUTS)/metal_level START_DB=$(TOP)/6_final.odb TOP_METAL_LEVEL=3 \
-	    $(PNR) flow/metal_change.tcl > $(BAD_LAYOUTS)/metal_level/metal_change.log 2>&1
-	grep 'changed nets whose wiring rises above M3' $(BAD_LAYOUTS)/metal_level/metal_change.log
-
 # A copy of the routed lane without one spare module, at a corner of the
-# grid, since an interior module's neighbours still reach every cell, and a
-# copy of the released top with a spare in use whose inputs are tied again
+# grid, since an interior module's neighbours still reach every cell
 check-spare-rejects:
-	python3 tests/make_bad_layouts.py $(LANE_LAYOUT_DEF) $(BAD_LAYOUTS) --edit spare_missing
+	python3 tests/make_bad_layouts.py $(LANE_LAYOUT_DEF) $(BAD_LAYOUTS)
 	$(LAYOUT_CHECK) --lane $(BAD_LAYOUTS)/spare_missing.def --expect-fail lane.spares --expect-fail lane.spare_reach
-	python3 tests/make_bad_layouts.py $(TOP_LAYOUT_DEF) $(BAD_LAYOUTS) --edit spare_constant
-	$(LAYOUT_CHECK) --lane $(LANE_LAYOUT_DEF) --top $(BAD_LAYOUTS)/spare_constant.def --lane-lef $(LANE)/vdiv_lane.lef \
-	    --expect-fail top.spare_outputs
 
 # ============================================================================
 # Hand-off
@@ -812,16 +665,16 @@ HANDOFF_VIEWS := $(BUILD)/handoff
 
 .PHONY: handoff handoff-views
 
-handoff: $(LANE)/6_final.def $(RELEASE_TOP)/6_final.def flow/handoff.py
-	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(RELEASE_TOP)/6_final.def \
-	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(RELEASE_TOP)/reports/scan_chains.rpt \
+handoff: $(LANE)/6_final.def $(TOP)/6_final.def flow/handoff.py
+	python3 flow/handoff.py --lane-def $(LANE)/6_final.def --top-def $(TOP)/6_final.def \
+	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_TABLES)
 
 HANDOFF_TAGS      := ss tt ff
 HANDOFF_LANE_SPEF := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_lane_$(tag).spef)
 HANDOFF_TOP_SPEF  := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_VIEWS)/vdiv_top_$(tag).spef)
 LANE_VIEW_FILES   := $(LANE)/vdiv_lane.lef $(foreach tag,$(HANDOFF_TAGS),$(LANE)/vdiv_lane_$(tag).lib)
-TOP_VIEW_FILES    := $(RELEASE_TOP)/vdiv_top.lef $(foreach tag,$(HANDOFF_TAGS),$(RELEASE_TOP)/vdiv_top_$(tag).lib)
+TOP_VIEW_FILES    := $(TOP)/vdiv_top.lef $(foreach tag,$(HANDOFF_TAGS),$(TOP)/vdiv_top_$(tag).lib)
 
 # Parasitics of each level's final database, one file a corner
 define parasitics
@@ -836,27 +689,27 @@ $(LANE)/parasitics.sum: $(LANE)/6_final.odb flow/parasitics.tcl FORCE
 $(HANDOFF_LANE_SPEF) &: $(LANE)/parasitics.sum
 	$(call parasitics,$(LANE),vdiv_lane)
 
-$(RELEASE_TOP)/parasitics.sum: $(RELEASE_TOP)/6_final.odb flow/parasitics.tcl FORCE
+$(TOP)/parasitics.sum: $(TOP)/6_final.odb flow/parasitics.tcl FORCE
 	$(stamp)
-$(HANDOFF_TOP_SPEF) &: $(RELEASE_TOP)/parasitics.sum
-	$(call parasitics,$(RELEASE_TOP),vdiv_top)
+$(HANDOFF_TOP_SPEF) &: $(TOP)/parasitics.sum
+	$(call parasitics,$(TOP),vdiv_top)
 
 # The top's abstract, and its models in the functional mode, each corner's
 # from a session of its own with the lanes' view of that corner
 TOP_CORNER_TAGS := slow:ss typical:tt fast:ff
 TOP_VIEW_SDC    := constraints/vdiv_top_func.sdc
 
-$(RELEASE_TOP)/views.sum: $(RELEASE_TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) \
-                          flow/top_views.tcl flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc constraints/grade.tcl FORCE
+$(TOP)/views.sum: $(TOP)/6_final.odb $(HANDOFF_TOP_SPEF) $(filter %.lib,$(LANE_VIEW_FILES)) flow/top_views.tcl \
+                  flow/checks.tcl $(TOP_VIEW_SDC) constraints/vdiv_top.sdc constraints/grade.tcl FORCE
 	$(stamp)
-$(TOP_VIEW_FILES) &: $(RELEASE_TOP)/views.sum
+$(TOP_VIEW_FILES) &: $(TOP)/views.sum
 	for pair in $(TOP_CORNER_TAGS); do \
 	    corner=$${pair%:*}; tag=$${pair#*:}; \
-	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(RELEASE_TOP)/vdiv_top.lef); \
-	    env BUILD_DIR=$(RELEASE_TOP) LANE_DIR=$(LANE) SDC_FILE=$(TOP_VIEW_SDC) CORNER=$$corner CORNER_TAG=$$tag \
+	    abstract=$$([ $$corner = slow ] && echo ABSTRACT=$(TOP)/vdiv_top.lef); \
+	    env BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FILE=$(TOP_VIEW_SDC) CORNER=$$corner CORNER_TAG=$$tag \
 	        SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_$$tag.spef $$abstract \
-	        $(PNR) flow/top_views.tcl > $(RELEASE_TOP)/logs/top_views_$$tag.log 2>&1 \
-	        || { tail -20 $(RELEASE_TOP)/logs/top_views_$$tag.log; exit 1; }; \
+	        $(PNR) flow/top_views.tcl > $(TOP)/logs/top_views_$$tag.log 2>&1 \
+	        || { tail -20 $(TOP)/logs/top_views_$$tag.log; exit 1; }; \
 	done
 
 # The constraints of every mode, with the budgets' reference pins resolved
@@ -873,24 +726,24 @@ $(HANDOFF_LANE_SDC): $(HANDOFF_VIEWS)/vdiv_lane_%.sdc: constraints/vdiv_lane_%.s
 
 $(HANDOFF_TOP_SDC): $(HANDOFF_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc constraints/vdiv_top.sdc constraints/grade.tcl \
                     $(HANDOFF_TOP_SPEF) $(LANE)/vdiv_lane_ss.lib flow/mode_sdc.tcl
-	BUILD_DIR=$(RELEASE_TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
+	BUILD_DIR=$(TOP) SPEF_FILE=$(HANDOFF_VIEWS)/vdiv_top_ss.spef SDC_FILE=$< SDC_OUT=$@ \
 	    LANE_VIEW=$(LANE)/vdiv_lane_ss.lib \
-	    $(PNR) flow/mode_sdc.tcl > $(RELEASE_TOP)/logs/mode_sdc_$*.log 2>&1 \
-	    || { tail -20 $(RELEASE_TOP)/logs/mode_sdc_$*.log; exit 1; }
+	    $(PNR) flow/mode_sdc.tcl > $(TOP)/logs/mode_sdc_$*.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/mode_sdc_$*.log; exit 1; }
 
-handoff-views: handoff $(LANE)/6_final.gds $(RELEASE_TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
+handoff-views: handoff $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) \
                $(HANDOFF_LANE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC) \
-               $(LANE)/6_final.odb $(LANE)/6_final.def $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/6_final.def
+               $(LANE)/6_final.odb $(LANE)/6_final.def $(TOP)/6_final.odb $(TOP)/6_final.def
 	mkdir -p $(HANDOFF_VIEWS)
 	cp $(LANE)/6_final.odb $(HANDOFF_VIEWS)/vdiv_lane.odb
 	cp $(LANE)/6_final.def $(HANDOFF_VIEWS)/vdiv_lane.def
 	cp $(LANE)/6_final.gds $(HANDOFF_VIEWS)/vdiv_lane.gds
 	cp $(LANE)/6_final.v $(HANDOFF_VIEWS)/vdiv_lane.v
 	cp $(LANE_VIEW_FILES) $(HANDOFF_VIEWS)/
-	cp $(RELEASE_TOP)/6_final.odb $(HANDOFF_VIEWS)/vdiv_top.odb
-	cp $(RELEASE_TOP)/6_final.def $(HANDOFF_VIEWS)/vdiv_top.def
-	cp $(RELEASE_TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
-	cp $(RELEASE_TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
+	cp $(TOP)/6_final.odb $(HANDOFF_VIEWS)/vdiv_top.odb
+	cp $(TOP)/6_final.def $(HANDOFF_VIEWS)/vdiv_top.def
+	cp $(TOP)/6_final.gds $(HANDOFF_VIEWS)/vdiv_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF_VIEWS)/vdiv_top.v
 	cp $(TOP_VIEW_FILES) $(HANDOFF_VIEWS)/
 	cp $(HANDOFF_TABLES)/*.csv $(HANDOFF_VIEWS)/
 	ls -l $(HANDOFF_VIEWS)

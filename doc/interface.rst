@@ -333,7 +333,9 @@ The revision and the IDCODE of each release are listed below. The revision
 gives the register map. A tester chooses its scan patterns by IDCODE, so
 releases 1.2 and 2.0, whose placement and scan chains differ, share a
 revision and differ in the IDCODE version field (section 7.1). Release 2.1
-changes the function, so both fields change.
+changes the function, so both fields change. Revision 3.0 keeps the function
+and register map of release 2.1 on new placement and chains, so only the
+IDCODE changes.
 
 ===============  ================  ============  ===========================
 Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
@@ -342,6 +344,7 @@ Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
 1.2              0x0002            0x1000_1001   Writeback stall cycles
 2.0              0x0002            0x2000_1001   Writeback stall cycles
 2.1              0x0003            0x3000_1001   Same, cleared by any access
+3.0              0x0003            0x4000_1001   Same, cleared by any access
 ===============  ================  ============  ===========================
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
@@ -434,7 +437,7 @@ are listed below. Codes not listed select BYPASS.
 =======  ===============  ======  ==========================================
 Code     Instruction      Length  Data register
 =======  ===============  ======  ==========================================
-0b0001   IDCODE           32      0x3000_1001 (reset instruction)
+0b0001   IDCODE           32      0x4000_1001 (reset instruction)
 0b0010   SCAN_CFG         1       ``test_mode``
 0b0011   BIST_RUN         1       ``bist_mode``
 0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only
@@ -443,7 +446,7 @@ Code     Instruction      Length  Data register
 
 IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
 it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
-[31:28] the version, which is 3 in release 2.1. The IDCODE of every release
+[31:28] the version, which is 4 in revision 3.0. The IDCODE of every release
 is listed in section 5. SCAN_CFG and BIST_RUN capture the present value of
 their register and load the shifted value at Update-DR. BIST_STATUS captures
 the values synchronized into ``tck``, with ``done`` in bit 0.

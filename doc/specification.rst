@@ -1844,7 +1844,30 @@ The first change, which took the nearest tap of each tree, lost a via on
 M6 and failed the ``frozen`` check (``metal_change_1``, section 3), which
 gave the tap rule of section 15.2.
 
-16 References
+16 Power Recovery, Revision 3.0
+===============================
+
+Revision 3.0 lays out both levels again at 900 MHz with the function of
+release 2.1, and spends part of revision 2.0's timing margin on power at
+the workload. The outlines, pins, pin orders, bumps, grid, the lane's M6
+reservation and the spare grids are those of revision 2.0.
+
+16.1 Function
+-------------
+
+rtl/ takes the read-clear ``WB_STALLS`` of release 2.1 as its patch gave
+it. ``ID`` bits [31:16] stay 0x0003, since the register map is unchanged,
+and the IDCODE version field reads 4 (0x4000_1001), since the placement and
+the scan chains are new. The bench is release 2.0's with the patch of
+release 2.1 and the new IDCODE, and it is locked for the revision, so a
+power change may change no test, workload or window. Every cycle count
+stays, with 992 results per 1,000 cycles and a latency of 44.
+
+The spare modules stay on the grids of revision 2.0, with their layout
+check and hand-off table, none in use. Release 2.1 is rebuilt from its own
+commit.
+
+17 References
 =============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"

@@ -3,7 +3,7 @@
 # top_bumps.py -- bump feed points of the top's grid for sign-off
 # ============================================================================
 
-"""Writes the [power] sources of signoff/vdiv_top_common.toml.
+"""Writes the [power] sources of signoff/vdiv_top.toml.
 
 Bumps stand in a checkerboard of VDD and VSS at a 50 um pitch, the first
 25 um from the south-west corner of the die, as far as a whole pad fits. Each

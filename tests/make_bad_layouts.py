@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_bad_layouts.py -- routed DEFs broken for the layout check
+# make_bad_layouts.py -- routed lane DEFs broken for the layout check
 # =============================================================================
 
 import argparse
@@ -93,68 +93,15 @@ def spare_missing(text):
     return text
 
 
-def spare_constant(text):
-    """The first spare gate in use keeps its loads, and its inputs go back to
-    its module's low tie net, so that it drives a constant into logic."""
-    start, end = section(text, "NETS")
-    body = text[start:end]
-    entries = [(match, match.group(0)) for match in NET_ENTRY.finditer(body)]
-
-    spare = None
-    for _, entry in entries:
-        head = entry.split(" + ")[0]
-        pairs = [(pair.group(1), pair.group(2)) for pair in CONNECTION.finditer(head)]
-        outputs = [name for name, pin in pairs if name.startswith("spare_") and pin == "Y"]
-        if outputs and len(pairs) > 1:
-            spare = outputs[0]
-            break
-    if spare is None:
-        raise EditError("no spare gate in use")
-    module = re.match(r"spare_\d{2}", spare).group(0)
-    tie_net = f"{module}_low"
-
-    moved = []
-    pieces = []
-    last = 0
-    for match, entry in entries:
-        head_end = entry.find(" + ")
-        head_end = len(entry) if head_end < 0 else head_end
-        head = entry[:head_end]
-        name = entry.split()[1]
-        inputs = [pair for pair in CONNECTION.finditer(head) if pair.group(1) == spare and pair.group(2) != "Y"]
-        if name == tie_net:
-            continue
-        if not inputs or name.startswith(module):
-            continue
-        moved += [pair.group(2) for pair in inputs]
-        pieces.append(body[last:match.start()])
-        pieces.append(CONNECTION.sub(lambda pair: "" if pair.group(1) == spare and pair.group(2) != "Y"
-                                     else pair.group(0), head) + entry[head_end:])
-        last = match.end()
-    pieces.append(body[last:])
-    body = "".join(pieces)
-    if not moved:
-        raise EditError(f"{spare} has no input on logic")
-    tie = re.search(rf"^    - {tie_net}((?: \( \S+ \S+ \))*)", body, re.MULTILINE)
-    if not tie:
-        raise EditError(f"no net {tie_net}")
-    added = "".join(f" ( {spare} {pin} )" for pin in moved)
-    body = body[:tie.end()] + added + body[tie.end():]
-    print(f"spare_constant: {spare} inputs {', '.join(moved)} moved to {tie_net}")
-    return text[:start] + body + text[end:]
-
-
 EDITS = {
     "spare_missing": spare_missing,
-    "spare_constant": spare_constant,
 }
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write broken copies of a routed DEF.")
-    parser.add_argument("source", help="routed DEF")
+    parser = argparse.ArgumentParser(description="Write broken copies of a routed lane DEF.")
+    parser.add_argument("source", help="routed lane DEF")
     parser.add_argument("directory", help="where the copies go")
-    parser.add_argument("--edit", action="append", choices=sorted(EDITS), help="only these edits")
     arguments = parser.parse_args()
 
     try:
@@ -165,8 +112,6 @@ def main():
     directory = Path(arguments.directory)
     directory.mkdir(parents=True, exist_ok=True)
     for name, edit in EDITS.items():
-        if arguments.edit and name not in arguments.edit:
-            continue
         try:
             changed = edit(text)
         except EditError as error:
