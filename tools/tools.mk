@@ -86,20 +86,7 @@ $(BUILD)/vdiv_top/synth.sum: $(SYNTH_RTL) $(SYNTH_TOP_SDC) constraints/vdiv_top.
 $(BUILD)/vdiv_top/synth.v: $(BUILD)/vdiv_top/synth.sum
 	$(call synthesize,$(TOP_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc constraints/grade.tcl)
 
-# The top of the metal-only change, from the patched copy of the RTL, for the
-# equivalence proof of the changed layout only
-SYNTH_METAL_NETLIST ?= $(BUILD)/vdiv_top_metal/synth.v
-METAL_SYNTH_WORDS   := top=vdiv_top sdc=$(SYNTH_TOP_SDC) rtl=$(BUILD)/metal/rtl
-
-# The copy's stamp holds the checksums of rtl/ and the patch.
-$(BUILD)/vdiv_top_metal/synth.sum: $(BUILD)/metal/rtl/patched $(BUILD)/metal/rtl.sum $(SYNTH_TOP_SDC) \
-                                   constraints/vdiv_top.sdc constraints/grade.tcl tools/synth.tcl FORCE
-	$(call synth_stamp,$(METAL_SYNTH_WORDS))
-$(BUILD)/vdiv_top_metal/synth.v: $(BUILD)/vdiv_top_metal/synth.sum
-	$(call synthesize,$(METAL_SYNTH_WORDS),$(SYNTH_TOP_SDC),constraints/vdiv_top.sdc constraints/grade.tcl)
-
-.PHONY: synth synth-lane synth-top synth-metal FORCE
-synth-metal: $(BUILD)/vdiv_top_metal/synth.v
+.PHONY: synth synth-lane synth-top FORCE
 synth: synth-lane synth-top
 synth-lane: $(BUILD)/vdiv_lane/synth.v
 synth-top: $(BUILD)/vdiv_top/synth.v
