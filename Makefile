@@ -546,8 +546,9 @@ sim-netlists:
 # steps passed and failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists \
-                 flat-timing check-layout-lane check-layout-top check-spare-rejects check-handoff
+SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists flat-timing \
+                 check-layout-lane check-layout-top check-spare-rejects check-size-rejects \
+                 check-power check-power-rejects check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -653,6 +654,45 @@ check-layout-rejects:
 check-spare-rejects:
 	python3 tests/make_bad_layouts.py $(LANE_LAYOUT_DEF) $(BAD_LAYOUTS)
 	$(LAYOUT_CHECK) --lane $(BAD_LAYOUTS)/spare_missing.def --expect-fail lane.spares --expect-fail lane.spare_reach
+
+# The unit's instance ceiling, lowered below the released layouts' count
+check-size-rejects:
+	$(LAYOUT_CHECK) --lane $(LANE_LAYOUT_DEF) --top $(TOP_LAYOUT_DEF) --lane-lef $(LANE)/vdiv_lane.lef \
+	    --unit-ceiling 250000 --expect-fail unit.instance_ceiling
+
+# ============================================================================
+# Logic power
+# ============================================================================
+
+# Each level's logic power at the workload (power_mw less macro_power_mw)
+# from its whole sign-off run, at most 90% of revision 2.0's as read
+# (runs/power_2_0.rst). At the top the macros are the lanes at their own
+# run's power, so the bound holds the top's own cells.
+LANE_LOGIC_POWER_MAX := 6.771
+TOP_LOGIC_POWER_MAX  := 6.905
+
+.PHONY: check-power check-power-rejects
+check-power:
+	@status=0; \
+	python3 tests/check_power.py $(SIGNOFF_OUT)/vdiv_lane/report.json --name vdiv_lane-$(GRADE) \
+	    --max-mw $(LANE_LOGIC_POWER_MAX) || status=1; \
+	python3 tests/check_power.py $(SIGNOFF_OUT)/vdiv_top/report.json --name vdiv_top-$(GRADE) \
+	    --max-mw $(TOP_LOGIC_POWER_MAX) || status=1; \
+	exit $$status
+
+# Revision 2.0's top figures must miss the top's bound.
+check-power-rejects:
+	python3 tests/check_power.py tests/cases/power_over_bound.json --name revision-2.0-top \
+	    --max-mw $(TOP_LOGIC_POWER_MAX) --expect-fail
+
+# Power at the workload by unit and cell role, from each level's run
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/vdiv_lane --level lane --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/vdiv_lane.rpt
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/vdiv_top.rpt
 
 # ============================================================================
 # Hand-off

@@ -61,18 +61,28 @@ buffer_bare_ports $block $clock_ports
 
 # The tree builder would give the banks a branch of their own, clocked well
 # ahead of the registers. Their clock pins are taken off while the tree is
-# built and then joined to the register tree near them.
+# built and then joined to the register tree near them. A bank clock behind
+# its own clock gate stays on the gate, and the gate's clock pin is taken
+# off in its place.
 set bank_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin is_clock]} {
-            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-            lappend bank_clocks $iterm
-            $iterm disconnect
+        if {![get_property $pin is_clock]} {
+            continue
         }
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+        }
+        if {[lsearch -exact [lmap entry $bank_clocks {lindex $entry 0}] $iterm] >= 0} {
+            continue
+        }
+        lappend bank_clocks [list $iterm $inst]
+        $iterm disconnect
     }
 }
 
@@ -135,8 +145,8 @@ foreach inst [$block getInsts] {
 # earliest registers, which leaves its 50 ps of input hold less to pad,
 # without loading a leaf of registers.
 set bank_buffers {}
-foreach iterm $bank_clocks {
-    set bank [$iterm getInst]
+foreach entry $bank_clocks {
+    lassign $entry iterm bank
     if {[dict exists $bank_buffers $bank]} {
         $iterm connect [dict get $bank_buffers $bank]
         continue

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import collections
 import json
 import os
 import re
@@ -26,6 +27,10 @@ CHAIN_SPREAD       = 0.01
 SCAN_LINK_LIMIT    = 40.0
 LANE_INSERTION_PS  = 250.0
 SPARE_REACH_LIMIT  = 25.0
+
+# Revision 3.0 may grow the unit by 1% at most over revision 2.0's 267,121
+# instances as placed.
+UNIT_CEILING       = 269792
 
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
 LANE_NAME = re.compile(r"^u_lane\d+$")
@@ -738,6 +743,46 @@ def unit_instances(context):
     return plan(total, UNIT_INSTANCES, UNIT_ESTIMATE, figure)
 
 
+def instance_classes(layout, skip_masters=()):
+    """Placed instances by class, taps and macros counted apart."""
+    classes = collections.Counter()
+    for name, component in layout.components.items():
+        master = component["master"]
+        if master in skip_masters or FILL_CELL.match(master):
+            continue
+        if TAP_CELL.match(master):
+            classes["taps"] += 1
+        elif layout.master(component)["class"] == "BLOCK":
+            classes["macros"] += 1
+        elif name.startswith("spare_"):
+            classes["spares"] += 1
+        elif master.startswith("ICG"):
+            classes["clock gates"] += 1
+        elif re.match(r"(clkbuf|clkload|clknet)", name):
+            classes["clock"] += 1
+        elif re.match(r"hold\d", name) or master.startswith("HB"):
+            classes["hold"] += 1
+        else:
+            classes["logic"] += 1
+    return classes
+
+
+@check("unit.instance_ceiling", "top")
+def unit_instance_ceiling(context):
+    lane_masters_set = lane_masters(context)
+    lane_count = sum(1 for name in context.top().components if LANE_NAME.match(name))
+    lane = instance_classes(context.lane())
+    top = instance_classes(context.top(), skip_masters=lane_masters_set)
+    unit = collections.Counter()
+    for key in set(lane) | set(top):
+        unit[key] = lane_count * lane[key] + top[key]
+    total = sum(count for key, count in unit.items() if key != "macros")
+    ceiling = context.arguments.unit_ceiling
+    order = ["logic", "hold", "clock", "clock gates", "spares", "taps"]
+    parts = ", ".join(f"{key} {unit[key]:,} ({lane_count} x {lane[key]:,} + {top[key]:,})" for key in order)
+    return total <= ceiling, f"{total:,}: {parts}", f"at most {ceiling:,}"
+
+
 @check("top.spares", "top")
 def top_spares(context):
     return spare_count(context.top())
@@ -775,6 +820,8 @@ def main():
     parser.add_argument("--clock-report", help="flat timing's clock.tsv or the lane's report.json")
     parser.add_argument("--platform",
                         default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--unit-ceiling", type=int, default=UNIT_CEILING,
+                        help="bound on the unit's instances as placed")
     parser.add_argument("--expect-fail", action="append", default=[], metavar="CHECK",
                         help="pass only if this check fails or misses")
     arguments = parser.parse_args()
