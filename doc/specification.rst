@@ -1867,6 +1867,103 @@ The spare modules stay on the grids of revision 2.0, with their layout
 check and hand-off table, none in use. Release 2.1 is rebuilt from its own
 commit.
 
+16.2 Power of revision 2.0
+--------------------------
+
+The power at the workload is taken from each level's sign-off run at the
+typical corner, and split by unit and cell role by ``flow/power_breakdown.py``
+(``runs/power_2_0.rst``). A combinational cell has no hierarchy in the final
+netlist, so it is counted with the nearest register, macro or port that its
+output reaches. The logic share of a level is ``power_mw`` less
+``macro_power_mw``. At the top the macros are the eight lanes, counted at
+their own run's power, so its logic share is that of the top's own cells.
+
+The macro model's Liberty view charges 1.345 pJ for every rising and every
+falling edge at each of the two clock pins, whether or not the port is
+enabled, so each bank draws 4.84 mW of clock-pin power in every cycle. The
+three banks' 14.9 mW, with the 9 mW that sign-off adds for them (3 mW a
+macro), make up ``macro_power_mw`` of the lane, 23.93 mW of its 31.45 mW.
+The lane's logic share is therefore 7.52 mW, not the 22.45 mW first
+estimated, which took ``macro_power_mw`` as the added 9 mW alone.
+
+16.3 Targets
+------------
+
+The targets are computed from revision 2.0's figures as read, at the
+workload, at the typical corner and at 1.111 ns. Each level's logic share
+must fall by at least 10%, with 15% as the stretch, and the unit's logic
+share is derived from them as eight lanes and the top's own cells. The
+bounds are listed below.
+
+=====================  ============  ==============  ==============
+Logic share (mW)       Revision 2.0  Target (-10%)   Stretch (-15%)
+=====================  ============  ==============  ==============
+Lane                   7.524         6.771           6.395
+Top, own cells         7.673         6.905           6.522
+Unit (8 lanes, top)    67.86         61.07           57.68
+=====================  ============  ==============  ==============
+
+Both bounds are judged by ``tests/check_power.py`` from each level's
+report (``make check-power``). A goal on the top's ``power_mw`` would let
+the lanes' saving hide growth in the top's own cells, and a goal on the
+lane's ``power_mw`` would let the banks' saving hide growth in the lane's
+logic. The lane's configuration keeps the goal of the first estimate,
+``power_mw`` at most 29.2 mW, as a bound on the whole lane, and it binds only
+while the banks' clocks run free.
+
+Idle power, with no element in flight, is not measured. It needs a
+sign-off configuration of its own on such a window of a bench run, which
+this revision does not have.
+
+16.4 Changes
+------------
+
+Each change targets a figure of the record of revision 2.0, in the order
+that the record ranks them.
+
+* Bank clocks (lane, 14.53 mW of the banks' 14.93 mW of Liberty power is
+  clock-pin power, first by far). Each bank's read and write clocks are
+  gated by its read and write enables, with ``scan_en`` as test enable. The
+  macro samples its enables at the clock edge, so the reads and writes are
+  the same. BIST drives the enables through the collar's select, so BIST
+  runs as before. At the workload each port is enabled in about one cycle in
+  eight, so about 12.7 mW of a lane's power can go. The gates take the place
+  of the banks' own clock buffers in the tree and are sized to drive the
+  macro's 25 fF clock pin, so the macro keeps its early clock and its input
+  hold.
+* Registers that load on an enable (lane flip-flops 4.17 mW, top
+  flip-flops 4.84 mW, with the writeback buffer's entries at 3.60 mW). Each
+  group is gated, with ``scan_en`` as test enable and the enable formed from
+  registers. The enable holds every load condition of its group, the
+  synchronous reset among them, so that a group that resets is clocked in
+  reset whatever its power-up state. ``wb_gnt`` feeds no gate enable and stays the last select at
+  the writeback buffer's flip-flop inputs. A register that takes a bus in
+  every cycle takes it only when its beat is valid.
+* Quotient conversion (lane, Q and QM 0.82 mW). Each digit is written at
+  its own position, taken from the step count that setup knows, so that the
+  quotient ends right-aligned after the last step and the rest of Q and QM
+  stays still.
+* Clock tree (lane 1.53 mW, top 2.25 mW). The leaves are sized from the
+  clock-pin slew limit of 60 ps and drive up to 40 registers, in place of
+  the builder's own aim of 36 ps.
+* Cells. Repair recovers power on paths with more than 45 ps of setup
+  slack. Hold cells are trimmed only on paths inside a level, and paths
+  across the lane boundary keep the operand inputs' padding and the 10 ps
+  repair margin.
+
+16.5 Floors
+-----------
+
+All locked limits hold. Setup at SS is at least +30 ps at flip-flops,
+macros, outputs and clock-gate enables in ``func``, ``capture`` and
+``bist``, at both levels and in flat timing. Hold at FF is at least +5 ps
+in every mode, in flat timing, which governs, and at both levels. Neither
+level's SLVT share rises over revision 2.0's (lane 0.5%, top 16.8%). The
+drop stays within 0.4% and 2.0%, chain spread within 1% and scan links
+within 40 um. The unit's instances as placed are at most 269,792, 1% over
+revision 2.0's 267,121, and are counted by class. Throughput and latency
+stay 992 and 44.
+
 17 References
 =============
 

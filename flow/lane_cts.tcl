@@ -143,12 +143,22 @@ foreach inst [$block getInsts] {
 # Each bank gets a buffer of its own, of the nearest leaf's cell, on the net
 # that feeds that leaf's parent. The bank then takes its clock with the
 # earliest registers, which leaves its 50 ps of input hold less to pad,
-# without loading a leaf of registers.
+# without loading a leaf of registers. A bank's clock gates stand in that
+# buffer's place, sized up to drive the macro's 25 fF clock pin within its
+# slew limit, so the macro keeps the same arrival behind its gate.
+set bank_gate_cell ICGx4_ASAP7_75t_L
 set bank_buffers {}
 foreach entry $bank_clocks {
     lassign $entry iterm bank
+    set gated [expr {[$iterm getInst] ne $bank}]
     if {[dict exists $bank_buffers $bank]} {
-        $iterm connect [dict get $bank_buffers $bank]
+        set source [dict get $bank_buffers $bank]
+        if {$gated} {
+            [$iterm getInst] swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+            [[$iterm getInst] findITerm CLK] connect $source
+        } else {
+            $iterm connect $source
+        }
         continue
     }
     set box [$iterm getBBox]
@@ -172,6 +182,15 @@ foreach entry $bank_clocks {
     set parent [$source getFirstOutput]
     if {$parent ne "NULL" && [string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
         set source [[[$parent getInst] findITerm A] getNet]
+    }
+    if {$gated} {
+        set gate [$iterm getInst]
+        $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+        [$gate findITerm CLK] connect $source
+        dict set bank_buffers $bank $source
+        puts [format "cts: %s gated by %s on %s beside %s, %.1f um away" [$bank getName] [$gate getName] \
+            [$source getName] [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+        continue
     }
     set name "clkbuf_bank_[llength [dict keys $bank_buffers]]"
     set buffer [odb::dbInst_create $block $master $name]
