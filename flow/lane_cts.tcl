@@ -94,11 +94,17 @@ foreach inst [$block getInsts] {
 # platform's clock value, which is three times as resistive.
 set_wire_rc -clock -layer M5
 
+# Leaves are sized to sign-off's clock-pin slew limit of 60 ps and drive up
+# to 40 registers, where the builder on its own aims at 36 ps and leaves of
+# about 24 (320 leaf buffers in revision 2.0, 230 so).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list $clock_buffers \
-    -max_skew 30
+    -max_skew 30 \
+    -max_slew 60 \
+    -sink_clustering_enable \
+    -sink_clustering_size 40
 
 # ----------------------------------------------------------------------------
 # Bank clock pins onto the register tree
