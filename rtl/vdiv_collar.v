@@ -6,6 +6,7 @@ module vdiv_collar (
     input  wire        clk,
     input  wire        reset,
     input  wire        test_mode,
+    input  wire        scan_en,
 
     input  wire        function_write_enable,
     input  wire [6:0]  function_write_address,
@@ -65,6 +66,7 @@ module vdiv_collar (
 
     vdiv_bank u_bank (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (macro_read_enable),
         .read_address  (macro_read_address),
         .read_data     (macro_read_data),
@@ -85,18 +87,28 @@ module vdiv_collar (
     reg        compare_valid;
     reg [63:0] expected_data;
 
+    wire bist_compare;
+    wire expected_clk;
+
+    assign bist_compare = bist_active & bist_read;
+
     always @(posedge clk) begin
         if (reset) begin
             compare_valid <= 1'b0;
         end else begin
-            compare_valid <= bist_active & bist_read;
+            compare_valid <= bist_compare;
         end
     end
 
-    always @(posedge clk) begin
-        if (bist_active & bist_read) begin
-            expected_data <= bist_data;
-        end
+    vdiv_clock_gate u_expected_gate (
+        .clk         (clk),
+        .enable      (bist_compare),
+        .test_enable (scan_en),
+        .gated_clk   (expected_clk)
+    );
+
+    always @(posedge expected_clk) begin
+        expected_data <= bist_data;
     end
 
     // ------------------------------------------------------------------------
