@@ -85,12 +85,36 @@ module vdiv_lane (
         beat_valid <= opnd_valid;
         beat_tag <= opnd_tag;
         beat_group <= opnd_group;
-        beat_dividend <= opnd_dividend;
-        beat_divisor <= opnd_divisor;
     end
+
+    // The operand bus and its valid come through the top straight from its
+    // ports, and no gate enable may come from a port, so the beat words hold
+    // by a select instead of a clock gate.
+    always @(posedge clk) begin
+        if (opnd_valid) begin
+            beat_dividend <= opnd_dividend;
+            beat_divisor <= opnd_divisor;
+        end
+    end
+
+    // desc_valid, drain_valid and bist_active leave flip-flops of the top
+    // with no logic between, so they may enable the gates below.
+    wire push_clk;
+    wire drain_clk;
+    wire bist_clk;
 
     always @(posedge clk) begin
         push_valid <= desc_valid;
+    end
+
+    vdiv_clock_gate u_push_gate (
+        .clk         (clk),
+        .enable      (desc_valid),
+        .test_enable (scan_en),
+        .gated_clk   (push_clk)
+    );
+
+    always @(posedge push_clk) begin
         push_op <= desc_op;
         push_sew <= desc_sew;
         push_vl <= desc_vl;
@@ -101,6 +125,16 @@ module vdiv_lane (
 
     always @(posedge clk) begin
         drain_read <= drain_valid;
+    end
+
+    vdiv_clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (drain_valid),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clk)
+    );
+
+    always @(posedge drain_clk) begin
         drain_address <= drain_slot;
     end
 
@@ -109,6 +143,16 @@ module vdiv_lane (
         bist_clear_q <= bist_clear;
         bist_write_q <= bist_we;
         bist_read_q <= bist_re;
+    end
+
+    vdiv_clock_gate u_bist_gate (
+        .clk         (clk),
+        .enable      (bist_active),
+        .test_enable (scan_en),
+        .gated_clk   (bist_clk)
+    );
+
+    always @(posedge bist_clk) begin
         bist_address_q <= bist_addr;
         bist_checker_q <= bist_checker;
         bist_invert_q <= bist_invert;
@@ -356,6 +400,7 @@ module vdiv_lane (
 
     wire [63:0] result_read_data;
     reg         drain_return;
+    wire        return_clk;
 
     vdiv_collar u_result_collar (
         .clk                    (clk),
@@ -384,10 +429,15 @@ module vdiv_lane (
         drain_return <= drain_read;
     end
 
-    always @(posedge clk) begin
-        if (drain_return) begin
-            drain_data <= result_read_data;
-        end
+    vdiv_clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (drain_return),
+        .test_enable (scan_en),
+        .gated_clk   (return_clk)
+    );
+
+    always @(posedge return_clk) begin
+        drain_data <= result_read_data;
     end
 
     // ------------------------------------------------------------------------
