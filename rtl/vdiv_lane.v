@@ -175,6 +175,7 @@ module vdiv_lane (
     vdiv_lane_desc u_desc (
         .clk            (clk),
         .reset          (reset),
+        .scan_en        (scan_en),
         .lane_id        (lane_id),
         .push_valid     (push_valid),
         .push_op        (push_op),

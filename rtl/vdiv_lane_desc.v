@@ -5,6 +5,7 @@
 module vdiv_lane_desc (
     input  wire       clk,
     input  wire       reset,
+    input  wire       scan_en,
     input  wire [2:0] lane_id,
 
     input  wire       push_valid,
@@ -96,13 +97,14 @@ module vdiv_lane_desc (
     // Entry storage
     // ------------------------------------------------------------------------
 
-    reg [1:0] entry_op      [0:15];
-    reg [1:0] entry_sew     [0:15];
-    reg [3:0] entry_full    [0:15];
-    reg [3:0] entry_partial [0:15];
-    reg [5:0] entry_tag     [0:15];
-    reg [2:0] entry_last    [0:15];
-    reg [6:0] entry_slot    [0:15];
+    // Fields of all entries, entry 0 lowest
+    wire [16*2-1:0] entry_op;
+    wire [16*2-1:0] entry_sew;
+    wire [16*4-1:0] entry_full;
+    wire [16*4-1:0] entry_partial;
+    wire [16*6-1:0] entry_tag;
+    wire [16*3-1:0] entry_last;
+    wire [16*7-1:0] entry_slot;
 
     reg [4:0] push_pointer;
     reg [4:0] beat_pointer;
@@ -114,17 +116,45 @@ module vdiv_lane_desc (
     assign queue_full = (push_pointer[3:0] == dispatch_pointer[3:0]) & (push_pointer[4] != dispatch_pointer[4]);
     assign push_accept = push_valid & ~queue_full & ~reset;
 
-    always @(posedge clk) begin
-        if (push_accept) begin
-            entry_op[push_pointer[3:0]] <= push_op;
-            entry_sew[push_pointer[3:0]] <= push_sew;
-            entry_full[push_pointer[3:0]] <= lane_empty ? 4'd0 : full_groups;
-            entry_partial[push_pointer[3:0]] <= lane_empty ? 4'd0 : partial_count;
-            entry_tag[push_pointer[3:0]] <= push_tag;
-            entry_last[push_pointer[3:0]] <= push_last;
-            entry_slot[push_pointer[3:0]] <= push_slot;
+    genvar index;
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : g_entry
+            reg [1:0] op;
+            reg [1:0] sew;
+            reg [3:0] full;
+            reg [3:0] partial;
+            reg [5:0] tag;
+            reg [2:0] last;
+            reg [6:0] slot;
+
+            wire entry_clk;
+
+            vdiv_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (push_accept & (push_pointer[3:0] == index)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                op <= push_op;
+                sew <= push_sew;
+                full <= lane_empty ? 4'd0 : full_groups;
+                partial <= lane_empty ? 4'd0 : partial_count;
+                tag <= push_tag;
+                last <= push_last;
+                slot <= push_slot;
+            end
+
+            assign entry_op[2*index +: 2] = op;
+            assign entry_sew[2*index +: 2] = sew;
+            assign entry_full[4*index +: 4] = full;
+            assign entry_partial[4*index +: 4] = partial;
+            assign entry_tag[6*index +: 6] = tag;
+            assign entry_last[3*index +: 3] = last;
+            assign entry_slot[7*index +: 7] = slot;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Beat check
@@ -139,9 +169,9 @@ module vdiv_lane_desc (
     wire       beat_entry_done;
 
     assign beat_entry_valid = beat_pointer != push_pointer;
-    assign beat_entry_tag = entry_tag[beat_pointer[3:0]];
-    assign beat_entry_last = entry_last[beat_pointer[3:0]];
-    assign beat_entry_slot = entry_slot[beat_pointer[3:0]];
+    assign beat_entry_tag = entry_tag[6*beat_pointer[3:0] +: 6];
+    assign beat_entry_last = entry_last[3*beat_pointer[3:0] +: 3];
+    assign beat_entry_slot = entry_slot[7*beat_pointer[3:0] +: 7];
 
     assign beat_accept = beat_valid & beat_entry_valid & ~reset & (beat_tag == beat_entry_tag) & (beat_group == expected_group);
     assign beat_slot = beat_entry_slot + {4'd0, expected_group};
@@ -161,12 +191,12 @@ module vdiv_lane_desc (
     reg  [3:0] dispatch_elements;
 
     assign dispatch_valid = written_groups != 8'd0;
-    assign dispatch_op = entry_op[dispatch_pointer[3:0]];
-    assign dispatch_sew = entry_sew[dispatch_pointer[3:0]];
-    assign dispatch_last = entry_last[dispatch_pointer[3:0]];
-    assign dispatch_full = entry_full[dispatch_pointer[3:0]];
-    assign dispatch_partial = entry_partial[dispatch_pointer[3:0]];
-    assign dispatch_slot = entry_slot[dispatch_pointer[3:0]] + {4'd0, cursor_group};
+    assign dispatch_op = entry_op[2*dispatch_pointer[3:0] +: 2];
+    assign dispatch_sew = entry_sew[2*dispatch_pointer[3:0] +: 2];
+    assign dispatch_last = entry_last[3*dispatch_pointer[3:0] +: 3];
+    assign dispatch_full = entry_full[4*dispatch_pointer[3:0] +: 4];
+    assign dispatch_partial = entry_partial[4*dispatch_pointer[3:0] +: 4];
+    assign dispatch_slot = entry_slot[7*dispatch_pointer[3:0] +: 7] + {4'd0, cursor_group};
     assign dispatch_entry_done = cursor_group == dispatch_last;
 
     always @* begin
@@ -184,48 +214,78 @@ module vdiv_lane_desc (
     // Pointers and counters
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    wire push_pointer_clk;
+    wire beat_pointer_clk;
+    wire dispatch_pointer_clk;
+    wire written_clk;
+
+    vdiv_clock_gate u_push_pointer_gate (
+        .clk         (clk),
+        .enable      (reset | push_accept),
+        .test_enable (scan_en),
+        .gated_clk   (push_pointer_clk)
+    );
+
+    always @(posedge push_pointer_clk) begin
         if (reset) begin
             push_pointer <= 5'd0;
-        end else if (push_accept) begin
+        end else begin
             push_pointer <= push_pointer + 5'd1;
         end
     end
 
-    always @(posedge clk) begin
+    vdiv_clock_gate u_beat_pointer_gate (
+        .clk         (clk),
+        .enable      (reset | beat_accept),
+        .test_enable (scan_en),
+        .gated_clk   (beat_pointer_clk)
+    );
+
+    always @(posedge beat_pointer_clk) begin
         if (reset) begin
             beat_pointer <= 5'd0;
             expected_group <= 3'd0;
-        end else if (beat_accept) begin
-            if (beat_entry_done) begin
-                beat_pointer <= beat_pointer + 5'd1;
-                expected_group <= 3'd0;
-            end else begin
-                expected_group <= expected_group + 3'd1;
-            end
+        end else if (beat_entry_done) begin
+            beat_pointer <= beat_pointer + 5'd1;
+            expected_group <= 3'd0;
+        end else begin
+            expected_group <= expected_group + 3'd1;
         end
     end
 
-    always @(posedge clk) begin
+    vdiv_clock_gate u_dispatch_pointer_gate (
+        .clk         (clk),
+        .enable      (reset | dispatch_next),
+        .test_enable (scan_en),
+        .gated_clk   (dispatch_pointer_clk)
+    );
+
+    always @(posedge dispatch_pointer_clk) begin
         if (reset) begin
             dispatch_pointer <= 5'd0;
             cursor_group <= 3'd0;
-        end else if (dispatch_next) begin
-            if (dispatch_entry_done) begin
-                dispatch_pointer <= dispatch_pointer + 5'd1;
-                cursor_group <= 3'd0;
-            end else begin
-                cursor_group <= cursor_group + 3'd1;
-            end
+        end else if (dispatch_entry_done) begin
+            dispatch_pointer <= dispatch_pointer + 5'd1;
+            cursor_group <= 3'd0;
+        end else begin
+            cursor_group <= cursor_group + 3'd1;
         end
     end
 
-    always @(posedge clk) begin
+    // A beat and a dispatch in one cycle leave the count as it is
+    vdiv_clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (reset | (beat_accept ^ dispatch_next)),
+        .test_enable (scan_en),
+        .gated_clk   (written_clk)
+    );
+
+    always @(posedge written_clk) begin
         if (reset) begin
             written_groups <= 8'd0;
-        end else if (beat_accept & ~dispatch_next) begin
+        end else if (beat_accept) begin
             written_groups <= written_groups + 8'd1;
-        end else if (dispatch_next & ~beat_accept) begin
+        end else begin
             written_groups <= written_groups - 8'd1;
         end
     end
