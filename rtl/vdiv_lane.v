@@ -280,6 +280,7 @@ module vdiv_lane (
     ) u_dispatch (
         .clk              (clk),
         .reset            (reset),
+        .scan_en          (scan_en),
         .dispatch_valid   (dispatch_valid),
         .dispatch_op      (dispatch_op),
         .dispatch_sew     (dispatch_sew),
@@ -355,6 +356,7 @@ module vdiv_lane (
     ) u_arbiter (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .oldest_slot   (pointer[6:0]),
         .result_valid  (result_valid),
         .result_data   (result_data),

@@ -7,6 +7,7 @@ module vdiv_lane_arbiter #(
 ) (
     input  wire                   clk,
     input  wire                   reset,
+    input  wire                   scan_en,
     input  wire [6:0]             oldest_slot,
 
     input  wire [DIVIDERS-1:0]    result_valid,
@@ -73,6 +74,11 @@ module vdiv_lane_arbiter #(
     reg [9:0]  selected_info;
     reg [63:0] retire_result;
 
+    wire any_result;
+    wire retire_clk;
+
+    assign any_result = result_valid != {DIVIDERS{1'b0}};
+
     always @* begin
         selected_data = 64'd0;
         selected_info = 10'd0;
@@ -86,15 +92,20 @@ module vdiv_lane_arbiter #(
         if (reset) begin
             retire_valid <= 1'b0;
         end else begin
-            retire_valid <= result_valid != {DIVIDERS{1'b0}};
+            retire_valid <= any_result;
         end
     end
 
-    always @(posedge clk) begin
-        if (result_valid != {DIVIDERS{1'b0}}) begin
-            retire_info <= selected_info;
-            retire_result <= selected_data;
-        end
+    vdiv_clock_gate u_retire_gate (
+        .clk         (clk),
+        .enable      (any_result),
+        .test_enable (scan_en),
+        .gated_clk   (retire_clk)
+    );
+
+    always @(posedge retire_clk) begin
+        retire_info <= selected_info;
+        retire_result <= selected_data;
     end
 
     // ------------------------------------------------------------------------

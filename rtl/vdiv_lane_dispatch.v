@@ -7,6 +7,7 @@ module vdiv_lane_dispatch #(
 ) (
     input  wire                clk,
     input  wire                reset,
+    input  wire                scan_en,
 
     input  wire                dispatch_valid,
     input  wire [1:0]          dispatch_op,
@@ -78,6 +79,8 @@ module vdiv_lane_dispatch #(
     reg [1:0] pending_sew;
     reg [3:0] pending_count;
 
+    wire pending_clk;
+
     always @(posedge clk) begin
         if (reset) begin
             read_pending <= 1'b0;
@@ -86,13 +89,18 @@ module vdiv_lane_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (read_enable) begin
-            pending_slot <= dispatch_slot;
-            pending_op <= dispatch_op;
-            pending_sew <= dispatch_sew;
-            pending_count <= dispatch_count;
-        end
+    vdiv_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        pending_slot <= dispatch_slot;
+        pending_op <= dispatch_op;
+        pending_sew <= dispatch_sew;
+        pending_count <= dispatch_count;
     end
 
     // ------------------------------------------------------------------------
@@ -134,29 +142,57 @@ module vdiv_lane_dispatch #(
         endcase
     end
 
-    always @(posedge clk) begin
+    wire count_clk;
+    wire word_clk;
+    wire field_clk;
+
+    vdiv_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (reset | read_pending | take),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
         if (reset) begin
             word_count <= 4'd0;
         end else if (read_pending) begin
             word_count <= pending_count;
-        end else if (take) begin
+        end else begin
             word_count <= word_count - 4'd1;
         end
     end
 
-    always @(posedge clk) begin
+    vdiv_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_pending | take),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
         if (read_pending) begin
             word_dividend <= dividend_data;
             word_divisor <= divisor_data;
-            word_slot <= pending_slot;
-            word_op <= pending_op;
-            word_sew <= pending_sew;
             word_offset <= 3'd0;
-        end else if (take) begin
+        end else begin
             word_dividend <= next_dividend;
             word_divisor <= next_divisor;
             word_offset <= next_offset;
         end
+    end
+
+    vdiv_clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+    );
+
+    always @(posedge field_clk) begin
+        word_slot <= pending_slot;
+        word_op <= pending_op;
+        word_sew <= pending_sew;
     end
 
     // ------------------------------------------------------------------------
