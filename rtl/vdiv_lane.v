@@ -379,6 +379,7 @@ module vdiv_lane (
     ) u_complete (
         .clk          (clk),
         .reset        (reset),
+        .scan_en      (scan_en),
         .skip_valid   (skip_valid),
         .skip_slot    (skip_slot),
         .word_busy    (word_busy),
