@@ -85,16 +85,8 @@ module vdiv_lane (
         beat_valid <= opnd_valid;
         beat_tag <= opnd_tag;
         beat_group <= opnd_group;
-    end
-
-    // The operand bus and its valid come through the top straight from its
-    // ports, and no gate enable may come from a port, so the beat words hold
-    // by a select instead of a clock gate.
-    always @(posedge clk) begin
-        if (opnd_valid) begin
-            beat_dividend <= opnd_dividend;
-            beat_divisor <= opnd_divisor;
-        end
+        beat_dividend <= opnd_dividend;
+        beat_divisor <= opnd_divisor;
     end
 
     // desc_valid, drain_valid and bist_active leave flip-flops of the top

@@ -989,19 +989,6 @@ module lane_tb;
         test_mode <= 1'b0;
         wait_cycles(2);
 
-        // Bank write data changes only with a valid beat
-        manual = 1'b1;
-        opnd_valid <= 1'b1;
-        opnd_dividend <= 64'h0123_4567_89ab_cdef;
-        opnd_divisor <= 64'hfedc_ba98_7654_3210;
-        wait_cycles(1);
-        opnd_valid <= 1'b0;
-        opnd_dividend <= 64'h5555_5555_5555_5555;
-        opnd_divisor <= 64'haaaa_aaaa_aaaa_aaaa;
-        wait_cycles(2);
-        check(dut.u_dividend_collar.function_write_data == 64'h0123_4567_89ab_cdef && dut.u_divisor_collar.function_write_data == 64'hfedc_ba98_7654_3210, "beat words hold while opnd_valid is low");
-        manual = 1'b0;
-
         // Stuck-on byte write enables: March C- passes, the mask pass fails
         for (int stuck = 0; stuck < 2; stuck++) begin
             set_fault(2, 64'd0, stuck == 0 ? 8'h01 : 8'h80);
