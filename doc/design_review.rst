@@ -565,3 +565,127 @@ in the logic of the patch or of the gates the script builds.
 Two low findings of the plan were fixed as well. The kit has no multiplexer cell, so a
 module holds an AO22, and the top's north strip and west column need more
 modules than a lane at the same pitch (42 in revision 2.0).
+
+3 Power Recovery (Revision 3.0)
+===============================
+
+Revision 3.0 lays out both levels again with release 2.1's function and
+spends part of revision 2.0's timing margin on power (specification,
+section 16). Rows 46 to 49 come from the review of the plan, before any
+change. Rows 50 to 56 come from a second review, of the plan as changed
+once revision 2.0's power had been read: the targets computed from the
+figures as read, and the banks' clocks behind gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 46
+     - The top's target took the banks off the top's 259.3 mW, but at the
+       top the eight lanes are hardened blocks counted as macros at their
+       own run's power, so ``macro_power_mw`` is 251.6 mW and the top's own
+       cells draw 7.7 mW. A goal on ``power_mw`` less ``macro_power_mw`` at
+       168.6 mW passes whatever the top does, and a goal on ``power_mw``
+       lets the lanes' saving hide growth in the top.
+     - High
+     - Targets per level from revision 2.0's figures as read. The top's
+       own cells are judged by the project's own step from the top's
+       report.
+     - ``make check-power`` and its reject case ``make
+       check-power-rejects``.
+   * - 47
+     - Hold trimmed to +5 ps at each level breaks +5 ps in flat timing. The
+       operand feed-through into ``u_lane7`` has +7.9 ps flat only because
+       the lane pads its operand inputs by 10 ps, and the issue-port
+       register reads +8.2 ps at the top and +7.6 ps flat.
+     - Medium
+     - Flat timing's +5 ps governs. Paths across the lane boundary keep the
+       operand padding and the 10 ps repair margin, hold cells are trimmed
+       only inside a level, and flat timing runs before a hold change lands.
+     - ``make flat-timing`` at FF in every mode.
+   * - 48
+     - "Instances within 1% of revision 2.0" fails both ways. Trimming one
+       hold cell in seven crosses -1%, and a write select on each of the
+       4,096 Q and QM bits crosses +1%.
+     - Medium
+     - A ceiling: the unit at most 1% over revision 2.0 (269,792), counted
+       by class.
+     - The layout check's ``unit.instance_ceiling`` and its reject case
+       (``make check-size-rejects``).
+   * - 49
+     - The setup floor named flip-flops, macros and outputs only. A clock
+       gate on the writeback buffer enabled by ``wb_gnt`` would check the
+       grant before the clock reaches the gate, and the top's least-margin
+       path would move into a check that no floor reads.
+     - Medium
+     - The floor covers clock-gate enables too, and gate enables are formed
+       from registers, so that ``wb_gnt`` stays the last select at the
+       buffer's flip-flop inputs.
+     - The top's clock-gating checks per mode at SS, and the ``wb_gnt``
+       slack before and after.
+   * - 50
+     - Each bank gate is the wrapper's ICGx1 and would drive the macro's
+       25 fF clock pin alone, since the flow takes the gate's clock pin off
+       the tree. Its slew at SS, about 290 ps, breaks the macro's limit of
+       227 ps on six pins of every lane.
+     - High
+     - The flow sizes each bank gate to ICGx4.
+     - The lane's ``electrical`` check at SS.
+   * - 51
+     - A bank gate hung where the bank's clock buffer hung would add the
+       gate's delay to the macro's clock, about 57 ps later at FF, and
+       every macro input would need that much more hold padding, up to
+       some 2,000 cells in the unit.
+     - Medium
+     - The gate takes the bank buffer's place on the same net, so the
+       macro keeps its early clock.
+     - The lane's ``slack`` check at FF and the instance count by class.
+   * - 52
+     - A gate whose enable leaves out the synchronous reset keeps a group
+       that resets unclocked through reset when its power-up state holds
+       the enable low, and four-state simulation hides it, since an
+       unknown enable clocks the group.
+     - Medium
+     - Every gate enable holds every load condition of its group, reset
+       among them.
+     - Reading of every gate enable in rtl/. No simulation with random
+       power-up state was run.
+   * - 53
+     - The lane's goal of 29.2 mW on ``power_mw`` was called the stricter
+       reading, but once the banks are gated it allows the logic to grow
+       far past its bound.
+     - Medium
+     - The lane's logic share is judged by the project's own step, as the
+       top's is. The goal stays as a bound on the whole lane.
+     - ``make check-power``.
+   * - 54
+     - The banks' Liberty power of 14.93 mW was quoted as the gated
+       lever, but 0.39 mW of it is leakage and data-pin energy.
+     - Low
+     - 14.53 mW of clock-pin power is the lever, and about 12.7 mW the
+       saving expected at the workload.
+     - The record of revision 3.0.
+   * - 55
+     - The plan cited a record of revision 2.0's power that was not yet
+       in the project, and dropped idle power without listing it.
+     - Low
+     - The record is ``runs/power_2_0.rst``, and idle power is listed as
+       unmeasured.
+     - None beyond the text.
+   * - 56
+     - In capture mode ``compare_valid`` is a scan flop, so a pattern that
+       loads it with 1 makes ``bist_fail`` capture the macro's read data,
+       which section 3 says scan capture never samples.
+     - Low
+     - None in this revision, which keeps the function. Test patterns must
+       mask the collars' fail bits in capture.
+     - Open.
+
+Row 56 is older than revision 3.0. The second review worked its cases by
+reading and ran no flow. It did not read the Interface Description, the
+bench or most of the top's RTL.
