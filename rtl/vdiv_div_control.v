@@ -14,6 +14,7 @@ module vdiv_div_control (
     output wire       setup_advance,
     output wire       recur_start,
     output wire       recur_advance,
+    output wire [5:0] step_count,
     output wire       final_take,
     output wire       final_advance_second,
     output wire       final_advance_third
@@ -100,6 +101,7 @@ module vdiv_div_control (
     assign setup_advance        = setup_move;
     assign recur_start          = start;
     assign recur_advance        = stepping;
+    assign step_count           = recur_count;
     assign final_take           = handoff;
     assign final_advance_second = second_move;
     assign final_advance_third  = third_move;

@@ -28,6 +28,7 @@ module vdiv_divider (
     wire       final_advance_second;
     wire       final_advance_third;
     wire [5:0] prep_count;
+    wire [5:0] step_count;
 
     vdiv_div_control u_control (
         .clk                  (clk),
@@ -41,6 +42,7 @@ module vdiv_divider (
         .setup_advance        (setup_advance),
         .recur_start          (recur_start),
         .recur_advance        (recur_advance),
+        .step_count           (step_count),
         .final_take           (final_take),
         .final_advance_second (final_advance_second),
         .final_advance_third  (final_advance_third)
@@ -97,9 +99,11 @@ module vdiv_divider (
         .scan_en         (scan_en),
         .start           (recur_start),
         .advance         (recur_advance),
+        .step_count      (step_count),
         .prep_residual   (prep_residual),
         .prep_estimate   (prep_estimate),
         .prep_divisor    (prep_divisor),
+        .prep_count      (prep_count),
         .prep_shift      (prep_shift),
         .prep_remainder  (prep_remainder),
         .prep_negate     (prep_negate),
