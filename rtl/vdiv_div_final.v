@@ -36,12 +36,22 @@ module vdiv_div_final (
     wire [63:0] operand = remainder ? divisor : (residual_negative ? quotient_minus : quotient);
 
     wire first_clk;
+    wire fraction_clk;
 
     vdiv_clock_gate u_first_gate (
         .clk         (clk),
         .enable      (take),
         .test_enable (scan_en),
         .gated_clk   (first_clk)
+    );
+
+    // The residual serves a remainder only. Its gate sits behind the stage's
+    // own, so that it toggles once an element and not in every cycle.
+    vdiv_clock_gate u_fraction_gate (
+        .clk         (first_clk),
+        .enable      (remainder),
+        .test_enable (scan_en),
+        .gated_clk   (fraction_clk)
     );
 
     reg [63:0] first_fraction;
@@ -54,11 +64,14 @@ module vdiv_div_final (
     reg [1:0]  first_sew;
     reg [9:0]  first_info_reg;
 
-    always @(posedge first_clk) begin
+    always @(posedge fraction_clk) begin
         first_fraction <= residual[66:3];
         first_negative <= residual_negative;
-        first_operand <= operand;
         first_shift <= shift;
+    end
+
+    always @(posedge first_clk) begin
+        first_operand <= operand;
         first_remainder <= remainder;
         first_negate <= negate;
         first_force_ones <= force_ones;
