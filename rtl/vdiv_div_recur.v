@@ -165,7 +165,9 @@ module vdiv_div_recur (
     // Q and QM take a clock by groups of eight bits: all on the start step,
     // then the group written, the next one up when the pair above the write
     // position is its lowest, and the higher ones on a borrow run. A
-    // remainder never reads Q or QM, so its element leaves them still.
+    // remainder never reads Q or QM, so its element leaves them still. The
+    // group gates sit behind the step gate, so that an idle divider stops
+    // them too.
     wire       quotient_start = start & ~prep_remainder;
     wire       quotient_step  = advance & ~remainder;
     wire [7:0] group_next     = {group_hot[6:0], 1'b0} & {8{pair_hot[3]}};
@@ -181,7 +183,7 @@ module vdiv_div_recur (
             reg [7:0] minus_bits;
 
             vdiv_clock_gate u_group_gate (
-                .clk         (clk),
+                .clk         (step_clk),
                 .enable      (group_enable[group]),
                 .test_enable (scan_en),
                 .gated_clk   (group_clk)
