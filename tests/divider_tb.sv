@@ -178,6 +178,38 @@ module divider_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Registers that an element leaves still
+    // ------------------------------------------------------------------------
+
+    // Q and QM may move only at an edge that steps a quotient element, and
+    // the final stage's fraction only at an edge that takes a remainder. The
+    // words are sampled at each falling edge and compared at the next.
+    reg [127:0] held_words;
+    reg [63:0]  held_fraction;
+    reg         words_still = 1'b0;
+    reg         fraction_still = 1'b0;
+    integer     still_words = 0;
+    integer     still_fractions = 0;
+
+    always @(negedge clk) begin
+        if (words_still) begin
+            check({dut.quotient, dut.quotient_minus} === held_words,
+                  "Q or QM moved at an edge without a quotient step");
+            still_words = still_words + 1;
+        end
+        if (fraction_still) begin
+            check(dut.u_final.first_fraction === held_fraction,
+                  "the final fraction moved at an edge without a remainder");
+            still_fractions = still_fractions + 1;
+        end
+        held_words = {dut.quotient, dut.quotient_minus};
+        held_fraction = dut.u_final.first_fraction;
+        words_still = ~((dut.u_control.start & ~dut.prep_remainder) |
+                        (dut.u_control.stepping & ~dut.remainder));
+        fraction_still = ~(dut.u_control.handoff & dut.remainder);
+    end
+
+    // ------------------------------------------------------------------------
     // Isolated elements: result and exact latency
     // ------------------------------------------------------------------------
 
@@ -382,6 +414,9 @@ module divider_tb;
         run_stream(0, vector_count, 200);
         run_full_width();
         run_reset();
+
+        check(still_words > 0 && still_fractions > 0, "no edge left Q, QM or the fraction still");
+        $display("still: Q and QM at %0d edges, fraction at %0d edges", still_words, still_fractions);
 
         $display("divider_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
