@@ -172,6 +172,7 @@ module vdiv_top (
     vdiv_wb_buffer u_wb_buffer (
         .clk          (clk),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .fill_valid   (fill_valid),
         .fill_data    (drain_data),
         .fill_bytes   (fill_bytes),

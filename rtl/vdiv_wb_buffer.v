@@ -5,6 +5,7 @@
 module vdiv_wb_buffer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         fill_valid,
     input  wire [511:0] fill_data,
@@ -39,7 +40,7 @@ module vdiv_wb_buffer (
 
     // Entry 0 drives the wb_ outputs. Both next states are formed from
     // registers and the fill, so that wb_gnt only selects between them.
-    reg  [WIDTH-1:0] entry [0:DEPTH-1];
+    wire [WIDTH-1:0] entry [0:DEPTH-1];
     reg  [DEPTH-1:0] full;
 
     wire [WIDTH-1:0] fill_word;
@@ -64,11 +65,43 @@ module vdiv_wb_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        for (index = 0; index < DEPTH; index = index + 1) begin
-            entry[index] <= wb_gnt ? shift_word[index] : hold_word[index];
+    // ------------------------------------------------------------------------
+    // Entry clocks
+    // ------------------------------------------------------------------------
+
+    // An entry is clocked only when it can be full after the edge with a
+    // value other than its own: on a fill up to the first empty entry, and
+    // when the entry above is full and can move down. The enables come from
+    // registers alone. wb_gnt arrives too late for a gate and stays the last
+    // select at the flip-flop inputs.
+    wire [DEPTH-1:0] full_above;
+    wire [DEPTH-1:0] full_below;
+    wire [DEPTH-1:0] entry_enable;
+    wire [DEPTH-1:0] entry_clk;
+
+    assign full_above = {1'b0, full[DEPTH-1:1]};
+    assign full_below = {full[DEPTH-2:0], 1'b1};
+    assign entry_enable = full_above | ({DEPTH{fill_valid}} & full_below);
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+            vdiv_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (entry_enable[slot]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk[slot])
+            );
+
+            reg [WIDTH-1:0] word;
+
+            always @(posedge entry_clk[slot]) begin
+                word <= wb_gnt ? shift_word[slot] : hold_word[slot];
+            end
+
+            assign entry[slot] = word;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Head byte enables
@@ -93,7 +126,8 @@ module vdiv_wb_buffer (
     assign hold_be = full[0] ? head_be : fill_be;
     assign shift_be = full[1] ? next_be : fill_be;
 
-    always @(posedge clk) begin
+    // Loads with the head entry
+    always @(posedge entry_clk[0]) begin
         head_be <= wb_gnt ? shift_be : hold_be;
     end
 
