@@ -5,6 +5,7 @@
 module vdiv_drain (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire [63:0] cmpl_ptr,
     input  wire [7:0]  alloc_ptr,
@@ -87,12 +88,23 @@ module vdiv_drain (
 
     assign group_last = group == table_last;
 
-    always @(posedge clk) begin
+    // The cursor, the read slot and the first group fields load only on a
+    // drain step.
+    wire advance_clk;
+
+    vdiv_clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (rst | go),
+        .test_enable (scan_en),
+        .gated_clk   (advance_clk)
+    );
+
+    always @(posedge advance_clk) begin
         if (rst) begin
             drain_ptr <= 8'd0;
             table_index <= 4'd0;
             group <= 3'd0;
-        end else if (go) begin
+        end else begin
             drain_ptr <= drain_ptr + 8'd1;
             if (group_last) begin
                 table_index <= table_index + 4'd1;
@@ -119,10 +131,8 @@ module vdiv_drain (
         end
     end
 
-    always @(posedge clk) begin
-        if (go) begin
-            drain_slot <= drain_ptr[6:0];
-        end
+    always @(posedge advance_clk) begin
+        drain_slot <= drain_ptr[6:0];
     end
 
     // ------------------------------------------------------------------------
@@ -147,11 +157,9 @@ module vdiv_drain (
         end
     end
 
-    reg        meta_valid [0:READ_LATENCY];
-    reg  [5:0] meta_tag   [0:READ_LATENCY];
-    reg  [2:0] meta_group [0:READ_LATENCY];
-    reg        meta_last  [0:READ_LATENCY];
-    reg  [6:0] meta_bytes [0:READ_LATENCY];
+    localparam META_WIDTH = 7 + 1 + 3 + 6;
+
+    reg meta_valid [0:READ_LATENCY];
 
     integer stage;
 
@@ -168,27 +176,47 @@ module vdiv_drain (
         end
     end
 
-    always @(posedge clk) begin
-        meta_tag[0] <= table_tag;
-        meta_group[0] <= group;
-        meta_last[0] <= group_last;
-        meta_bytes[0] <= group_bytes;
-        for (stage = 1; stage <= READ_LATENCY; stage = stage + 1) begin
-            meta_tag[stage] <= meta_tag[stage-1];
-            meta_group[stage] <= meta_group[stage-1];
-            meta_last[stage] <= meta_last[stage-1];
-            meta_bytes[stage] <= meta_bytes[stage-1];
+    // Each later stage loads only behind a read in the stage before it.
+    wire [META_WIDTH-1:0] meta_next [0:READ_LATENCY];
+    wire [META_WIDTH-1:0] meta      [0:READ_LATENCY];
+    wire [READ_LATENCY:0] meta_clk;
+
+    // Fields from the top: bytes, last, group, tag
+    assign meta_next[0] = {group_bytes, group_last, group, table_tag};
+    assign meta_clk[0] = advance_clk;
+
+    genvar step;
+    generate
+        for (step = 1; step <= READ_LATENCY; step = step + 1) begin : g_meta_gate
+            vdiv_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (meta_valid[step-1]),
+                .test_enable (scan_en),
+                .gated_clk   (meta_clk[step])
+            );
+
+            assign meta_next[step] = meta[step-1];
         end
-    end
+
+        for (step = 0; step <= READ_LATENCY; step = step + 1) begin : g_meta
+            reg [META_WIDTH-1:0] word;
+
+            always @(posedge meta_clk[step]) begin
+                word <= meta_next[step];
+            end
+
+            assign meta[step] = word;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Fill of the writeback buffer
     // ------------------------------------------------------------------------
 
     assign fill_valid = meta_valid[READ_LATENCY];
-    assign fill_tag = meta_tag[READ_LATENCY];
-    assign fill_group = meta_group[READ_LATENCY];
-    assign fill_last = meta_last[READ_LATENCY];
-    assign fill_bytes = meta_bytes[READ_LATENCY];
+    assign fill_tag = meta[READ_LATENCY][5:0];
+    assign fill_group = meta[READ_LATENCY][8:6];
+    assign fill_last = meta[READ_LATENCY][9];
+    assign fill_bytes = meta[READ_LATENCY][16:10];
 
 endmodule

@@ -5,6 +5,7 @@
 module vdiv_issue (
     input  wire       clk,
     input  wire       rst,
+    input  wire       scan_en,
 
     input  wire       issue_valid,
     output reg        issue_ready,
@@ -102,7 +103,17 @@ module vdiv_issue (
     assign uops_next = uops_used + {4'd0, desc_valid} - {4'd0, uop_retired};
     assign alloc_next = alloc_ptr + slots_added;
 
-    always @(posedge clk) begin
+    // The counts move only on an issue or a retirement.
+    wire count_clk;
+
+    vdiv_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (rst | desc_valid | wake_valid),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
         if (rst) begin
             slots_used <= 8'd0;
             uops_used <= 5'd0;
@@ -186,22 +197,49 @@ module vdiv_issue (
     // Micro-op table
     // ------------------------------------------------------------------------
 
-    reg [5:0] entry_tag  [0:NUM_UOPS-1];
-    reg [1:0] entry_sew  [0:NUM_UOPS-1];
-    reg [9:0] entry_vl   [0:NUM_UOPS-1];
-    reg [2:0] entry_last [0:NUM_UOPS-1];
-    reg [3:0] table_write;
+    reg  [3:0] table_write;
 
-    always @(posedge clk) begin
-        if (desc_valid) begin
-            entry_tag[table_write] <= desc_tag;
-            entry_sew[table_write] <= desc_sew;
-            entry_vl[table_write] <= desc_vl;
-            entry_last[table_write] <= desc_last;
+    wire [NUM_UOPS-1:0] entry_enable;
+
+    wire [5:0] entry_tag  [0:NUM_UOPS-1];
+    wire [1:0] entry_sew  [0:NUM_UOPS-1];
+    wire [9:0] entry_vl   [0:NUM_UOPS-1];
+    wire [2:0] entry_last [0:NUM_UOPS-1];
+
+    assign entry_enable = {NUM_UOPS{desc_valid}} & ({{(NUM_UOPS-1){1'b0}}, 1'b1} << table_write);
+
+    genvar uop;
+    generate
+        for (uop = 0; uop < NUM_UOPS; uop = uop + 1) begin : g_entry
+            wire entry_clk;
+
+            vdiv_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (entry_enable[uop]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            reg [5:0] tag;
+            reg [1:0] sew;
+            reg [9:0] vl;
+            reg [2:0] last;
+
+            always @(posedge entry_clk) begin
+                tag <= desc_tag;
+                sew <= desc_sew;
+                vl <= desc_vl;
+                last <= desc_last;
+            end
+
+            assign entry_tag[uop] = tag;
+            assign entry_sew[uop] = sew;
+            assign entry_vl[uop] = vl;
+            assign entry_last[uop] = last;
         end
-    end
+    endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge count_clk) begin
         if (rst) begin
             table_write <= 4'd0;
         end else if (desc_valid) begin

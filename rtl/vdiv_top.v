@@ -100,6 +100,7 @@ module vdiv_top (
     vdiv_issue u_issue (
         .clk         (clk),
         .rst         (core_rst),
+        .scan_en     (scan_en),
         .issue_valid (issue_valid),
         .issue_ready (issue_ready),
         .issue_op    (issue_op),
@@ -146,6 +147,7 @@ module vdiv_top (
     vdiv_drain u_drain (
         .clk         (clk),
         .rst         (core_rst),
+        .scan_en     (scan_en),
         .cmpl_ptr    (cmpl_ptr),
         .alloc_ptr   (alloc_ptr),
         .wake_valid  (retire_valid),
