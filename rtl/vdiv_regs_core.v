@@ -5,6 +5,7 @@
 module vdiv_regs_core (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        req_level,
     input  wire        req_we,
@@ -52,6 +53,7 @@ module vdiv_regs_core (
     // ------------------------------------------------------------------------
 
     wire req_sync;
+    wire waiting;
     wire serve;
     wire write;
 
@@ -66,7 +68,8 @@ module vdiv_regs_core (
     // The acknowledge level follows the request level and is not reset, so a
     // core reset never breaks a handshake. A request that arrives during the
     // reset waits and is served after it.
-    assign serve = req_sync & ~ack_level & ~rst;
+    assign waiting = req_sync & ~ack_level;
+    assign serve = waiting & ~rst;
     assign write = serve & req_we;
 
     always @(posedge clk) begin
@@ -111,9 +114,44 @@ module vdiv_regs_core (
         end
     end
 
+    // A counter is clocked on its own event, on the reset and while a
+    // request waits, so that an access to any address reaches it.
+    wire issued_clk;
+    wire dropped_clk;
+    wire groups_clk;
+    wire stall_clk;
+
+    vdiv_clock_gate u_issued_gate (
+        .clk         (clk),
+        .enable      (rst | waiting | issued),
+        .test_enable (scan_en),
+        .gated_clk   (issued_clk)
+    );
+
+    vdiv_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      (rst | waiting | beat_dropped),
+        .test_enable (scan_en),
+        .gated_clk   (dropped_clk)
+    );
+
+    vdiv_clock_gate u_groups_gate (
+        .clk         (clk),
+        .enable      (rst | waiting | group_done),
+        .test_enable (scan_en),
+        .gated_clk   (groups_clk)
+    );
+
+    vdiv_clock_gate u_stall_gate (
+        .clk         (clk),
+        .enable      (rst | waiting | wb_stall),
+        .test_enable (scan_en),
+        .gated_clk   (stall_clk)
+    );
+
     // A write clears a counter and wins over a count in the same cycle.
     // WB_STALLS below is the exception.
-    always @(posedge clk) begin
+    always @(posedge issued_clk) begin
         if (rst) begin
             issued_count <= 32'd0;
         end else if (write && req_addr == ADDR_ISSUED) begin
@@ -123,7 +161,7 @@ module vdiv_regs_core (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge dropped_clk) begin
         if (rst) begin
             dropped_count <= 32'd0;
         end else if (write && req_addr == ADDR_BEATS_DROPPED) begin
@@ -133,7 +171,7 @@ module vdiv_regs_core (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge groups_clk) begin
         if (rst) begin
             groups_count <= 32'd0;
         end else if (write && req_addr == ADDR_GROUPS_DONE) begin
@@ -146,7 +184,7 @@ module vdiv_regs_core (
     // Any access to WB_STALLS clears it: a read returns the count and
     // restarts it. A stall registered in the clearing cycle is the first
     // count of the new interval, so no stall is lost or counted twice.
-    always @(posedge clk) begin
+    always @(posedge stall_clk) begin
         if (rst) begin
             stall_count <= 32'd0;
         end else if (serve && req_addr == ADDR_WB_STALLS) begin
@@ -184,10 +222,17 @@ module vdiv_regs_core (
 
     // Held until the next request, so that it crosses to reg_clk unchanged
     // while the acknowledge level is high.
-    always @(posedge clk) begin
-        if (serve) begin
-            ack_rdata <= req_we ? 32'd0 : read_data;
-        end
+    wire serve_clk;
+
+    vdiv_clock_gate u_serve_gate (
+        .clk         (clk),
+        .enable      (serve),
+        .test_enable (scan_en),
+        .gated_clk   (serve_clk)
+    );
+
+    always @(posedge serve_clk) begin
+        ack_rdata <= req_we ? 32'd0 : read_data;
     end
 
 endmodule

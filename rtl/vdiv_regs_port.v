@@ -5,6 +5,7 @@
 module vdiv_regs_port (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
+    input  wire        scan_en,
 
     input  wire        reg_req,
     input  wire        reg_we,
@@ -77,7 +78,6 @@ module vdiv_regs_port (
         if (rst) begin
             req_level <= 1'b0;
             reg_ack <= 1'b0;
-            reg_rdata <= 32'd0;
         end else begin
             reg_ack <= finish;
             if (start) begin
@@ -85,9 +85,24 @@ module vdiv_regs_port (
             end else if (finish) begin
                 req_level <= 1'b0;
             end
-            if (finish) begin
-                reg_rdata <= ack_rdata;
-            end
+        end
+    end
+
+    // Read data
+    wire rdata_clk;
+
+    vdiv_clock_gate u_rdata_gate (
+        .clk         (reg_clk),
+        .enable      (rst | finish),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        if (rst) begin
+            reg_rdata <= 32'd0;
+        end else begin
+            reg_rdata <= ack_rdata;
         end
     end
 

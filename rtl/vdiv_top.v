@@ -216,6 +216,7 @@ module vdiv_top (
     vdiv_regs_port u_regs_port (
         .reg_clk   (reg_clk),
         .reg_rst_n (reg_rst_n),
+        .scan_en   (scan_en),
         .reg_req   (reg_req),
         .reg_we    (reg_we),
         .reg_addr  (reg_addr),
@@ -233,6 +234,7 @@ module vdiv_top (
     vdiv_regs_core u_regs_core (
         .clk          (clk),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .req_level    (req_level),
         .req_we       (req_we),
         .req_addr     (req_addr),
