@@ -5,6 +5,7 @@
 module vdiv_bist (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        bist_mode,
     input  wire        unit_idle,
@@ -64,13 +65,27 @@ module vdiv_bist (
         taken <= mode_sync & (taken | ~rst);
     end
 
-    reg [2:0] state;
+    reg  [2:0] state;
+    reg        ctl_active;
+    reg  [2:0] restore_count;
 
     wire request;
     wire abort;
 
     assign request = mode_sync & ~taken;
     assign abort = ~mode_sync & (state != IDLE);
+    assign block_issue = request | (state != IDLE) | ctl_active | (restore_count != 3'd0);
+
+    // Every register below but the state is clocked only from a request
+    // until the collars are back, and on the reset.
+    wire run_clk;
+
+    vdiv_clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (rst | block_issue),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
 
     // ------------------------------------------------------------------------
     // March sequence
@@ -149,7 +164,7 @@ module vdiv_bist (
 
     assign march_end = op_final & address_end & (element == LAST_ELEMENT);
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (state != RUN) begin
             element <= 4'd0;
             step <= 3'd0;
@@ -173,9 +188,7 @@ module vdiv_bist (
     // Controller
     // ------------------------------------------------------------------------
 
-    reg  [4:0] flush_count;
-    reg  [2:0] restore_count;
-    reg        ctl_active;
+    reg  [4:0]  flush_count;
     reg  [23:0] fail_q;
 
     wire start;
@@ -215,7 +228,7 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (state != FLUSH) begin
             flush_count <= FLUSH_CYCLES - 5'd1;
         end else begin
@@ -223,7 +236,7 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (rst) begin
             ctl_active <= 1'b0;
         end else if (start) begin
@@ -233,7 +246,7 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (rst) begin
             restore_count <= 3'd0;
         end else if (ctl_active & (finish | abort)) begin
@@ -243,11 +256,11 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         fail_q <= lane_fail;
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (rst | start | abort) begin
             done <= 1'b0;
             fail <= 24'd0;
@@ -259,7 +272,6 @@ module vdiv_bist (
 
     assign pending = state == WAIT;
     assign active = ctl_active;
-    assign block_issue = request | (state != IDLE) | ctl_active | (restore_count != 3'd0);
 
     // ------------------------------------------------------------------------
     // Operation register
@@ -277,7 +289,7 @@ module vdiv_bist (
 
     assign op_valid = (state == RUN) & ~abort;
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (rst) begin
             ctl_clear <= 1'b0;
             ctl_we <= 1'b0;
@@ -289,7 +301,7 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         ctl_addr <= address;
         ctl_checker <= op_checker;
         ctl_invert <= op_invert;
@@ -311,7 +323,7 @@ module vdiv_bist (
 
     integer pair;
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         if (rst) begin
             stage_active <= {PAIRS{1'b0}};
             stage_clear <= {PAIRS{1'b0}};
@@ -325,7 +337,7 @@ module vdiv_bist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge run_clk) begin
         stage_checker <= {stage_checker[PAIRS-2:0], ctl_checker};
         stage_addr[0] <= ctl_addr;
         stage_invert[0] <= ctl_invert;

@@ -287,6 +287,7 @@ module vdiv_top (
     vdiv_bist u_bist (
         .clk          (clk),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .bist_mode    (bist_mode),
         .unit_idle    (unit_idle),
         .lane_fail    (lane_fail),
