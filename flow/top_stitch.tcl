@@ -113,11 +113,11 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getName] ni {clk reg_clk}} {
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ni {clk reg_clk}} {
         error "stitch: [$inst getName] is clocked by neither clk nor reg_clk"
     }
-    dict set flop_clock [$inst getName] [$clock getName]
+    dict set flop_clock [$inst getName] $clock
 }
 
 set items {}
