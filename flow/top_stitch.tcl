@@ -219,10 +219,34 @@ deal $strip_items    1 2 $strips
 # Order within each stretch
 # ----------------------------------------------------------------------------
 
+# The strip is crossed westward in bins of 6 um, and within a bin the flops
+# behind one clock gate follow one another. A link between two gated trees
+# carries their skew, which shift hold then pads with delay cells.
+proc clock_gate_of {name} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+set strip_bin 6.0
+proc strip_order {items} {
+    global strip_bin
+    set keyed [lmap item $items {
+        list [expr {-floor([lindex $item 1] / $strip_bin)}] [clock_gate_of [lindex $item 0 0]] $item
+    }]
+    set keyed [lsort -real -decreasing -index {2 1} $keyed]
+    set keyed [lsort -dictionary -index 1 $keyed]
+    set keyed [lsort -real -index 0 $keyed]
+    return [lmap entry $keyed {lindex $entry 2}]
+}
+
 for {set chain 0} {$chain < 8} {incr chain} {
     set plan($chain,register) [lsort -real -index 2 $plan($chain,register)]
     set plan($chain,climb)    [lsort -real -index 2 $plan($chain,climb)]
-    set plan($chain,strip)    [lsort -real -decreasing -index 1 $plan($chain,strip)]
+    set plan($chain,strip)    [strip_order $plan($chain,strip)]
     set plan($chain,descend)  [lsort -real -decreasing -index 2 $plan($chain,descend)]
     if {[llength $plan($chain,descend)] < 4} {
         error "stitch: chain $chain descends through [llength $plan($chain,descend)] items"
