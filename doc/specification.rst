@@ -110,8 +110,14 @@ operand feed-through, where the lanes' input registers take their clock
 through a branch of their own. The plan is 25,000, and the unit's is
 8 x 30,000 + 25,000 = 265,000 instances with 24 banks.
 
+Revision 3.0 gates the writeback buffer's entries (section 16). Shift hold
+then pads the scan links between the entries' gated trees with about 1,900
+more delay cells, while each lane loses about 1,500 instances to its gates,
+so from revision 3.0 the top's plan is 27,500 and the unit's stays 265,000.
+
 The instance count holds each level to at most 5% over its plan, which is
-31,500 for the lane, 26,250 for the top and 278,250 for the unit. Sign-off's
+31,500 for the lane, 28,875 for the top and 278,250 for the unit. Revision
+3.0 also holds the unit to at most 269,792, 1% over revision 2.0's 267,121. Sign-off's
 locked cell settings (50,000 for the lane and 24,000 for the top) bound the
 synthesized netlist alone and allow for the spread caused by synthesis
 settings.

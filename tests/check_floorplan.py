@@ -43,9 +43,11 @@ MACROS_PER_LANE    = 3
 # (specification, section 1.1): standard cells with taps, clock and repair
 # buffers, without fill, decap or macros. The estimates before synthesis
 # are kept for the reports. A quarter either way bounds a placement, and a
-# routed level may not grow past its plan by more than 5%.
+# routed level may not grow past its plan by more than 5%. The top's plan
+# rose with revision 3.0's gated writeback buffer, whose scan links need
+# more hold cells.
 LANE_INSTANCES     = 30000
-TOP_INSTANCES      = 25000
+TOP_INSTANCES      = 27500
 UNIT_INSTANCES     = 265000
 LANE_ESTIMATE      = 25000
 TOP_ESTIMATE       = 12000
