@@ -370,6 +370,12 @@ therefore change ``scan_en`` only while the clocks run at the shift period.
 ``test_mode`` reaches the collars without a synchronizer, so it must be
 written by SCAN_CFG only while the unit is not in functional use.
 
+In capture the collars return the write data in place of the macros' read
+data, but a collar's ``compare_valid`` is a scan flop, so a pattern that
+loads it with 1 lets its sticky fail bit capture a comparison with the
+macro's output. Patterns must mask the 24 collar fail bits in capture
+(design review, row 56).
+
 8.3 TAP
 -------
 

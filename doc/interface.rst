@@ -237,7 +237,10 @@ place at a rising ``clk`` edge where ``wb_valid`` and ``wb_gnt`` are both
 high. Once ``wb_valid`` is high, it and the other ``wb_`` outputs stay
 unchanged until the transfer. ``wb_gnt`` may be high in any cycle, and is
 ignored while ``wb_valid`` is low. With ``wb_gnt`` high in every cycle and
-complete groups waiting, one group is transferred in every cycle.
+complete groups waiting, one group is transferred in every cycle. While
+``wb_valid`` is low the other ``wb_`` outputs are undefined, and from
+revision 3.0 they may be unknown in simulation from power-up until the first
+group is presented.
 
 A group is complete when every element of it has been written to the result
 banks of all eight lanes. For an idle unit, the drain latency D is the number
@@ -251,7 +254,8 @@ D = 9.
 For each writeback transfer at edge t, ``wake_valid`` is high for exactly the
 cycle that follows edge t, with ``wake_tag`` and ``wake_group`` of the group
 transferred. ``wake_valid`` pulses once per group, also for a group that holds
-only tail elements.
+only tail elements. ``wake_tag`` and ``wake_group`` are undefined while
+``wake_valid`` is low.
 
 4.5 Latency and throughput
 --------------------------
