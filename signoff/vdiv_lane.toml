@@ -104,3 +104,10 @@ reason = "each scan chain ends in a low-transparent lockup latch at the lane's s
 [power]
 from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
+
+# Revision 3.0: the lane's power at the workload, at most the plan's bound
+# (specification, section 16.3). The logic share is judged by make
+# check-power, since the banks' saving would hide growth in the logic here.
+[[goal]]
+figure = "power_mw"
+max    = 29.2
