@@ -271,6 +271,21 @@ $(TOP)/6_final_spares.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_
                            flow/picture_palette.py
 	$(call spare_picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
 
+# The final layouts with their clock gates in red
+define gate_picture
+	DEF_FILE=$(1) MARK_PATTERN='*.u_gate' MARKS=$(@D)/reports/gate_marks.txt PICTURE=$@ $(2) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/marked_picture.tcl 2>&1 | tee $(@D)/logs/picture.log
+	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/gate_marks.txt -rd colour='#ff2020' -rd size=5
+	klayout -zz -r flow/picture_palette.py -rd picture_file=$@
+endef
+
+$(LANE)/6_final_gates.png: $(LANE)/6_final.def flow/marked_picture.tcl flow/picture_marks.py flow/picture_palette.py
+	$(call gate_picture,$(LANE)/6_final.def)
+
+$(TOP)/6_final_gates.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_picture.tcl flow/picture_marks.py \
+                          flow/picture_palette.py
+	$(call gate_picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -288,7 +303,7 @@ lane-final:        $(LANE)/6_final.odb
 lane-timing:       $(LANE)/reports/6_timing.rpt
 lane-gds:          $(LANE)/6_final.gds
 lane-views:        $(LANE)/vdiv_lane.lef $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib
-lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png $(LANE)/6_final_spares.png
+lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png $(LANE)/6_final_spares.png $(LANE)/6_final_gates.png
 lane:              lane-final lane-timing lane-gds lane-views
 
 .PHONY: top-floorplan top-scan top-global-place top-stitch top-place top-cts top-global-route
@@ -305,7 +320,7 @@ top-eco:           $(TOP)/5_3_eco.odb
 top-final:         $(TOP)/6_final.odb
 top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
-top-final-picture: $(TOP)/6_final.png $(TOP)/6_final_spares.png
+top-final-picture: $(TOP)/6_final.png $(TOP)/6_final_spares.png $(TOP)/6_final_gates.png
 top:               top-gds top-final-picture
 
 # Hold cells of the routed top by start and end group
