@@ -561,9 +561,9 @@ sim-netlists:
 # steps passed and failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists flat-timing \
+SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists flat-timing check-flat-rejects \
                  check-layout-lane check-layout-top check-spare-rejects check-size-rejects \
-                 check-power check-power-rejects check-handoff
+                 check-setup-floor check-setup-floor-rejects check-power check-power-rejects check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -632,7 +632,7 @@ TOP_LAYOUT_DEF       ?= $(TOP)/6_final.def
 FLAT_CLOCK_REPORT    ?= $(FLAT)/func/SS/clock.tsv
 BAD_LAYOUTS          := $(BUILD)/bad_layouts
 
-.PHONY: flat-timing check-layout-lane check-layout-top check-layout-rejects check-spare-rejects
+.PHONY: flat-timing check-flat-rejects check-layout-lane check-layout-top check-layout-rejects check-spare-rejects
 
 flat-timing:
 	@mkdir -p $(FLAT)
@@ -647,6 +647,19 @@ flat-timing:
 	        || echo "flat timing: $$mode at $$corner failed, see $$session/sta.log"; \
 	done
 	FLAT_RESULTS="$(FLAT_SESSIONS)" $(FLAT_STA) tests/flat_timing.tcl | tee $(FLAT)/flat_timing.rpt
+
+# One session with floors above any layout's slack must fail.
+FLAT_REJECT := $(BUILD)/flat_reject
+
+check-flat-rejects:
+	@mkdir -p $(FLAT_REJECT)/func/FF
+	! FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(FLAT_REJECT)/func/FF PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_HOLD_FLOOR_PS=1000 FLAT_SETUP_FLOOR_PS=1000 \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    LANE_SPEF=$(FLAT_LANE_PARASITICS)/FF.spef TOP_SPEF=$(FLAT_TOP_PARASITICS)/FF.spef \
+	        $(FLAT_STA) tests/flat_timing.tcl > $(FLAT_REJECT)/func/FF/sta.log 2>&1
+	grep -P '^hold\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
+	grep -P '^reg_setup\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
 
 check-layout-lane:
 	@mkdir -p $(FLAT)
@@ -694,6 +707,20 @@ check-power:
 	python3 tests/check_power.py $(SIGNOFF_OUT)/vdiv_top/report.json --name vdiv_top-$(GRADE) \
 	    --max-mw $(TOP_LOGIC_POWER_MAX) || status=1; \
 	exit $$status
+
+# Setup at SS of at least 30 ps at flip-flops, macros, outputs and clock-gate
+# enables, from each level's sign-off timing tables, in func, capture and
+# bist. The scan entry latches borrow and are reported apart. The reject
+# case holds the grant path of revision 3.0's first top (+14.7 ps).
+.PHONY: check-setup-floor check-setup-floor-rejects
+check-setup-floor:
+	@status=0; \
+	python3 tests/check_setup_floor.py $(SIGNOFF_OUT)/vdiv_lane --name vdiv_lane-$(GRADE) || status=1; \
+	python3 tests/check_setup_floor.py $(SIGNOFF_OUT)/vdiv_top --name vdiv_top-$(GRADE) || status=1; \
+	exit $$status
+
+check-setup-floor-rejects:
+	python3 tests/check_setup_floor.py tests/cases/setup_floor_miss --name wb_gnt-14.7ps --expect-fail | tail -1
 
 # Revision 2.0's top figures must miss the top's bound.
 check-power-rejects:

@@ -16,16 +16,16 @@ proc ps {seconds} {
 }
 
 # Items every session must report, checked again over all sessions
-set required {parasitics setup hold crossing_setup crossing_hold clock_skew lane_insertion}
+set required {parasitics setup reg_setup hold crossing_setup crossing_hold clock_skew lane_insertion}
 
 # ============================================================================
 # Table over all sessions
 # ============================================================================
 
 if {[info exists ::env(FLAT_RESULTS)]} {
-    set columns {setup hold crossing_setup crossing_hold clock_skew lane_insertion}
-    set line [format "%-8s %-6s %9s %9s %9s %9s %9s %9s  %s" mode corner \
-        "setup" "hold" "x-setup" "x-hold" "skew" "lane-ins" verdict]
+    set columns {setup reg_setup hold crossing_setup crossing_hold clock_skew lane_insertion}
+    set line [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s  %s" mode corner \
+        "setup" "reg-setup" "hold" "x-setup" "x-hold" "skew" "lane-ins" verdict]
     puts "Flat timing, slack and clock figures in ps"
     puts $line
     puts [string repeat - [string length $line]]
@@ -67,7 +67,7 @@ if {[info exists ::env(FLAT_RESULTS)]} {
             }
             lappend cells $cell
         }
-        puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s  %s" \
+        puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s  %s" \
             [file tail [file dirname $folder]] [file tail $folder] {*}$cells $verdict]
     }
     foreach failure $failures {
@@ -240,11 +240,41 @@ if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unanno
 # Worst slack
 # ----------------------------------------------------------------------------
 
+# Setup must be met everywhere. Hold keeps the floor of 5 ps, and setup at
+# flip-flops, macros, outputs and clock-gate enables that of 30 ps; the scan
+# entry and exit latches, which borrow, are left to the first item.
+set hold_floor  5
+set setup_floor 30
+if {[info exists ::env(FLAT_HOLD_FLOOR_PS)]} {
+    set hold_floor $::env(FLAT_HOLD_FLOOR_PS)
+}
+if {[info exists ::env(FLAT_SETUP_FLOOR_PS)]} {
+    set setup_floor $::env(FLAT_SETUP_FLOOR_PS)
+}
+set hold_floor  [expr {$hold_floor * 1e-12}]
+set setup_floor [expr {$setup_floor * 1e-12}]
+set floor [list setup 0 hold $hold_floor]
 foreach {side item} {max setup min hold} {
     set worst [sta::worst_slack_cmd $side]
-    result $item [ps $worst] [expr {$worst >= 0}]
+    result $item [ps $worst] [expr {$worst >= [dict get $floor $item]}]
     report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $item.rpt
+}
+
+set register_end ""
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    if {[regexp {lockup|g_chain} [get_full_name $pin]]} {
+        continue
+    }
+    set register_end $end
+    break
+}
+if {$register_end eq ""} {
+    result reg_setup "no path outside the lockup latches" 0
+} else {
+    result reg_setup [list [ps [$register_end slack]] [get_full_name [get_property $register_end endpoint]]] \
+        [expr {[$register_end slack] >= $setup_floor}]
 }
 step timed
 
