@@ -63,12 +63,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 # and the functional mode's case analysis moves the port budgets' reference
 # by some 5 ps. Hold repair pads only the ends that miss the guard, since
 # padding the ends that just meet it took 2,400 cells on the routed top.
-# Setup closes to 40 ps, 10 ps over the floor of revision 3.0 at flip-flops,
-# macros, outputs and gate enables: behind its entries' clock gates the
-# writeback buffer took the grant wb_gnt to +14.7 ps at sign-off with a
-# band of 20 ps.
-set setup_guard 40
-set hold_guard  10
+# Revision 3.0 holds setup at flip-flops, macros, outputs and gate enables
+# to +30 ps and hold to +5 ps, in flat timing too. Behind its entries' clock
+# gates the writeback buffer took the grant wb_gnt to +14.7 ps at sign-off
+# with a band of 20 ps, and to +30.3 ps in flat timing with 40 ps; the
+# scan links between the gated entries read 5.7 ps less hold at sign-off
+# than here (+4.4 ps against +10.1 ps).
+set setup_guard 50
+set hold_guard  12
 
 # Options of the hold repair that the tool set adds for that rule
 set hold_repair_args {}

@@ -22,6 +22,50 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Flat timing reads a lane output's hold into the top a few ps worse than
+# the lane's view does (lane 2's cmpl_ptr into u_drain.cmpl_q read +4.5 ps
+# flat against +7.1 ps here), so the registers that take a lane output,
+# through at most three gates, get 6 ps more hold uncertainty in this
+# repair.
+proc lane_fed_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set nets [list [list [$iterm getNet] 0]]
+            while {[llength $nets] > 0} {
+                lassign [lindex $nets 0] net depth
+                set nets [lrange $nets 1 end]
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set load_inst [$load getInst]
+                    set master [[$load_inst getMaster] getName]
+                    if {[string match SDF* $master]} {
+                        lappend pins [sta::find_pin "[$load_inst getName]/CLK"]
+                    } elseif {$depth < 3 && ![regexp {^(DLL|DHL|ICG)} $master] && ![[$load_inst getMaster] isBlock]} {
+                        foreach output [$load_inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend nets [list [$output getNet] [expr {$depth + 1}]]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+set lane_fed [lane_fed_clock_pins]
+set_clock_uncertainty -hold 16 $lane_fed
+puts "eco: [llength $lane_fed] registers take a lane output, hold uncertainty 16 ps"
+
 # ============================================================================
 # Repair in the mode's own constraints
 # ============================================================================
