@@ -44,6 +44,14 @@ spares_layout_1    top    sign-off     0.000       0           +0.008    0      
 release_2_0        both   release      0.000       0           +0.008    0         0      114,111
 metal_change_1     top    sign-off     0.000       0           +0.009    0         0      114,111
 release_2_1        both   release      0.000       0           +0.009    0         0      114,111
+power_2_0          lane   sign-off     +0.092      0           +0.009    0         0      10,008
+power_2_0          top    sign-off     0.000       0           +0.008    0         0      114,111
+power_work_3_0 1   lane   sign-off     +0.081      0           +0.007    0         --     10,008
+power_work_3_0 4   lane   sign-off     +0.093      0           +0.007    0         0      10,008
+power_work_3_0 5   lane   sign-off     +0.096      0           +0.007    0         0      10,008
+power_work_3_0 6   top    sign-off     0.000       0           --        0         0      114,111
+power_work_3_0 9   top    sign-off     0.000       0           +0.004    0         0      114,111
+power_work_3_0 10  top    sign-off     0.000       0           +0.005    0         --     114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
