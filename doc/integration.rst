@@ -602,6 +602,8 @@ sections 5 and 7.1). The releases are listed below.
                                    again with spare cells               writeback port
 0x0003    0x3000_1001  2.1         900 MHz, revision 2.0 changed in     Same, cleared by any
                                    metal only with six spare gates      access
+0x0003    0x4000_1001  3.0         900 MHz, both levels laid out        Same, cleared by any
+                                   again with clock gates for power     access
 ========  ===========  ==========  ===================================  ====================
 
 Release 1.2 added ``WB_STALLS`` by a functional ECO on the routed top of
@@ -623,5 +625,13 @@ loads the same bits. The expected responses must be simulated again on
 the netlist of release 2.1, since the capture values of the counter
 (``stall_count[31:0]``) and of ``ack_rdata[16]`` change, as does the
 IDCODE. The lanes are not touched.
+
+Revision 3.0 keeps the function, registers, ports, outlines, pin orders,
+bumps and spare grids of release 2.1 and lays out both levels again, with
+clock gates on the banks' clocks and on the register groups that load on an
+enable (VDIV Design Specification, section 16). Its placement and chains
+are new, so it has its own IDCODE and pattern set. The lane's power at the
+workload falls from 31.5 to 15.8 mW, which the top's floorplan and grid
+carry with room to spare, and the drop split between the levels stays.
 handoff/900 holds the tables of release 2.1, which differ from those of
 revision 2.0 only in the spare table's ``used`` and ``drives`` columns.
