@@ -597,7 +597,7 @@ figures as read, and the banks' clocks behind gates.
        own cells are judged by the project's own step from the top's
        report.
      - ``make check-power`` and its reject case ``make
-       check-power-rejects``.
+       check-power-rejects`` (``release_3_0``).
    * - 47
      - Hold trimmed to +5 ps at each level breaks +5 ps in flat timing. The
        operand feed-through into ``u_lane7`` has +7.9 ps flat only because
@@ -607,7 +607,10 @@ figures as read, and the banks' clocks behind gates.
      - Flat timing's +5 ps governs. Paths across the lane boundary keep the
        operand padding and the 10 ps repair margin, hold cells are trimmed
        only inside a level, and flat timing runs before a hold change lands.
-     - ``make flat-timing`` at FF in every mode.
+     - ``make flat-timing`` at FF in every mode, which judges hold at
+       +5 ps (``release_3_0``). The first gated top read +4.5 ps into
+       ``u_drain.cmpl_q`` from lane 2 and was padded (``power_work_3_0``,
+       runs 9 and 10).
    * - 48
      - "Instances within 1% of revision 2.0" fails both ways. Trimming one
        hold cell in seven crosses -1%, and a write select on each of the
@@ -616,7 +619,7 @@ figures as read, and the banks' clocks behind gates.
      - A ceiling: the unit at most 1% over revision 2.0 (269,792), counted
        by class.
      - The layout check's ``unit.instance_ceiling`` and its reject case
-       (``make check-size-rejects``).
+       (``make check-size-rejects``, ``release_3_0``).
    * - 49
      - The setup floor named flip-flops, macros and outputs only. A clock
        gate on the writeback buffer enabled by ``wb_gnt`` would check the
@@ -626,8 +629,9 @@ figures as read, and the banks' clocks behind gates.
      - The floor covers clock-gate enables too, and gate enables are formed
        from registers, so that ``wb_gnt`` stays the last select at the
        buffer's flip-flop inputs.
-     - The top's clock-gating checks per mode at SS, and the ``wb_gnt``
-       slack before and after.
+     - ``make check-setup-floor`` with its reject case, which reads the
+       clock-gate enables and the ``wb_gnt`` paths per mode at SS
+       (``release_3_0``).
    * - 50
      - Each bank gate is the wrapper's ICGx1 and would drive the macro's
        25 fF clock pin alone, since the flow takes the gate's clock pin off
@@ -635,7 +639,7 @@ figures as read, and the banks' clocks behind gates.
        227 ps on six pins of every lane.
      - High
      - The flow sizes each bank gate to ICGx4.
-     - The lane's ``electrical`` check at SS.
+     - The lane's ``electrical`` check at SS (``release_3_0``).
    * - 51
      - A bank gate hung where the bank's clock buffer hung would add the
        gate's delay to the macro's clock, about 57 ps later at FF, and
@@ -644,7 +648,8 @@ figures as read, and the banks' clocks behind gates.
      - Medium
      - The gate takes the bank buffer's place on the same net, so the
        macro keeps its early clock.
-     - The lane's ``slack`` check at FF and the instance count by class.
+     - The lane's ``slack`` check at FF and the instance count by class
+       (``release_3_0``).
    * - 52
      - A gate whose enable leaves out the synchronous reset keeps a group
        that resets unclocked through reset when its power-up state holds
@@ -662,14 +667,14 @@ figures as read, and the banks' clocks behind gates.
      - Medium
      - The lane's logic share is judged by the project's own step, as the
        top's is. The goal stays as a bound on the whole lane.
-     - ``make check-power``.
+     - ``make check-power`` (``release_3_0``).
    * - 54
      - The banks' Liberty power of 14.93 mW was quoted as the gated
        lever, but 0.39 mW of it is leakage and data-pin energy.
      - Low
      - 14.53 mW of clock-pin power is the lever, and about 12.7 mW the
        saving expected at the workload.
-     - The record of revision 3.0.
+     - ``runs/power_work_3_0.rst``, section 2.
    * - 55
      - The plan cited a record of revision 2.0's power that was not yet
        in the project, and dropped idle power without listing it.

@@ -1970,6 +1970,68 @@ within 40 um. The unit's instances as placed are at most 269,792, 1% over
 revision 2.0's 267,121, and are counted by class. Throughput and latency
 stay 992 and 44.
 
+16.6 Results
+------------
+
+The figures of revision 3.0 come from its release run (``release_3_0``),
+those of revision 2.0 from ``power_2_0`` and ``release_2_0``. The changes
+and what each gained at the run that judged it are in ``power_work_3_0``.
+Power is listed below.
+
+=====================================  ==============  ==============
+Figure at the workload                 Revision 2.0    Revision 3.0
+=====================================  ==============  ==============
+Lane ``power_mw``                      31.453 mW       15.775 mW
+Lane ``macro_power_mw``                23.930 mW       11.220 mW
+Lane logic share (target 6.771)        7.524 mW        4.555 mW
+Top ``power_mw``                       259.299 mW      127.978 mW
+Top own cells (target 6.905)           7.673 mW        1.775 mW
+Unit logic share (target 61.07)        67.86 mW        38.22 mW
+=====================================  ==============  ==============
+
+Both levels meet their targets and the stretch. The banks' clock gates
+give most of the lane's saving, but they count in ``macro_power_mw``, so the
+logic share falls by the register gates, the quotient written in place and
+the clock tree alone. The top's own cells lose three quarters of their
+power, most of it the writeback buffer's entries and the clock leaves
+behind them.
+
+The floors are listed below. Setup is at SS in ``func``, ``capture`` and
+``bist``, which agree, and hold at FF in every mode.
+
+=======================================  ==============  ==============
+Floor                                    Revision 2.0    Revision 3.0
+=======================================  ==============  ==============
+Lane setup, flip-flops and macros        +91.7 ps        +96.1 ps
+Lane setup, worst clock-gate enable      --              +137.6 ps
+Top setup, flip-flops (``wb_gnt``)       +32.8 ps        +37.8 ps
+Top setup, worst clock-gate enable       --              +120.4 ps
+Flat setup, flip-flops to gate enables   --              +30.4 ps
+Lane and top hold                        +8.6, +8.2 ps   +6.9, +5.4 ps
+Flat hold                                +7.6 ps         +5.4 ps
+SLVT share, lane and top                 0.5%, 16.8%     0.3%, 4.7%
+Drop, lane and top                       0.33%, 1.80%    0.24%, 0.90%
+=======================================  ==============  ==============
+
+The unit's instances as placed are listed below by class.
+
+=============  ==============  ==============
+Class          Revision 2.0    Revision 3.0
+=============  ==============  ==============
+Logic          227,225         212,222
+Hold           19,289          25,163
+Clock          2,936           2,705
+Clock gates    224             1,130
+Spares         2,604           2,604
+Taps           14,843          14,843
+Unit           267,121         258,667
+=============  ==============  ==============
+
+Each lane has 28,766 instances (30,305 in revision 2.0) and the top 28,539
+(24,681). The top's hold cells rise from 633 to 4,275, on the scan links
+between the writeback entries' gated trees, since the tree builder hangs
+each entry's gate near the root with a deep tree below it (section 1.1).
+
 17 References
 =============
 

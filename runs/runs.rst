@@ -52,6 +52,8 @@ power_work_3_0 5   lane   sign-off     +0.096      0           +0.007    0      
 power_work_3_0 6   top    sign-off     0.000       0           --        0         0      114,111
 power_work_3_0 9   top    sign-off     0.000       0           +0.004    0         0      114,111
 power_work_3_0 10  top    sign-off     0.000       0           +0.005    0         --     114,111
+release_3_0        lane   release      +0.096      0           +0.007    0         0      10,008
+release_3_0        top    release      0.000       0           +0.005    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
