@@ -173,8 +173,10 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call layout,flow/top_place.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
 
 # From the clock tree on, both corners are loaded, each with the lane's view
-# of its own corner where the lane has written it.
-LANE_TIMING := $(sort $(wildcard $(LANE)/vdiv_lane_*.lib))
+# of its own corner. The list is named in full, since a wildcard read before
+# the lane's views exist left them out of the stage's input sums, and the
+# next make call then redid the top from the clock tree with equal inputs.
+LANE_TIMING := $(sort $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib)
 TOP_CORNERS := flow/top_corners.tcl flow/top_chains.tcl
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_cts.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
