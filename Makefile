@@ -398,7 +398,8 @@ check-scan-rejects: $(LANE)/3_2_stitch.odb tests/scan_link_rejects.tcl flow/lane
 # exhaustive selection-table test, the unit benches, the sign-off command's
 # function checks at both levels, the lane through global placement with its
 # own checks and the equivalence proof of that netlist, the early sign-off of
-# both levels, and the floorplan targets.
+# both levels, the floorplan targets, and the proof of the idle window that
+# the idle power is read on.
 SIGNOFF       ?= signoff
 SIGNOFF_GRADE := -D grade=$(GRADE)
 SIGNOFF_CORES ?= 4
@@ -416,7 +417,8 @@ CI_CHECKS     ?= lock,design,bench,coverage,mutants
 .PHONY: test test-docs test-model test-units test-function test-early test-equiv designs
 
 TEST_STEPS := test-docs test-model test-units test-function ci-place \
-              test-equiv check-floorplan-lane check-floorplan-rejects check-scan-rejects test-early
+              test-equiv check-floorplan-lane check-floorplan-rejects check-scan-rejects test-early \
+              check-idle-window check-idle-window-rejects
 
 # Every step runs, and the last line counts the steps passed and failed.
 test:
@@ -728,6 +730,55 @@ check-setup-floor-rejects:
 check-power-rejects:
 	python3 tests/check_power.py tests/cases/power_over_bound.json --name revision-2.0-top \
 	    --max-mw $(TOP_LOGIC_POWER_MAX) --expect-fail
+
+# Idle power: the regport run of the unit's bench holds no element in flight
+# from after reset until its traffic starts (first operand beat at 1,026.9 ns
+# at 1.111 ns). check-idle-window proves the window so on the RTL, with a
+# monitor bound beside the unchanged bench, and its reject case takes a
+# window that reaches into the traffic. power-idle runs each level's power
+# check on that window, from a configuration generated from the level's own;
+# the top charges each lane at the lane's idle figure.
+IDLE_RUN     := test=regport
+IDLE_FROM_NS := 200
+IDLE_TO_NS   := 1000
+IDLE_BAD_TO_NS := 1100
+IDLE_DIR     := $(BUILD)/idle
+IDLE_SOURCES  = $(shell python3 -c "import json; d = json.load(open('designs/vdiv_top.json')); \
+                  print(' '.join(d['files'] + d['bench']['files']))")
+IDLE_SIM      = $(SIM) +incdir+rtl tb/models/kit_cells.v tb/models/fakeregfile_128x64.v $(IDLE_SOURCES) \
+                  tests/idle_monitor.sv --top vdiv_tb +$(IDLE_RUN) +period_ns=$(PERIOD_NS)
+PERIOD_NS     = $(shell python3 -c "import json; d = json.load(open('$(BUILD)/designs/vdiv_top.json')); \
+                  print([c for c in d['clocks'] if c['port'] == 'clk'][0]['period_ns'])")
+
+.PHONY: check-idle-window check-idle-window-rejects power-idle
+check-idle-window: $(DESIGNS)
+	$(IDLE_SIM) +idle_from_ns=$(IDLE_FROM_NS) +idle_to_ns=$(IDLE_TO_NS) 2>&1 | grep -v '^note' | tail -6; \
+	test $${PIPESTATUS[0]} -eq 0
+
+check-idle-window-rejects: $(DESIGNS)
+	@if $(IDLE_SIM) +idle_from_ns=$(IDLE_FROM_NS) +idle_to_ns=$(IDLE_BAD_TO_NS) > $(BUILD)/idle_reject.log 2>&1; then \
+	    echo "FAIL: a window to $(IDLE_BAD_TO_NS) ns, into the traffic, was taken as idle"; exit 1; \
+	else grep 'idle_monitor: window' $(BUILD)/idle_reject.log | tail -1; \
+	    echo "PASS: a window to $(IDLE_BAD_TO_NS) ns, into the traffic, is refused"; fi
+
+power-idle: $(DESIGNS) flow/idle_config.py
+	$(MAKE) --no-print-directory layout
+	@mkdir -p $(IDLE_DIR) $(SIGNOFF_OUT)
+	python3 flow/idle_config.py signoff/vdiv_lane.toml $(IDLE_DIR)/vdiv_lane_idle.toml \
+	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS)
+	$(SIGNOFF) run $(IDLE_DIR)/vdiv_lane_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/idle_vdiv_lane 2>&1 | tee $(SIGNOFF_OUT)/idle_vdiv_lane.log
+	python3 flow/idle_config.py signoff/vdiv_top.toml $(IDLE_DIR)/vdiv_top_idle.toml \
+	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS) \
+	    --lane-report $(SIGNOFF_OUT)/idle_vdiv_lane/report.json
+	$(SIGNOFF) run $(IDLE_DIR)/vdiv_top_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/idle_vdiv_top 2>&1 | tee $(SIGNOFF_OUT)/idle_vdiv_top.log
+	python3 flow/power_figures.py $(SIGNOFF_OUT)/idle_vdiv_lane/report.json $(SIGNOFF_OUT)/idle_vdiv_top/report.json
+	@mkdir -p $(BUILD)/power
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/idle_vdiv_lane --level lane --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/idle_vdiv_lane.rpt
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/idle_vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/idle_vdiv_top.rpt
 
 # Power at the workload by unit and cell role, from each level's run
 .PHONY: power-breakdown
