@@ -3,7 +3,8 @@
 # power_breakdown.py -- workload power by group, unit and register
 # ============================================================================
 
-"""Groups a sign-off run's power at the workload by unit and by cell role.
+"""Groups a sign-off run's power on its power window (the workload's, or the
+idle window of make power-idle) by unit and by cell role.
 
 Reads report.json (figures), power/instances.tsv (each instance) and
 layout/final.v (the final netlist) of one run folder. Registers, macros and
@@ -271,7 +272,7 @@ def main():
     total = sum(power.values())
     added = figures["power_mw"] - total
     logic = figures["power_mw"] - figures["macro_power_mw"]
-    lines = [f"Power at the workload, {run.name}", "",
+    lines = [f"Power on the window of the run's power check, {run.name}", "",
              f"{'Figure':28s} {'mW':>9s}"]
     for name in FIGURES:
         lines.append(f"{name:28s} {figures[name]:9.3f}")
