@@ -679,9 +679,11 @@ figures as read, and the banks' clocks behind gates.
      - The plan cited a record of revision 2.0's power that was not yet
        in the project, and dropped idle power without listing it.
      - Low
-     - The record is ``runs/power_2_0.rst``, and idle power is listed as
-       unmeasured.
-     - None beyond the text.
+     - The record is ``runs/power_2_0.rst``. Idle power was first listed
+       as unmeasured, and is now read on a proved idle window of the
+       bench's ``regport`` run.
+     - ``make check-idle-window`` and its reject case, ``make power-idle``
+       (``power_idle_3_0``).
    * - 56
      - In capture mode ``compare_valid`` is a scan flop, so a pattern that
        loads it with 1 makes ``bist_fail`` capture the macro's read data,

@@ -1917,9 +1917,14 @@ logic. The lane's configuration keeps the goal of the first estimate,
 ``power_mw`` at most 29.2 mW, as a bound on the whole lane, and it binds only
 while the banks' clocks run free.
 
-Idle power, with no element in flight, is not measured. It needs a
-sign-off configuration of its own on such a window of a bench run, which
-this revision does not have.
+Idle power, with no element in flight, has no target. It is read on a
+window of the bench's ``regport`` run, 200 to 1,000 ns, after reset and
+before its traffic, which ``make check-idle-window`` proves free of
+elements in flight with a monitor bound beside the unchanged bench (no
+issue, operand beat, writeback or wake-up on any clock edge). ``make
+power-idle`` runs each level's power check on that window from a
+configuration generated from the level's own, and the top charges each
+lane at the lane's idle figure.
 
 16.4 Changes
 ------------
@@ -2026,6 +2031,24 @@ Spares         2,604           2,604
 Taps           14,843          14,843
 Unit           267,121         258,667
 =============  ==============  ==============
+
+Idle power, on the window of section 16.3, is listed below against the
+workload (``power_idle_3_0``, on the layouts of the release run).
+
+=====================================  ==============  ==============
+Figure                                 Workload        Idle
+=====================================  ==============  ==============
+Lane ``power_mw``                      15.775 mW       10.266 mW
+Lane logic share                       4.555 mW        0.879 mW
+Top ``power_mw`` (the unit)            127.978 mW      83.160 mW
+Top own cells                          1.775 mW        1.033 mW
+Unit logic share                       38.22 mW        8.07 mW
+=====================================  ==============  ==============
+
+Of a lane's idle power, 9 mW is the fixed power that the limits add to its
+three banks, whatever their activity. The clock tree is the largest part of
+the logic when idle: 0.491 of the lane's 1.266 mW of instances, and 0.684
+of the top's 1.033 mW.
 
 Each lane has 28,766 instances (30,305 in revision 2.0) and the top 28,539
 (24,681). The top's hold cells rise from 633 to 4,275, on the scan links

@@ -317,8 +317,9 @@ lane with its 137 gates ``release_3_0_lane.png``.
 9 Not Checked Here
 ==================
 
-* Idle power, with no element in flight, is not measured. It needs a
-  sign-off configuration of its own on such a window of a bench run.
+* Idle power, with no element in flight, was not measured in this run. It
+  was read afterwards on the same layouts, from configurations of its own
+  (``power_idle_3_0``).
 * DRC is judged on the command's sample of 235 of the top's 1,173 windows,
   and 272,429 markers of rules that stock blocks break too are not judged
   (11,129 in the lane).

@@ -56,6 +56,9 @@ release_3_0        lane   release      +0.096      0           +0.007    0      
 release_3_0        top    release      0.000       0           +0.005    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
+``power_idle_3_0`` reads idle power on the layouts of ``release_3_0`` and
+has no row, since it judges neither timing nor layout.
+
 Slack is sign-off's where a run of its ``slack`` check exists, and the
 flow's own otherwise. The runs from ``grade900_study`` on are at 1.111 ns,
 the 900 MHz grade's period, and the study's figures are flat timing of the
