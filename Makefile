@@ -362,7 +362,7 @@ clean-layout:
 FLOORPLAN_CHECK := python3 tests/check_floorplan.py
 BAD_FLOORPLANS  := $(BUILD)/bad_floorplans
 
-.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-rejects check-scan-rejects
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-top-rejects check-floorplan-rejects check-scan-rejects
 
 check-floorplan-lane: $(LANE)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --lane $(LANE)/3_1_global_place.def \
@@ -371,6 +371,13 @@ check-floorplan-lane: $(LANE)/3_1_global_place.odb
 check-floorplan-top: $(TOP)/3_place.odb $(LANE)/3_place.odb $(LANE_VIEWS)
 	$(FLOORPLAN_CHECK) --lane $(LANE)/3_place.def --top $(TOP)/3_place.def \
 	    --lane-lef $(LANE)/vdiv_lane.lef | tee $(TOP)/reports/3_floorplan_check.rpt
+
+# The top's pins over the lanes, judged through the ports' input buffers,
+# must fail on a copy whose first buffered operand pin is off its lane pin.
+check-floorplan-top-rejects: $(TOP)/3_place.odb $(LANE)/3_place.odb $(LANE_VIEWS)
+	python3 tests/make_bad_floorplans.py --top $(TOP)/3_place.def $(BAD_FLOORPLANS)/top
+	$(FLOORPLAN_CHECK) --lane $(LANE)/3_place.def --top $(BAD_FLOORPLANS)/top/operand_pin_shifted.def \
+	    --lane-lef $(LANE)/vdiv_lane.lef --expect-fail top.pins_over_lanes
 
 check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 	python3 tests/make_bad_floorplans.py $(LANE)/3_1_global_place.def $(BAD_FLOORPLANS)

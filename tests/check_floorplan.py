@@ -82,6 +82,7 @@ SCAN_FLOP  = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^DFF")
 LATCH      = re.compile(r"^D[HL]L")
 LOW_LATCH  = re.compile(r"^DLL")
+BUFFER     = re.compile(r"^(BUF|HB\dx)")
 
 
 class CheckError(Exception):
@@ -1316,6 +1317,28 @@ def top_pins_by_edge(context):
     return bool(pins) and not faults, figure, "north opnd_ wb_, west issue_ wake_ clk rst_n, south the rest"
 
 
+def lane_partners(top, net, by_name):
+    """Lane pins that a top port's net reaches, directly or through the one
+    input buffer that the flow puts on the port (one cell whose output net
+    is read by the lane)."""
+    pairs = top.connections.get(net, [])
+    partners = [pair for pair in pairs if pair[0] in by_name]
+    if partners:
+        return partners
+    cells = [pair for pair in pairs if pair[0] != "PIN"]
+    if len(cells) != 1 or not BUFFER.match(top.components[cells[0][0]]["master"]):
+        return []
+    buffer = cells[0][0]
+    if not hasattr(top, "outputs_of"):
+        top.outputs_of = {}
+        for name, connected in top.connections.items():
+            for instance, pin in connected:
+                if pin == "Y":
+                    top.outputs_of[instance] = name
+    following = top.outputs_of.get(buffer)
+    return [pair for pair in top.connections.get(following, []) if pair[0] in by_name]
+
+
 @check("top.pins_over_lanes", "top")
 def top_pins_over_lanes(context):
     top = context.top()
@@ -1330,7 +1353,7 @@ def top_pins_over_lanes(context):
         base, bit = bus_base(pin["name"])
         if "north" not in top.pin_edges(pin):
             continue
-        partners = [pair for pair in top.connections.get(pin["net"], []) if pair[0] in by_name]
+        partners = lane_partners(top, pin["net"], by_name)
         if len(partners) == 1:
             lane, lane_pin = by_name[partners[0][0]], partners[0][1]
         elif base == "wb_data" and drain_width and bit is not None and bit // drain_width < len(lanes):

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_bad_floorplans.py -- lane DEFs broken for the floorplan check
+# make_bad_floorplans.py -- lane and top DEFs broken for the floorplan check
 # =============================================================================
 
 import argparse
@@ -92,6 +92,22 @@ def truncated(text):
     return text[:middle]
 
 
+def operand_pin_shifted(text):
+    """The top's first buffered operand pin moved east by ten tracks of 48
+    nm, off the lane pin that its input buffer feeds."""
+    start, end = section(text, "PINS")
+    pattern = re.compile(r"^    - (opnd_\w+\[\d+\]) \+ NET [^;]*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;",
+                         re.MULTILINE | re.DOTALL)
+    for match in pattern.finditer(text, start, end):
+        net = re.search(rf"^    - {re.escape(match.group(1))} \( PIN \S+ \) \( (input\d+) A \)",
+                        text, re.MULTILINE)
+        if not net:
+            continue
+        moved = f"+ {match.group(2)} ( {int(match.group(3)) + 480} {match.group(4)} ) {match.group(5)} ;"
+        return text[:match.start(2) - 2] + moved + text[match.end():]
+    raise EditError("no operand pin behind an input buffer")
+
+
 EDITS = {
     "pin_east":        pin_east,
     "bank_unmirrored": bank_unmirrored,
@@ -101,17 +117,24 @@ EDITS = {
     "truncated":       truncated,
 }
 
+# Edits of a placed top DEF, written with --top
+TOP_EDITS = {
+    "operand_pin_shifted": operand_pin_shifted,
+}
+
 
 def main():
-    parser = argparse.ArgumentParser(description="Write broken copies of a placed lane DEF.")
-    parser.add_argument("source", help="placed lane DEF")
+    parser = argparse.ArgumentParser(description="Write broken copies of a placed lane or top DEF.")
+    parser.add_argument("source", help="placed lane DEF, or top DEF with --top")
     parser.add_argument("directory", help="where the copies go")
+    parser.add_argument("--top", action="store_true", help="the source is the top's DEF")
     arguments = parser.parse_args()
+    edits = TOP_EDITS if arguments.top else EDITS
 
     text = Path(arguments.source).read_text()
     directory = Path(arguments.directory)
     directory.mkdir(parents=True, exist_ok=True)
-    for name, edit in EDITS.items():
+    for name, edit in edits.items():
         try:
             changed = edit(text)
         except EditError as error:
