@@ -671,6 +671,8 @@ check-flat-rejects:
 	        $(FLAT_STA) tests/flat_timing.tcl > $(FLAT_REJECT)/func/FF/sta.log 2>&1
 	grep -P '^hold\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
 	grep -P '^reg_setup\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
+	grep -P '^lane7_operand_hold\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
+	grep -P '^issue_hold\t.*\tFAIL$$' $(FLAT_REJECT)/func/FF/summary.tsv
 
 check-layout-lane:
 	@mkdir -p $(FLAT)

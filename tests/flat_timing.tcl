@@ -16,16 +16,18 @@ proc ps {seconds} {
 }
 
 # Items every session must report, checked again over all sessions
-set required {parasitics setup reg_setup hold crossing_setup crossing_hold clock_skew lane_insertion}
+set required {parasitics setup reg_setup hold crossing_setup crossing_hold lane7_operand_hold issue_hold
+    clock_skew lane_insertion}
 
 # ============================================================================
 # Table over all sessions
 # ============================================================================
 
 if {[info exists ::env(FLAT_RESULTS)]} {
-    set columns {setup reg_setup hold crossing_setup crossing_hold clock_skew lane_insertion}
-    set line [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s  %s" mode corner \
-        "setup" "reg-setup" "hold" "x-setup" "x-hold" "skew" "lane-ins" verdict]
+    set columns {setup reg_setup hold crossing_setup crossing_hold lane7_operand_hold issue_hold
+        clock_skew lane_insertion}
+    set line [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s %9s %9s  %s" mode corner \
+        "setup" "reg-setup" "hold" "x-setup" "x-hold" "l7-opnd" "issue" "skew" "lane-ins" verdict]
     puts "Flat timing, slack and clock figures in ps"
     puts $line
     puts [string repeat - [string length $line]]
@@ -67,7 +69,7 @@ if {[info exists ::env(FLAT_RESULTS)]} {
             }
             lappend cells $cell
         }
-        puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s  %s" \
+        puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %9s %9s %9s  %s" \
             [file tail [file dirname $folder]] [file tail $folder] {*}$cells $verdict]
     }
     foreach failure $failures {
@@ -359,6 +361,42 @@ foreach {side item} {max crossing_setup min crossing_hold} {
         -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $item.rpt
 }
 step "boundary paths found"
+
+# ----------------------------------------------------------------------------
+# Named hold classes of the design review, row 47
+# ----------------------------------------------------------------------------
+
+# The operand feed-through into the lane at the east end of the trunk, and
+# the top's issue-port registers, are reported by name, each with its worst
+# hold path, and judged against the hold floor. An empty class fails.
+proc named_hold {item pins what} {
+    if {![llength $pins]} {
+        result $item "no $what found" 0
+        return
+    }
+    set ends [find_timing_paths -through $pins -path_delay min -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        result $item "no hold path through [llength $pins] $what" 0
+        return
+    }
+    set worst [lindex $ends 0]
+    result $item [list [ps [$worst slack]] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]]] [expr {[$worst slack] >= $::hold_floor}]
+    report_checks -through $pins -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $item.rpt
+}
+
+named_hold lane7_operand_hold [get_pins -quiet {u_lane7/opnd_dividend[*] u_lane7/opnd_divisor[*]}] \
+    "operand pins of u_lane7"
+set issue_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[string match {u_issue.*} [get_full_name [$pin instance]]]} {
+        lappend issue_pins $pin
+    }
+}
+named_hold issue_hold $issue_pins "data pins of u_issue registers"
+step "named hold classes found"
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew across the hierarchy
