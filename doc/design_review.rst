@@ -610,7 +610,9 @@ figures as read, and the banks' clocks behind gates.
      - ``make flat-timing`` at FF in every mode, which judges hold at
        +5 ps (``release_3_0``). The first gated top read +4.5 ps into
        ``u_drain.cmpl_q`` from lane 2 and was padded (``power_work_3_0``,
-       runs 9 and 10).
+       runs 9 and 10). Flat timing reports both named classes in every
+       session since ``adf1fb2``: +17.7 ps into ``u_lane7`` and +11.4 ps
+       into the issue queue at FF, with a reject case (``checks_3_0``).
    * - 48
      - "Instances within 1% of revision 2.0" fails both ways. Trimming one
        hold cell in seven crosses -1%, and a write select on each of the

@@ -57,7 +57,9 @@ release_3_0        top    release      0.000       0           +0.005    0      
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 ``power_idle_3_0`` reads idle power on the layouts of ``release_3_0`` and
-has no row, since it judges neither timing nor layout.
+has no row, since it judges neither timing nor layout. ``checks_3_0`` runs
+the extended flat timing and floorplan checks on the same layouts, whose
+figures equal the release row's.
 
 Slack is sign-off's where a run of its ``slack`` check exists, and the
 flow's own otherwise. The runs from ``grade900_study`` on are at 1.111 ns,
