@@ -10,11 +10,12 @@ Checks Added after Release 3.0
 =====
 
 Two of the project's own checks were extended after release 3.0 and run on
-its layouts. The layouts were built again from commit ``adf1fb2`` with
-``make lane top``, and their final DEFs equal those of ``release_3_0``
-byte for byte (SHA-256 ``efd71372...`` for the lane and ``a9b66036...`` for
-the top). ``make signoff``, without ``--record``, then ran on them in the
-same folder and ended with::
+its layouts. The layouts were built again with ``make lane top`` at commit
+``0567b8d``, whose layout inputs the later commits leave unchanged, and
+their final DEFs equal those of ``release_3_0`` byte for byte (SHA-256
+``efd71372...`` for the lane and ``a9b66036...`` for the top). ``make
+signoff``, without ``--record``, then ran on them in the same folder with
+the files of commit ``adf1fb2`` and ended with::
 
     SIGNOFF PASS vdiv_lane-900: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
