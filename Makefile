@@ -789,6 +789,47 @@ power-idle: $(DESIGNS) flow/idle_config.py
 	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/idle_vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	    --out $(BUILD)/power/idle_vdiv_top.rpt
 
+# Idle power of revision 2.0, the base of revision 3.0's saving. A clone of
+# its commit, in the build folder, builds its layouts with its own Makefile.
+# The window is proved on its RTL and bench with the same monitor, and the
+# same generated configurations then read each level's power on it, as
+# power-idle does. The commit's lock is not needed, since only the power
+# check runs.
+BASE_COMMIT := 3dda369
+BASE_REPO   := $(BUILD)/base_$(BASE_COMMIT)
+BASE_BUILD  := $(BASE_REPO)/build/$(GRADE)
+BASE_OUT    := $(BASE_BUILD)/signoff
+BASE_SIM     = cd $(BASE_REPO) && $(SIM) +incdir+rtl tb/models/kit_cells.v tb/models/fakeregfile_128x64.v \
+                 $$(python3 -c "import json; d = json.load(open('designs/vdiv_top.json')); \
+                 print(' '.join(d['files'] + d['bench']['files']))") \
+                 $(CURDIR)/tests/idle_monitor.sv --top vdiv_tb +$(IDLE_RUN) +period_ns=$(PERIOD_NS)
+
+.PHONY: power-idle-base
+power-idle-base: $(DESIGNS) flow/idle_config.py
+	@if [ ! -d $(BASE_REPO)/.git ]; then git clone -q --no-checkout $(CURDIR) $(BASE_REPO); fi
+	git -C $(BASE_REPO) checkout -q --force $(BASE_COMMIT)
+	$(MAKE) --no-print-directory -C $(BASE_REPO) GRADE=$(GRADE) layout $(patsubst $(BUILD)/%,build/$(GRADE)/%,$(DESIGNS))
+	$(BASE_SIM) +idle_from_ns=$(IDLE_FROM_NS) +idle_to_ns=$(IDLE_TO_NS) 2>&1 | grep -v '^note' | tail -6; \
+	test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(BASE_BUILD)/idle $(BASE_OUT)
+	cd $(BASE_REPO) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_lane.toml \
+	    build/$(GRADE)/idle/vdiv_lane_idle.toml --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS)
+	cd $(BASE_REPO) && $(SIGNOFF) run build/$(GRADE)/idle/vdiv_lane_idle.toml $(SIGNOFF_GRADE) --only power \
+	    -j $(SIGNOFF_CORES) --out build/$(GRADE)/signoff/idle_vdiv_lane 2>&1 \
+	    | tee build/$(GRADE)/signoff/idle_vdiv_lane.log
+	cd $(BASE_REPO) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_top.toml \
+	    build/$(GRADE)/idle/vdiv_top_idle.toml --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS) \
+	    --lane-report build/$(GRADE)/signoff/idle_vdiv_lane/report.json
+	cd $(BASE_REPO) && $(SIGNOFF) run build/$(GRADE)/idle/vdiv_top_idle.toml $(SIGNOFF_GRADE) --only power \
+	    -j $(SIGNOFF_CORES) --out build/$(GRADE)/signoff/idle_vdiv_top 2>&1 \
+	    | tee build/$(GRADE)/signoff/idle_vdiv_top.log
+	python3 flow/power_figures.py $(BASE_OUT)/idle_vdiv_lane/report.json $(BASE_OUT)/idle_vdiv_top/report.json
+	@mkdir -p $(BUILD)/power
+	python3 flow/power_breakdown.py $(BASE_OUT)/idle_vdiv_lane --level lane --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/base_idle_vdiv_lane.rpt
+	python3 flow/power_breakdown.py $(BASE_OUT)/idle_vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	    --out $(BUILD)/power/base_idle_vdiv_top.rpt
+
 # Power at the workload by unit and cell role, from each level's run
 .PHONY: power-breakdown
 power-breakdown:
