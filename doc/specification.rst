@@ -2033,17 +2033,19 @@ Unit           267,121         258,667
 =============  ==============  ==============
 
 Idle power, on the window of section 16.3, is listed below against the
-workload (``power_idle_3_0``, on the layouts of the release run).
+workload (``power_idle_3_0``, on the layouts of the release run), and
+against revision 2.0's idle power on the same window (``power_idle_2_0``,
+from ``make power-idle-base``).
 
-=====================================  ==============  ==============
-Figure                                 Workload        Idle
-=====================================  ==============  ==============
-Lane ``power_mw``                      15.775 mW       10.266 mW
-Lane logic share                       4.555 mW        0.879 mW
-Top ``power_mw`` (the unit)            127.978 mW      83.160 mW
-Top own cells                          1.775 mW        1.033 mW
-Unit logic share                       38.22 mW        8.07 mW
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Figure                                 Workload        Idle            Idle, 2.0
+=====================================  ==============  ==============  ==============
+Lane ``power_mw``                      15.775 mW       10.266 mW       26.998 mW
+Lane logic share                       4.555 mW        0.879 mW        3.095 mW
+Top ``power_mw`` (the unit)            127.978 mW      83.160 mW       223.243 mW
+Top own cells                          1.775 mW        1.033 mW        7.263 mW
+Unit logic share                       38.22 mW        8.07 mW         32.02 mW
+=====================================  ==============  ==============  ==============
 
 Of a lane's idle power, 9 mW is the fixed power that the limits add to its
 three banks, whatever their activity. The clock tree is the largest part of

@@ -57,7 +57,8 @@ release_3_0        top    release      0.000       0           +0.005    0      
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 ``power_idle_3_0`` reads idle power on the layouts of ``release_3_0`` and
-has no row, since it judges neither timing nor layout. ``checks_3_0`` runs
+has no row, since it judges neither timing nor layout. ``power_idle_2_0`` reads revision 2.0's idle power on the same window,
+on layouts rebuilt from its commit. ``checks_3_0`` runs
 the extended flat timing and floorplan checks on the same layouts, whose
 figures equal the release row's.
 
