@@ -751,7 +751,6 @@ IDLE_RUN     := test=regport
 IDLE_FROM_NS := 200
 IDLE_TO_NS   := 1000
 IDLE_BAD_TO_NS := 1100
-IDLE_DIR     := $(BUILD)/idle
 IDLE_SOURCES  = $(shell python3 -c "import json; d = json.load(open('designs/vdiv_top.json')); \
                   print(' '.join(d['files'] + d['bench']['files']))")
 IDLE_SIM      = $(SIM) +incdir+rtl tb/models/kit_cells.v tb/models/fakeregfile_128x64.v $(IDLE_SOURCES) \
@@ -770,24 +769,31 @@ check-idle-window-rejects: $(DESIGNS)
 	else grep 'idle_monitor: window' $(BUILD)/idle_reject.log | tail -1; \
 	    echo "PASS: a window to $(IDLE_BAD_TO_NS) ns, into the traffic, is refused"; fi
 
+# The idle power runs of one checkout: $(1) is the checkout, $(2) its build
+# folder relative to it, $(3) the prefix of the breakdown reports. The lane
+# runs first, and the top charges each lane at the lane's idle figure.
+define idle_power
+	@mkdir -p $(1)/$(2)/idle $(1)/$(2)/signoff $(BUILD)/power
+	cd $(1) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_lane.toml $(2)/idle/vdiv_lane_idle.toml \
+	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS)
+	cd $(1) && $(SIGNOFF) run $(2)/idle/vdiv_lane_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
+	    --out $(2)/signoff/idle_vdiv_lane 2>&1 | tee $(2)/signoff/idle_vdiv_lane.log
+	cd $(1) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_top.toml $(2)/idle/vdiv_top_idle.toml \
+	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS) \
+	    --lane-report $(2)/signoff/idle_vdiv_lane/report.json
+	cd $(1) && $(SIGNOFF) run $(2)/idle/vdiv_top_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
+	    --out $(2)/signoff/idle_vdiv_top 2>&1 | tee $(2)/signoff/idle_vdiv_top.log
+	python3 flow/power_figures.py $(1)/$(2)/signoff/idle_vdiv_lane/report.json \
+	    $(1)/$(2)/signoff/idle_vdiv_top/report.json
+	python3 flow/power_breakdown.py $(1)/$(2)/signoff/idle_vdiv_lane --level lane \
+	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/power/$(3)idle_vdiv_lane.rpt
+	python3 flow/power_breakdown.py $(1)/$(2)/signoff/idle_vdiv_top --level top \
+	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/power/$(3)idle_vdiv_top.rpt
+endef
+
 power-idle: $(DESIGNS) flow/idle_config.py
 	$(MAKE) --no-print-directory layout
-	@mkdir -p $(IDLE_DIR) $(SIGNOFF_OUT)
-	python3 flow/idle_config.py signoff/vdiv_lane.toml $(IDLE_DIR)/vdiv_lane_idle.toml \
-	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS)
-	$(SIGNOFF) run $(IDLE_DIR)/vdiv_lane_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT)/idle_vdiv_lane 2>&1 | tee $(SIGNOFF_OUT)/idle_vdiv_lane.log
-	python3 flow/idle_config.py signoff/vdiv_top.toml $(IDLE_DIR)/vdiv_top_idle.toml \
-	    --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS) \
-	    --lane-report $(SIGNOFF_OUT)/idle_vdiv_lane/report.json
-	$(SIGNOFF) run $(IDLE_DIR)/vdiv_top_idle.toml $(SIGNOFF_GRADE) --only power -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT)/idle_vdiv_top 2>&1 | tee $(SIGNOFF_OUT)/idle_vdiv_top.log
-	python3 flow/power_figures.py $(SIGNOFF_OUT)/idle_vdiv_lane/report.json $(SIGNOFF_OUT)/idle_vdiv_top/report.json
-	@mkdir -p $(BUILD)/power
-	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/idle_vdiv_lane --level lane --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	    --out $(BUILD)/power/idle_vdiv_lane.rpt
-	python3 flow/power_breakdown.py $(SIGNOFF_OUT)/idle_vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	    --out $(BUILD)/power/idle_vdiv_top.rpt
+	$(call idle_power,$(CURDIR),$(BUILD),)
 
 # Idle power of revision 2.0, the base of revision 3.0's saving. A clone of
 # its commit, in the build folder, builds its layouts with its own Makefile.
@@ -797,8 +803,6 @@ power-idle: $(DESIGNS) flow/idle_config.py
 # check runs.
 BASE_COMMIT := 3dda369
 BASE_REPO   := $(BUILD)/base_$(BASE_COMMIT)
-BASE_BUILD  := $(BASE_REPO)/build/$(GRADE)
-BASE_OUT    := $(BASE_BUILD)/signoff
 BASE_SIM     = cd $(BASE_REPO) && $(SIM) +incdir+rtl tb/models/kit_cells.v tb/models/fakeregfile_128x64.v \
                  $$(python3 -c "import json; d = json.load(open('designs/vdiv_top.json')); \
                  print(' '.join(d['files'] + d['bench']['files']))") \
@@ -811,24 +815,7 @@ power-idle-base: $(DESIGNS) flow/idle_config.py
 	$(MAKE) --no-print-directory -C $(BASE_REPO) GRADE=$(GRADE) layout $(patsubst $(BUILD)/%,build/$(GRADE)/%,$(DESIGNS))
 	$(BASE_SIM) +idle_from_ns=$(IDLE_FROM_NS) +idle_to_ns=$(IDLE_TO_NS) 2>&1 | grep -v '^note' | tail -6; \
 	test $${PIPESTATUS[0]} -eq 0
-	@mkdir -p $(BASE_BUILD)/idle $(BASE_OUT)
-	cd $(BASE_REPO) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_lane.toml \
-	    build/$(GRADE)/idle/vdiv_lane_idle.toml --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS)
-	cd $(BASE_REPO) && $(SIGNOFF) run build/$(GRADE)/idle/vdiv_lane_idle.toml $(SIGNOFF_GRADE) --only power \
-	    -j $(SIGNOFF_CORES) --out build/$(GRADE)/signoff/idle_vdiv_lane 2>&1 \
-	    | tee build/$(GRADE)/signoff/idle_vdiv_lane.log
-	cd $(BASE_REPO) && python3 $(CURDIR)/flow/idle_config.py signoff/vdiv_top.toml \
-	    build/$(GRADE)/idle/vdiv_top_idle.toml --run $(IDLE_RUN) --from-ns $(IDLE_FROM_NS) --to-ns $(IDLE_TO_NS) \
-	    --lane-report build/$(GRADE)/signoff/idle_vdiv_lane/report.json
-	cd $(BASE_REPO) && $(SIGNOFF) run build/$(GRADE)/idle/vdiv_top_idle.toml $(SIGNOFF_GRADE) --only power \
-	    -j $(SIGNOFF_CORES) --out build/$(GRADE)/signoff/idle_vdiv_top 2>&1 \
-	    | tee build/$(GRADE)/signoff/idle_vdiv_top.log
-	python3 flow/power_figures.py $(BASE_OUT)/idle_vdiv_lane/report.json $(BASE_OUT)/idle_vdiv_top/report.json
-	@mkdir -p $(BUILD)/power
-	python3 flow/power_breakdown.py $(BASE_OUT)/idle_vdiv_lane --level lane --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	    --out $(BUILD)/power/base_idle_vdiv_lane.rpt
-	python3 flow/power_breakdown.py $(BASE_OUT)/idle_vdiv_top --level top --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-	    --out $(BUILD)/power/base_idle_vdiv_top.rpt
+	$(call idle_power,$(CURDIR)/$(BASE_REPO),build/$(GRADE),base_)
 
 # Power at the workload by unit and cell role, from each level's run
 .PHONY: power-breakdown

@@ -54,6 +54,11 @@ and the top's, which charged each lane at 26.998 mW::
             note: the power of vdiv_lane is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
     figures: power_mw=223.24
 
+The recipe's power steps were then shared with ``make power-idle`` in one
+canned recipe, in the commit that adds this paragraph, and both targets
+ran again from it with the same figures: 26.998 and 223.24 mW here, and
+10.266 and 83.16 mW for revision 3.0.
+
 The run of revision 2.0's bench is shorter (4,274 ns against 4,959 ns),
 since release 2.1's bench patch added tests after the traffic; the window
 lies before them.
