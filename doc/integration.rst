@@ -604,6 +604,8 @@ sections 5 and 7.1). The releases are listed below.
                                    metal only with six spare gates      access
 0x0003    0x4000_1001  3.0         900 MHz, both levels laid out        Same, cleared by any
                                    again with clock gates for power     access
+0x0003    0x5000_1001  3.1         900 MHz, the top laid out again      Same, cleared by any
+                                   with a balanced clock tree           access
 ========  ===========  ==========  ===================================  ====================
 
 Release 1.2 added ``WB_STALLS`` by a functional ECO on the routed top of

@@ -339,7 +339,8 @@ releases 1.2 and 2.0, whose placement and scan chains differ, share a
 revision and differ in the IDCODE version field (section 7.1). Release 2.1
 changes the function, so both fields change. Revision 3.0 keeps the function
 and register map of release 2.1 on new placement and chains, so only the
-IDCODE changes.
+IDCODE changes. Revision 3.1 lays out the top again with a new clock tree,
+lockup latches and chain order, and again only the IDCODE changes.
 
 ===============  ================  ============  ===========================
 Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
@@ -349,6 +350,7 @@ Releases         ``ID`` [31:16]    IDCODE        ``WB_STALLS`` (0x07)
 2.0              0x0002            0x2000_1001   Writeback stall cycles
 2.1              0x0003            0x3000_1001   Same, cleared by any access
 3.0              0x0003            0x4000_1001   Same, cleared by any access
+3.1              0x0003            0x5000_1001   Same, cleared by any access
 ===============  ================  ============  ===========================
 
 The fields are listed below. Counters are 32 bits and wrap. Bits not listed
@@ -441,7 +443,7 @@ are listed below. Codes not listed select BYPASS.
 =======  ===============  ======  ==========================================
 Code     Instruction      Length  Data register
 =======  ===============  ======  ==========================================
-0b0001   IDCODE           32      0x4000_1001 (reset instruction)
+0b0001   IDCODE           32      0x5000_1001 (reset instruction)
 0b0010   SCAN_CFG         1       ``test_mode``
 0b0011   BIST_RUN         1       ``bist_mode``
 0b0100   BIST_STATUS      26      ``{fail[23:0], active, done}``, read only

@@ -39,7 +39,7 @@ module vdiv_tap (
     localparam [3:0] BIST_RUN    = 4'b0011;
     localparam [3:0] BIST_STATUS = 4'b0100;
 
-    localparam [31:0] IDCODE_VALUE = 32'h40001001;
+    localparam [31:0] IDCODE_VALUE = 32'h50001001;
 
     // ------------------------------------------------------------------------
     // Controller
