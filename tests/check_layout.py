@@ -743,6 +743,25 @@ def unit_instances(context):
     return plan(total, UNIT_INSTANCES, UNIT_ESTIMATE, figure)
 
 
+def instance_class(layout, name, component):
+    master = component["master"]
+    if TAP_CELL.match(master):
+        return "taps"
+    if layout.master(component)["class"] == "BLOCK":
+        return "macros"
+    if name.startswith("spare_"):
+        return "spares"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if LATCH.match(master):
+        return "latches"
+    if re.match(r"(clkbuf|clkload|clknet)", name):
+        return "clock"
+    if re.match(r"hold\d", name) or master.startswith("HB"):
+        return "hold"
+    return "logic"
+
+
 def instance_classes(layout, skip_masters=()):
     """Placed instances by class, taps and macros counted apart."""
     classes = collections.Counter()
@@ -750,20 +769,7 @@ def instance_classes(layout, skip_masters=()):
         master = component["master"]
         if master in skip_masters or FILL_CELL.match(master):
             continue
-        if TAP_CELL.match(master):
-            classes["taps"] += 1
-        elif layout.master(component)["class"] == "BLOCK":
-            classes["macros"] += 1
-        elif name.startswith("spare_"):
-            classes["spares"] += 1
-        elif master.startswith("ICG"):
-            classes["clock gates"] += 1
-        elif re.match(r"(clkbuf|clkload|clknet)", name):
-            classes["clock"] += 1
-        elif re.match(r"hold\d", name) or master.startswith("HB"):
-            classes["hold"] += 1
-        else:
-            classes["logic"] += 1
+        classes[instance_class(layout, name, component)] += 1
     return classes
 
 
@@ -778,7 +784,7 @@ def unit_instance_ceiling(context):
         unit[key] = lane_count * lane[key] + top[key]
     total = sum(count for key, count in unit.items() if key != "macros")
     ceiling = context.arguments.unit_ceiling
-    order = ["logic", "hold", "clock", "clock gates", "spares", "taps"]
+    order = ["logic", "hold", "clock", "clock gates", "latches", "spares", "taps"]
     parts = ", ".join(f"{key} {unit[key]:,} ({lane_count} x {lane[key]:,} + {top[key]:,})" for key in order)
     return total <= ceiling, f"{total:,}: {parts}", f"at most {ceiling:,}"
 
