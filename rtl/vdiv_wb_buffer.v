@@ -77,29 +77,52 @@ module vdiv_wb_buffer (
     wire [DEPTH-1:0] full_above;
     wire [DEPTH-1:0] full_below;
     wire [DEPTH-1:0] entry_enable;
-    wire [DEPTH-1:0] entry_clk;
 
     assign full_above = {1'b0, full[DEPTH-1:1]};
     assign full_below = {full[DEPTH-2:0], 1'b1};
     assign entry_enable = full_above | ({DEPTH{fill_valid}} & full_below);
 
+    // Each entry has one gate for each lane's 64 data bits, which lie above
+    // that lane, and one for its control fields. A gate then clocks
+    // registers of one lane slice only, and sits among them.
+    localparam PARTS = 9;
+
+    wire [PARTS*DEPTH-1:0] part_clk;
+
     genvar slot;
+    genvar part;
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
-            vdiv_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (entry_enable[slot]),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk[slot])
-            );
-
-            reg [WIDTH-1:0] word;
-
-            always @(posedge entry_clk[slot]) begin
-                word <= wb_gnt ? shift_word[slot] : hold_word[slot];
+            for (part = 0; part < PARTS; part = part + 1) begin : g_part
+                vdiv_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (entry_enable[slot]),
+                    .test_enable (scan_en),
+                    .gated_clk   (part_clk[PARTS*slot+part])
+                );
             end
 
-            assign entry[slot] = word;
+            wire [WIDTH-1:0] next_word;
+
+            assign next_word = wb_gnt ? shift_word[slot] : hold_word[slot];
+
+            for (part = 0; part < 8; part = part + 1) begin : g_slice
+                reg [63:0] bits;
+
+                always @(posedge part_clk[PARTS*slot+part]) begin
+                    bits <= next_word[64*part +: 64];
+                end
+
+                assign entry[slot][64*part +: 64] = bits;
+            end
+
+            reg [WIDTH-513:0] control;
+
+            always @(posedge part_clk[PARTS*slot+8]) begin
+                control <= next_word[WIDTH-1:512];
+            end
+
+            assign entry[slot][WIDTH-1:512] = control;
         end
     endgenerate
 
@@ -109,10 +132,10 @@ module vdiv_wb_buffer (
 
     reg  [63:0] fill_be;
     reg  [63:0] next_be;
-    reg  [63:0] head_be;
 
     wire [63:0] hold_be;
     wire [63:0] shift_be;
+    wire [63:0] head_be;
 
     integer byte_index;
 
@@ -126,10 +149,18 @@ module vdiv_wb_buffer (
     assign hold_be = full[0] ? head_be : fill_be;
     assign shift_be = full[1] ? next_be : fill_be;
 
-    // Loads with the head entry
-    always @(posedge entry_clk[0]) begin
-        head_be <= wb_gnt ? shift_be : hold_be;
-    end
+    // Loads with the head entry, each lane's byte enables on its slice's gate
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : g_head_be
+            reg [7:0] bits;
+
+            always @(posedge part_clk[part]) begin
+                bits <= wb_gnt ? shift_be[8*part +: 8] : hold_be[8*part +: 8];
+            end
+
+            assign head_be[8*part +: 8] = bits;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Occupancy
