@@ -6,14 +6,46 @@
 # Order by placement
 # ----------------------------------------------------------------------------
 
+# A register's clock branch is the nearest clock gate on its way back to the
+# clock port, or the port where no gate stands on it.
+proc clock_branch {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
 # Each chain takes a U-shaped ring of the core, down the west side, across
 # the south and up the east side, so that it starts below scan_in at the west
 # end of the north edge and ends below scan_out at the east end. The rings
-# are nested and hold equal numbers of flops. Within a ring the flops are
-# taken in slices across the ring, each slice in the direction opposite to
-# the one before. The west side is taken at the macros' east edge, so that
-# the outer ring passes the banks beside them and the flops between the
-# banks join it.
+# are nested and hold equal numbers of flops. The west side is taken at the
+# macros' east edge, so that the outer ring passes the banks beside them and
+# the flops between the banks join it.
+#
+# Every change of clock branch along a chain costs a lockup latch, so a ring
+# is taken in slices along it, and within a slice the flops of one branch
+# follow one another, each branch across the ring in the direction opposite
+# to the one before. A slice begins with the branch that the slice before
+# ended with.
 proc order_scan_chains {chain_count slice} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -52,7 +84,8 @@ proc order_scan_chains {chain_count slice} {
             set along  [expr {($north - $south) + ($east - $west) + $from_south}]
             set across $x
         }
-        lappend flops [list $inst $depth [expr {int(floor($along / $slice))}] $across]
+        lappend flops [list $inst $depth [expr {int(floor($along / $slice))}] $across \
+                            [clock_branch [$inst findITerm CLK]]]
     }
 
     set total  [llength $flops]
@@ -70,20 +103,30 @@ proc order_scan_chains {chain_count slice} {
         # lsort is stable, so this gives slices in order and each slice
         # sorted across the ring
         set ring [lsort -integer -index 2 [lsort -real -index 3 $ring]]
-        set order {}
-        set group {}
-        set current ""
-        set reverse 0
+        set slices [dict create]
         foreach flop $ring {
-            if {[lindex $flop 2] ne $current && $group ne ""} {
-                lappend order {*}[expr {$reverse ? [lreverse $group] : $group}]
-                set reverse [expr {!$reverse}]
-                set group {}
-            }
-            set current [lindex $flop 2]
-            lappend group [lindex $flop 0]
+            dict lappend slices [lindex $flop 2] $flop
         }
-        lappend order {*}[expr {$reverse ? [lreverse $group] : $group}]
+        set order {}
+        set last_branch ""
+        set reverse 0
+        foreach index [lsort -integer [dict keys $slices]] {
+            set runs [dict create]
+            foreach flop [dict get $slices $index] {
+                dict lappend runs [lindex $flop 4] [lindex $flop 0]
+            }
+            set branches [lsort -dictionary [dict keys $runs]]
+            set position [lsearch -exact $branches $last_branch]
+            if {$position > 0} {
+                set branches [linsert [lreplace $branches $position $position] 0 $last_branch]
+            }
+            foreach branch $branches {
+                set run [dict get $runs $branch]
+                lappend order {*}[expr {$reverse ? [lreverse $run] : $run}]
+                set reverse [expr {!$reverse}]
+                set last_branch $branch
+            }
+        }
         lappend chains $order
     }
     return $chains
@@ -127,11 +170,16 @@ proc output_net {inst pin} {
 
 # Chain k runs from scan_in[k] through its flops, each SI on the QN of the
 # element before, into the D of its lockup latch, whose Q stays on
-# scan_out[k]. The latch is moved halfway between the last flop and the port,
-# for the legalizer to settle.
+# scan_out[k]. Where two flops in a row hang on different clock branches, a
+# lockup latch on the first one's clock net stands between them. It is put
+# on the first flop, for the legalizer to settle beside it, so that each
+# branch's registers stay together for the tree. The chain's own latch takes the last flop's
+# clock net and is moved halfway between that flop and the port.
 proc stitch_scan_chains {chains} {
-    set block [ord::get_db_block]
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
     set chain 0
+    set added 0
     foreach order $chains {
         set entry [port_net "scan_in\[$chain\]"]
         set latch [chain_latch $chain]
@@ -140,14 +188,30 @@ proc stitch_scan_chains {chains} {
         }
 
         set previous $entry
+        set previous_flop ""
+        set changes 0
         foreach flop $order {
+            if {$previous_flop ne "" &&
+                [clock_branch [$flop findITerm CLK]] ne [clock_branch [$previous_flop findITerm CLK]]} {
+                set lockup [odb::dbInst_create $block $master "scan_chain${chain}_branch_lockup[incr changes]"]
+                [$lockup findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+                [$lockup findITerm D] connect $previous
+                set previous [output_net $lockup Q]
+                set from [$previous_flop getBBox]
+                $lockup setLocation [$from xMin] [$from yMin]
+                $lockup setPlacementStatus PLACED
+                incr added
+            }
             set scan_input [$flop findITerm SI]
             $scan_input disconnect
             $scan_input connect $previous
             set previous [output_net $flop QN]
+            set previous_flop $flop
         }
         [$latch findITerm D] disconnect
         [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] disconnect
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
 
         set last [[lindex $order end] getBBox]
         set port [[$block findBTerm "scan_out\[$chain\]"] getBBox]
@@ -155,8 +219,11 @@ proc stitch_scan_chains {chains} {
         set y [expr {min([$last yMin], [[$block getCoreArea] yMax] - [[$latch getMaster] getHeight])}]
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
+        puts "scan: chain $chain changes clock branch $changes times"
         incr chain
     }
+    global_connect
+    puts "scan: $added lockup latches between clock branches"
 }
 
 # ----------------------------------------------------------------------------
@@ -244,6 +311,9 @@ proc check_scan_chains {chain_count max_link order_file summary_file} {
         set place [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
         set position 0
         set worst 0.0
+        set previous_flop ""
+        set latch_before ""
+        set end_latch [chain_latch $chain]
         while {1} {
             set loads [scan_loads $net]
             if {[llength $loads] != 1} {
@@ -259,10 +329,23 @@ proc check_scan_chains {chain_count max_link order_file summary_file} {
             set worst [expr {max($worst, $link)}]
             set total_wire [expr {$total_wire + $link}]
             set place [centre [$inst getBBox]]
-            if {[string match "DLL*" [[$inst getMaster] getName]]} {
-                if {$inst ne [chain_latch $chain]} {
-                    lappend faults "chain $chain ends in [$inst getName]"
+            if {[string match "DLL*" [[$inst getMaster] getName]] && $inst ne $end_latch} {
+                if {$previous_flop eq "" || [clock_branch [$inst findITerm CLK]] ne [clock_branch [$previous_flop findITerm CLK]]} {
+                    lappend faults "chain $chain: lockup latch [$inst getName] is not on the clock branch of the flop before it"
                 }
+                set latch_before $inst
+                set net [[$inst findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    lappend faults "chain $chain: [$inst getName] has no Q net"
+                    break
+                }
+                continue
+            }
+            if {[string match "SDF*" [[$inst getMaster] getName]] && $previous_flop ne "" && $latch_before eq "" &&
+                [clock_branch [$inst findITerm CLK]] ne [clock_branch [$previous_flop findITerm CLK]]} {
+                lappend faults "chain $chain: [$previous_flop getName] to [$inst getName] changes clock branch without a lockup latch"
+            }
+            if {[string match "DLL*" [[$inst getMaster] getName]]} {
                 set out [port_net "scan_out\[$chain\]"]
                 set inverters [reaches_net [[$inst findITerm Q] getNet] $out]
                 if {$inverters < 0} {
@@ -279,6 +362,8 @@ proc check_scan_chains {chain_count max_link order_file summary_file} {
                 break
             }
             dict set seen $inst $chain
+            set previous_flop $inst
+            set latch_before ""
             incr position
             puts $order [format "%-6d %-9d %s" $chain $position [string map {\\ ""} [$inst getName]]]
             set net [[$inst findITerm QN] getNet]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] lane_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] scan_runs.tcl]
 
 read_corner_views {slow fast}
 read_db $::env(BUILD_DIR)/3_place.odb
@@ -226,6 +227,14 @@ global_connect
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan runs by clock leaf, latest first. A link that the tree still leaves
+# over scan_run_threshold ps apart at SS, about 7 ps at FF, where the scan
+# check allows 10, gets a lockup latch.
+set scan_run_threshold 12.0
+order_scan_runs 8
+latch_wide_links 8 $scan_run_threshold
 estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt

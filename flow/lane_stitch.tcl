@@ -16,7 +16,7 @@ set reports $::env(BUILD_DIR)/reports
 
 # The lane has no synchronizer, so the chains need no fixed stages.
 set chain_count 8
-set chains [order_scan_chains $chain_count 1.5]
+set chains [order_scan_chains $chain_count 12.0]
 stitch_scan_chains $chains
 check_scan_chains $chain_count 40.0 $reports/3_2_scan_chains.rpt $reports/3_2_scan.rpt
 
