@@ -48,6 +48,34 @@ proc clock_root {iterm} {
     return ""
 }
 
+# A register's clock branch is the nearest clock gate on that way back, or
+# the port where no gate stands on it.
+proc clock_branch {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Next scan element on a net
 # ----------------------------------------------------------------------------
@@ -151,7 +179,8 @@ proc hold_scan_places {hold} {
 }
 
 # Traces chain k from scan_in[k] to scan_out[k] and checks hop length, lane
-# order, lockup latches at lane entries and clock changes, synchronizer
+# order, lockup latches at lane entries and at changes of clock or clock
+# branch, synchronizer
 # stages and chain lengths. The lane chains differ by one flop at most, so
 # the worst case of the lane's share is taken. Writes the order to the
 # report and stops the flow on any fault.
@@ -171,7 +200,7 @@ proc check_scan_chains {report_file {limit 40.0}} {
         set elements {}
         set lanes_seen {}
         set flops 0
-        set previous [list port "scan_in\[$chain\]" "" $point]
+        set previous [list port "scan_in\[$chain\]" "" $point ""]
         puts $report "chain $chain"
         puts $report [format "  %-6s %-56s %-8s %8s %8s %7s" kind element clock x y hop]
         puts $report [format "  %-6s %-56s %-8s %8.2f %8.2f" port "scan_in\[$chain\]" "" {*}$point]
@@ -191,13 +220,16 @@ proc check_scan_chains {report_file {limit 40.0}} {
                 set name [$object getName]
                 set in_point [box_center [$object getBBox]]
                 set clock ""
+                set branch ""
             } else {
                 set inst [$object getInst]
                 set name [$inst getName]
                 set in_point [box_center [$object getBBox]]
                 set clock ""
+                set branch ""
                 if {$kind ne "lane"} {
                     set clock [clock_root [$inst findITerm CLK]]
+                    set branch [clock_branch [$inst findITerm CLK]]
                 }
                 if {$kind eq "lane"} {
                     set name "$name/[[$object getMTerm] getName]"
@@ -211,12 +243,15 @@ proc check_scan_chains {report_file {limit 40.0}} {
             puts $report [format "  %-6s %-56s %-8s %8.2f %8.2f %7.2f" $kind $name $clock {*}$in_point $hop]
 
             # Rules between this element and the one before
-            lassign $previous previous_kind previous_name previous_clock
+            lassign $previous previous_kind previous_name previous_clock previous_point previous_branch
             if {$kind eq "lane" && $previous_kind ni {latch lane}} {
                 lappend faults "chain $chain enters $name from $previous_name without a lockup latch"
             }
             if {$kind eq "flop" && $previous_kind eq "flop" && $clock ne $previous_clock} {
                 lappend faults "chain $chain changes clock from $previous_name to $name without a lockup latch"
+            }
+            if {$kind eq "flop" && $previous_kind eq "flop" && $branch ne $previous_branch} {
+                lappend faults "chain $chain changes clock branch from $previous_name to $name without a lockup latch"
             }
             if {$kind eq "latch" && $previous_kind in {flop latch} && $clock ne $previous_clock} {
                 lappend faults "chain $chain: latch $name on $clock takes $previous_name on $previous_clock"
@@ -248,7 +283,7 @@ proc check_scan_chains {report_file {limit 40.0}} {
             }
             set net [output_net $kind $object]
             regsub {/scan_in} $name {/scan_out} output_name
-            set previous [list $kind $output_name $clock [output_point $kind $object]]
+            set previous [list $kind $output_name $clock [output_point $kind $object] $branch]
         }
         if {!$ended} {
             lappend faults "chain $chain does not reach scan_out\[$chain\]"

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] top_chains.tcl]
+source [file join [file dirname [info script]] scan_runs.tcl]
 
 read_db $::env(BUILD_DIR)/3_place.odb
 set_top_wires
@@ -18,6 +19,42 @@ set_dont_use $dont_use_cells
 # ============================================================================
 # Clock trees
 # ============================================================================
+
+# Each clock gate stands among the registers it clocks, so that its branch
+# leaves the tree beside its registers' neighbours on other branches.
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x / $sinks - [$master getWidth] / 2.0)}] \
+                      [expr {round($y / $sinks - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved to their registers' centre"
 
 # The trunk runs on M5 and M6 along the strip, far below the platform's
 # clock wire estimate of 51 ohm/um.
@@ -99,6 +136,46 @@ for {set delay 1} {$gap > 20.0 && $delay <= 40} {incr delay} {
 puts [format "cts: %d delay cells on reg_clk, which now arrives %.1f ps before clk" [expr {$delay - 1}] $gap]
 detailed_placement
 global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Entry latches ahead of the registers
+# ----------------------------------------------------------------------------
+
+# scan_in is budgeted from the registers' mean arrival, with no time at all
+# for hold. An entry latch on a leaf of the tree closes with the registers
+# and needed hold cells on scan_in, which then reached the latch after it had
+# opened, so that it borrowed. Each entry latch takes its clock from the
+# tree's net that arrives entry_lead ps ahead of the registers' mean at SS,
+# on the way back from its own leaf: scan_in then needs no hold cell, and
+# arrives well before the latch opens half a cycle later.
+set entry_lead 80.0
+set entry_target [expr {[mean_late_arrival clk] - $entry_lead}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set latch [$block findInst "g_chain\[$chain\].u_entry_latch.u_latch"]
+    set clock_pin [$latch findITerm CLK]
+    set net [$clock_pin getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {[get_property $pin arrival_max_rise] <= $entry_target} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "cts: %s clocked from %s" [$latch getName] [$net getName]]
+}
+estimate_parasitics -placement
+
+# Scan runs by clock leaf, latest first, where the links stay short. A link
+# that the tree still leaves over scan_run_threshold ps apart at SS, about
+# 7 ps at FF, where the scan check allows 10, gets a lockup latch.
+set scan_run_threshold 12.0
+order_scan_runs 8 26.0
+latch_wide_links 8 $scan_run_threshold
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency -digits 1 > $reports/4_cts_latency.rpt

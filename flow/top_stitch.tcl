@@ -133,8 +133,9 @@ dict for {name clock} $flop_clock {
         }
         lappend members $second
     }
-    lassign [box_center [[$block findInst $name] getBBox]] x y
-    lappend items [list $members $x $y $clock]
+    set inst [$block findInst $name]
+    lassign [box_center [$inst getBBox]] x y
+    lappend items [list $members $x $y $clock [clock_branch [$inst findITerm CLK]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -145,7 +146,7 @@ set register_items {}
 set column_items   {}
 set strip_items    {}
 foreach item $items {
-    lassign $item members x y clock
+    lassign $item members x y clock branch
     if {$clock eq "reg_clk"} {
         lappend register_items $item
     } elseif {$x < $column_end && $y < $lane_top} {
@@ -213,41 +214,123 @@ if {[llength $column_items] >= 2 * 4 * 8} {
 } else {
     deal $column_items 2 1 [concat $climbs $descents $descents]
 }
-deal $strip_items    1 2 $strips
+
+# ----------------------------------------------------------------------------
+# North strip by lane slice and clock branch
+# ----------------------------------------------------------------------------
+
+# Every change of clock branch in a chain costs a lockup latch, so the strip
+# is dealt by branch. Each slice above a lane holds runs of one branch, the
+# branches stacked by their mean height and each run taken westward. That
+# sequence is cut into one piece a chain, so a chain crosses the slice in a
+# run or two and keeps its height from slice to slice. The pieces differ by
+# one item at most, and the larger ones go to the chains shortest so far.
+set slice_edges {}
+foreach lane [lrange $lanes 1 end] {
+    lappend slice_edges [um [[$lane getBBox] xMin]]
+}
+
+proc slice_of {x} {
+    global slice_edges
+    set slice 0
+    foreach edge $slice_edges {
+        if {$x >= $edge - 5.0} {
+            incr slice
+        }
+    }
+    return $slice
+}
+
+proc deal_strip {items targets} {
+    global total plan
+    set count [llength $targets]
+    set slices [dict create]
+    foreach item $items {
+        dict lappend slices [slice_of [lindex $item 1]] $item
+    }
+    foreach slice [lsort -integer -decreasing [dict keys $slices]] {
+        set runs [dict create]
+        foreach item [dict get $slices $slice] {
+            dict lappend runs [lindex $item 4] $item
+        }
+        set stacked {}
+        dict for {branch members} $runs {
+            set height 0.0
+            foreach member $members {
+                set height [expr {$height + [lindex $member 2]}]
+            }
+            lappend stacked [list [expr {$height / [llength $members]}] $branch \
+                                 [lsort -real -decreasing -index 1 $members]]
+        }
+        set sequence {}
+        foreach run [lsort -real -index 0 $stacked] {
+            lappend sequence {*}[lindex $run 2]
+        }
+
+        set size [expr {[llength $sequence] / $count}]
+        set extra [expr {[llength $sequence] % $count}]
+        set by_total [lmap target $targets {
+            list $target $total([lindex [split $target ,] 0])
+        }]
+        set larger [lrange [lmap entry [lsort -integer -index 1 $by_total] {lindex $entry 0}] 0 [expr {$extra - 1}]]
+        set start 0
+        foreach target $targets {
+            set length [expr {$target in $larger ? $size + 1 : $size}]
+            set piece [lrange $sequence $start [expr {$start + $length - 1}]]
+            incr start $length
+            foreach item [strip_piece $piece] {
+                lappend plan($target) $item
+                incr total([lindex [split $target ,] 0]) [item_weight $item]
+            }
+        }
+    }
+}
+
+# Within a piece the runs are taken from the one reaching furthest east, and
+# each run westward.
+proc strip_piece {piece} {
+    set runs [dict create]
+    foreach item $piece {
+        dict lappend runs [lindex $item 4] $item
+    }
+    set ordered {}
+    dict for {branch members} $runs {
+        set members [lsort -real -decreasing -index 1 $members]
+        lappend ordered [list [lindex $members 0 1] $members]
+    }
+    set result {}
+    foreach run [lsort -real -decreasing -index 0 $ordered] {
+        lappend result {*}[lindex $run 1]
+    }
+    return $result
+}
+
+deal_strip $strip_items $strips
 
 # ----------------------------------------------------------------------------
 # Order within each stretch
 # ----------------------------------------------------------------------------
 
-# The strip is crossed westward in bins of 6 um, and within a bin the flops
-# behind one clock gate follow one another. A link between two gated trees
-# carries their skew, which shift hold then pads with delay cells.
-proc clock_gate_of {name} {
-    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        return [[$driver getInst] getName]
-    }
-    return ""
-}
-
-set strip_bin 6.0
-proc strip_order {items} {
-    global strip_bin
+# The column is climbed and descended in bins of 12 um, and within a bin
+# the registers of one clock branch follow one another.
+set column_bin 12.0
+proc column_order {items descending} {
+    global column_bin
+    set sign [expr {$descending ? -1.0 : 1.0}]
     set keyed [lmap item $items {
-        list [expr {-floor([lindex $item 1] / $strip_bin)}] [clock_gate_of [lindex $item 0 0]] $item
+        list [expr {floor($sign * [lindex $item 2] / $column_bin)}] [lindex $item 4] \
+             [expr {$sign * [lindex $item 2]}] $item
     }]
-    set keyed [lsort -real -decreasing -index {2 1} $keyed]
+    set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -dictionary -index 1 $keyed]
     set keyed [lsort -real -index 0 $keyed]
-    return [lmap entry $keyed {lindex $entry 2}]
+    return [lmap entry $keyed {lindex $entry 3}]
 }
 
 for {set chain 0} {$chain < 8} {incr chain} {
     set plan($chain,register) [lsort -real -index 2 $plan($chain,register)]
-    set plan($chain,climb)    [lsort -real -index 2 $plan($chain,climb)]
-    set plan($chain,strip)    [strip_order $plan($chain,strip)]
-    set plan($chain,descend)  [lsort -real -decreasing -index 2 $plan($chain,descend)]
+    set plan($chain,climb)    [column_order $plan($chain,climb) 0]
+    set plan($chain,descend)  [column_order $plan($chain,descend) 1]
     if {[llength $plan($chain,descend)] < 4} {
         error "stitch: chain $chain descends through [llength $plan($chain,descend)] items"
     }
@@ -261,8 +344,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # (ports, lane pins and the latches at both ends) have no members. Where two
 # neighbours lie further apart than the limit, the nearest single flop of the
 # neighbouring stretches, whose own neighbours lie close enough, is moved
-# onto the line between them. Flops on different clocks meet at a lockup
-# latch in the middle, so that gap may be twice as long.
+# onto the line between them.
 # A point beside a lane is taken to the nearer of the column and the strip.
 proc rows_near {x y} {
     global column_right strip_bottom
@@ -285,10 +367,6 @@ proc fill_gaps {links limit} {
             set there [lindex $links [expr {$index + 1}]]
             set span [manhattan [lrange $here 2 3] [lrange $there 2 3]]
             set allowed $limit
-            if {[llength [lindex $here 1]] > 0 && [llength [lindex $there 1]] > 0 &&
-                [lindex $here 4] ne [lindex $there 4]} {
-                set allowed [expr {2 * $limit}]
-            }
             if {$span > $allowed} {
                 set gap $index
                 break
@@ -373,9 +451,22 @@ proc fill_gaps {links limit} {
 
 proc links_of {segment items} {
     return [lmap item $items {
-        lassign $item members x y clock
-        list $segment $members $x $y $clock
+        lassign $item members x y clock branch
+        list $segment $members $x $y $clock $branch
     }]
+}
+
+# The register port's flops join the climb where they stand, in bins of the
+# column's height with each clock branch together.
+proc climb_order {links} {
+    global column_bin
+    set keyed [lmap link $links {
+        list [expr {floor([lindex $link 3] / $column_bin)}] [lindex $link 5] [lindex $link 3] $link
+    }]
+    set keyed [lsort -real -index 2 $keyed]
+    set keyed [lsort -dictionary -index 1 $keyed]
+    set keyed [lsort -real -index 0 $keyed]
+    return [lmap entry $keyed {lindex $entry 3}]
 }
 
 proc pin_point {iterm} {
@@ -400,8 +491,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     # The register port's flops join the climb where they stand. The lane's
     # lockup latch is on clk and has no scan multiplexer in front of it, so
     # the climb must end on a clk flop: the highest one is moved to its end.
-    set climb [lsort -real -index 3 [concat [links_of register $plan($chain,register)] \
-                                            [links_of climb $plan($chain,climb)]]]
+    set climb [climb_order [concat [links_of register $plan($chain,register)] \
+                                   [links_of climb $plan($chain,climb)]]]
     if {[lindex $climb end 4] ne "clk"} {
         set last_clk [lindex [lsearch -all -exact -index 4 $climb clk] end]
         if {$last_clk eq ""} {
@@ -409,12 +500,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         set climb [concat [lreplace $climb $last_clk $last_clk] [list [lindex $climb $last_clk]]]
     }
-    set front [concat [list [list entry {} {*}$entry_point clk]] $climb \
-                      [list [list lane {} {*}$lane_point clk]]]
-    set back  [concat [list [list lane_out {} {*}$lane_out clk]] \
+    set front [concat [list [list entry {} {*}$entry_point clk clk]] $climb \
+                      [list [list lane {} {*}$lane_point clk lane]]]
+    set back  [concat [list [list lane_out {} {*}$lane_out clk lane]] \
                       [links_of strip $plan($chain,strip)] \
                       [links_of descend $plan($chain,descend)] \
-                      [list [list exit {} {*}$exit_point clk]]]
+                      [list [list exit {} {*}$exit_point clk exit]]]
     lassign [fill_gaps $front $link_limit] front moved_front
     lassign [fill_gaps $back $link_limit] back moved_back
     set descent [llength [lsearch -all -index 0 $back descend]]
@@ -447,12 +538,20 @@ foreach move $moves {
     place_center [$block findInst [lindex $members 0]] $x $y
 }
 
+# A lockup latch takes the clock net of the register that launches into it,
+# behind that register's clock gate, so that it opens half a cycle after
+# that register's edge. It stands halfway to the next register.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-proc add_latch {name clock x y} {
+proc add_latch {name clock_net x y} {
     set latch [odb::dbInst_create [ord::get_db_block] $::latch_master $name]
-    [$latch findITerm CLK] connect [[ord::get_db_block] findNet $clock]
+    [$latch findITerm CLK] connect $clock_net
     place_center $latch $x $y
     return $latch
+}
+
+proc clock_net_of {link} {
+    set inst [[ord::get_db_block] findInst [lindex $link 1 end]]
+    return [[$inst findITerm CLK] getNet]
 }
 
 proc new_net {name} {
@@ -490,16 +589,17 @@ proc hook {element net stem} {
     }
 }
 
-proc item_elements {link} {
-    return [lmap member [lindex $link 1] {list flop $member}]
-}
-
 proc midpoint {a b} {
     return [list [expr {([lindex $a 2] + [lindex $b 2]) / 2.0}] [expr {([lindex $a 3] + [lindex $b 3]) / 2.0}]]
 }
 
+proc item_elements {link} {
+    return [lmap member [lindex $link 1] {list flop $member}]
+}
+
 set added 0
 for {set chain 0} {$chain < 8} {incr chain} {
+    set changes($chain) 0
     set stem scan_chain$chain
     set entry_latch [$block findInst "g_chain\[$chain\].u_entry_latch.u_latch"]
     set exit_latch  [$block findInst "g_chain\[$chain\].u_exit_latch.u_latch"]
@@ -519,12 +619,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
     set links [lrange $order($chain,front) 1 end-1]
     set previous_link ""
-    set changes 0
     foreach link $links {
-        # A lockup latch on the launching clock where the chain changes clock
-        if {$previous_link ne "" && [lindex $link 4] ne [lindex $previous_link 4]} {
-            set name ${stem}_clock_lockup[incr changes]
-            set latch [add_latch $name [lindex $previous_link 4] {*}[rows_near {*}[midpoint $previous_link $link]]]
+        if {$previous_link ne "" && [lindex $link 5] ne [lindex $previous_link 5]} {
+            set name ${stem}_branch_lockup[incr changes($chain)]
+            set latch [add_latch $name [clock_net_of $previous_link] {*}[rows_near {*}[midpoint $previous_link $link]]]
             set net [hook [list latch $latch] $net $name]
             incr added
         }
@@ -533,24 +631,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         set previous_link $link
     }
-    set latch [add_latch ${stem}_lane_lockup clk {*}$fixed_point($chain,lane)]
+    set latch [add_latch ${stem}_lane_lockup [clock_net_of $previous_link] {*}$fixed_point($chain,lane)]
     set net [hook [list latch $latch] $net ${stem}_lane_lockup]
     $lane_input connect $net
     incr added
 
     # ------------------------------------------------------------------------
-    # Last lane, north strip, lockup latch, column descent, exit latch
+    # Last lane, north strip, column descent, exit latch
     # ------------------------------------------------------------------------
 
+    # The lane hands the chain on from its own lockup latch.
     set net [[$last_lane findITerm "scan_out\[$chain\]"] getNet]
     set links [lrange $order($chain,back) 1 end-1]
     set previous_link ""
     foreach link $links {
-        # A lockup latch where the chain leaves the strip's branch of the
-        # clock tree for the column's
-        if {[lindex $link 0] eq "descend" && $previous_link ne "" && [lindex $previous_link 0] eq "strip"} {
-            set latch [add_latch ${stem}_branch_lockup clk {*}[rows_near {*}[midpoint $previous_link $link]]]
-            set net [hook [list latch $latch] $net ${stem}_branch_lockup]
+        if {$previous_link ne "" && [lindex $link 5] ne [lindex $previous_link 5]} {
+            set name ${stem}_branch_lockup[incr changes($chain)]
+            set latch [add_latch $name [clock_net_of $previous_link] {*}[rows_near {*}[midpoint $previous_link $link]]]
+            set net [hook [list latch $latch] $net $name]
             incr added
         }
         foreach element [item_elements $link] {
@@ -559,12 +657,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous_link $link
     }
     hook [list latch $exit_latch] $net ${stem}_exit
+
+    # The exit latch, too, takes the clock of the register before it.
+    [$exit_latch findITerm CLK] disconnect
+    [$exit_latch findITerm CLK] connect [clock_net_of $previous_link]
 }
 
 global_connect
 detailed_placement
 check_placement
 puts "stitch: [llength $moves] flops moved into gaps, $added lockup latches added"
+puts "stitch: changes of clock branch by chain [lmap chain {0 1 2 3 4 5 6 7} {set changes($chain)}]"
 
 # ============================================================================
 # Checks, report and database
