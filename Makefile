@@ -91,7 +91,7 @@ $(LANE)/3_place.odb: $(LANE)/3_place.sum
 LANE_MODES    := func shift capture bist
 LANE_CORNERED := flow/lane_corners.tcl $(COMMON)
 
-$(LANE)/4_cts.sum: $(LANE)/3_place.odb flow/lane_cts.tcl $(LANE_CONSTRAINTS) $(LANE_CORNERED) FORCE
+$(LANE)/4_cts.sum: $(LANE)/3_place.odb flow/lane_cts.tcl flow/scan_runs.tcl $(LANE_CONSTRAINTS) $(LANE_CORNERED) FORCE
 	$(stamp)
 $(LANE)/4_cts.odb: $(LANE)/4_cts.sum
 	$(call layout,flow/lane_cts.tcl,SDC_FILE=$(LANE_SDC))
@@ -179,7 +179,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 LANE_TIMING := $(sort $(LANE)/vdiv_lane_ss.lib $(LANE)/vdiv_lane_tt.lib $(LANE)/vdiv_lane_ff.lib)
 TOP_CORNERS := flow/top_corners.tcl flow/top_chains.tcl
 
-$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_cts.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_cts.tcl flow/scan_runs.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call layout,flow/top_cts.tcl,SDC_FILE=$(TOP_SDC) LANE_DIR=$(LANE))
@@ -574,7 +574,9 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-layout signoff-lane signoff-top sim-netlists flat-timing check-flat-rejects \
                  check-layout-lane check-layout-top check-spare-rejects check-size-rejects \
-                 check-setup-floor check-setup-floor-rejects check-power check-power-rejects check-handoff
+                 check-setup-floor check-setup-floor-rejects check-power check-power-rejects \
+                 check-scan-branches check-scan-branches-rejects check-floorplan-top check-floorplan-top-rejects \
+                 check-handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -612,6 +614,96 @@ check-handoff:
 	    --lane-chains $(LANE)/reports/scan_chains.rpt --top-chains $(TOP)/reports/scan_chains.rpt \
 	    --out $(HANDOFF_CHECK)
 	diff -r $(HANDOFF_TABLES) $(HANDOFF_CHECK)
+
+# ============================================================================
+# Scan links across clock branches and the clock arrival by branch
+# ============================================================================
+
+# Every scan link between two clock branches passes a lockup latch on the
+# launching branch's clock, and a link without one may capture at most
+# SCAN_SKEW_BOUND_PS later than it launches, at FF (specification, section
+# 8.1). Both levels are read with the FF parasitics of their sign-off runs.
+SCAN_BRANCHES      ?= $(BUILD)/scan_branches
+SCAN_SKEW_BOUND_PS ?= 10
+CLOCK_BRANCHES     ?= $(BUILD)/clock_branches
+
+scan_branches = LEVEL=$(1) DATABASE=$(2) SPEF=$(SIGNOFF_OUT)/vdiv_$(1)/parasitics/FF.spef \
+    SDC=constraints/vdiv_$(1)_shift.sdc LANE_DIR=$(LANE) LANE_SPEF=$(SIGNOFF_OUT)/vdiv_lane/parasitics/FF.spef \
+    BOUND_PS=$(SCAN_SKEW_BOUND_PS) REPORT=$(3).rpt TABLE=$(3).tsv $(PNR) tests/check_scan_branches.tcl > $(3).log 2>&1
+
+# A copy of each level with one flop clocked from the root must fail on that
+# flop's link.
+define scan_branches_reject
+	DATABASE=$(2) BAD_DATABASE=$(SCAN_BRANCHES)/rejects/vdiv_$(1).odb $(PNR) tests/make_bad_clock_link.tcl \
+	    > $(SCAN_BRANCHES)/rejects/vdiv_$(1)_copy.log 2>&1 || { tail -5 $(SCAN_BRANCHES)/rejects/vdiv_$(1)_copy.log; exit 1; }
+	! $(call scan_branches,$(1),$(SCAN_BRANCHES)/rejects/vdiv_$(1).odb,$(SCAN_BRANCHES)/rejects/vdiv_$(1))
+	grep '^over: ' $(SCAN_BRANCHES)/rejects/vdiv_$(1).rpt | grep -F -f $(SCAN_BRANCHES)/rejects/vdiv_$(1).link
+endef
+
+clock_branches = LEVEL=$(1) CORNER=$(3) DATABASE=$(2) SPEF=$(SIGNOFF_OUT)/vdiv_$(1)/parasitics/$(3).spef \
+    SDC=constraints/vdiv_$(1)_shift.sdc LANE_DIR=$(LANE) LANE_SPEF=$(SIGNOFF_OUT)/vdiv_lane/parasitics/$(3).spef \
+    REPORT=$(CLOCK_BRANCHES)/vdiv_$(1)_$(3).rpt $(PNR) flow/report_clock_branches.tcl \
+    > $(CLOCK_BRANCHES)/vdiv_$(1)_$(3).log 2>&1 || { tail -5 $(CLOCK_BRANCHES)/vdiv_$(1)_$(3).log; exit 1; }
+
+.PHONY: check-scan-branches check-scan-branches-rejects clock-branches
+check-scan-branches:
+	@mkdir -p $(SCAN_BRANCHES)
+	@status=0; \
+	$(call scan_branches,lane,$(LANE)/6_final.odb,$(SCAN_BRANCHES)/vdiv_lane) || status=1; \
+	echo "vdiv_lane-$(GRADE): $$(tail -n 1 $(SCAN_BRANCHES)/vdiv_lane.log)"; \
+	$(call scan_branches,top,$(TOP)/6_final.odb,$(SCAN_BRANCHES)/vdiv_top) || status=1; \
+	echo "vdiv_top-$(GRADE): $$(tail -n 1 $(SCAN_BRANCHES)/vdiv_top.log)"; \
+	exit $$status
+
+check-scan-branches-rejects:
+	@mkdir -p $(SCAN_BRANCHES)/rejects
+	$(call scan_branches_reject,lane,$(LANE)/6_final.odb)
+	$(call scan_branches_reject,top,$(TOP)/6_final.odb)
+
+clock-branches:
+	@mkdir -p $(CLOCK_BRANCHES)
+	$(call clock_branches,lane,$(LANE)/6_final.odb,FF)
+	$(call clock_branches,lane,$(LANE)/6_final.odb,SS)
+	$(call clock_branches,top,$(TOP)/6_final.odb,FF)
+	$(call clock_branches,top,$(TOP)/6_final.odb,SS)
+
+# Hold cells by class, latch borrowing at SS in each mode, and the top's
+# instances by class
+MEASURE_MODES := func capture bist shift
+MEASURE_SPEF  ?= $(SIGNOFF_OUT)/vdiv_top/parasitics/SS.spef
+
+.PHONY: top-measures check-measure-rejects
+top-measures: $(TOP)/6_final.odb $(TOP)/6_final.def flow/report_hold_cells.tcl flow/report_latch_timing.tcl \
+        flow/report_top_cells.py
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	BUILD_DIR=$(TOP) DATABASE=$(TOP)/6_final.odb CORNERS_SCRIPT=top_corners.tcl SDC_FILE=$(TOP_SDC) \
+	    LANE_DIR=$(LANE) REPORT=$(TOP)/reports/hold_cells.rpt $(PNR) flow/report_hold_cells.tcl \
+	    > $(TOP)/logs/hold_cells.log 2>&1 || { tail -20 $(TOP)/logs/hold_cells.log; exit 1; }
+	for mode in $(MEASURE_MODES); do \
+	    MODE=$$mode DATABASE=$(TOP)/6_final.odb LANE_DIR=$(LANE) SPEF_FILE=$(MEASURE_SPEF) \
+	    REPORT=$(TOP)/reports/latch_timing_$$mode.rpt $(PNR) flow/report_latch_timing.tcl \
+	        > $(TOP)/logs/latch_timing_$$mode.log 2>&1 || { tail -20 $(TOP)/logs/latch_timing_$$mode.log; exit 1; }; \
+	done
+	LATCH_RESULTS="$(foreach mode,$(MEASURE_MODES),$(TOP)/reports/latch_timing_$(mode).tsv)" \
+	    REPORT=$(TOP)/reports/latch_timing.rpt $(PNR) flow/report_latch_timing.tcl
+	python3 flow/report_top_cells.py --top $(TOP)/6_final.def --lane-lef $(LANE)/vdiv_lane.lef \
+	    > $(TOP)/reports/top_cells.rpt
+	cat $(TOP)/reports/hold_cells.rpt $(TOP)/reports/latch_timing.rpt $(TOP)/reports/top_cells.rpt
+
+MEASURE_REJECT := $(BUILD)/measure_reject
+
+check-measure-rejects:
+	@mkdir -p $(MEASURE_REJECT)
+	! MODE=func DATABASE=$(TOP)/6_final.odb LANE_DIR=$(LANE) SPEF_FILE=$(SIGNOFF_OUT)/vdiv_lane/parasitics/SS.spef \
+	    REPORT=$(MEASURE_REJECT)/latch_timing_func.rpt $(PNR) flow/report_latch_timing.tcl \
+	    > $(MEASURE_REJECT)/latch_timing_func.log 2>&1
+	grep "loaded drivers bare" $(MEASURE_REJECT)/latch_timing_func.log
+	! LATCH_RESULTS=tests/cases/bad_latch_results.tsv REPORT=$(MEASURE_REJECT)/latch_timing.rpt \
+	    $(PNR) flow/report_latch_timing.tcl > $(MEASURE_REJECT)/latch_results.log 2>&1
+	grep "gives no worst_registers" $(MEASURE_REJECT)/latch_results.log
+	! python3 flow/report_top_cells.py --top tests/cases/bad_lane_layout.def --lane-lef $(LANE)/vdiv_lane.lef \
+	    > $(MEASURE_REJECT)/top_cells.rpt 2> $(MEASURE_REJECT)/top_cells.log
+	grep "places no lane" $(MEASURE_REJECT)/top_cells.log
 
 # ============================================================================
 # Flat timing and layout checks
