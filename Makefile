@@ -373,11 +373,14 @@ check-floorplan-top: $(TOP)/3_place.odb $(LANE)/3_place.odb $(LANE_VIEWS)
 	    --lane-lef $(LANE)/vdiv_lane.lef | tee $(TOP)/reports/3_floorplan_check.rpt
 
 # The top's pins over the lanes, judged through the ports' input buffers,
-# must fail on a copy whose first buffered operand pin is off its lane pin.
+# must fail on a copy whose first buffered operand pin is off its lane pin,
+# and its placement-stage count on a copy with 1,500 buffers more.
 check-floorplan-top-rejects: $(TOP)/3_place.odb $(LANE)/3_place.odb $(LANE_VIEWS)
 	python3 tests/make_bad_floorplans.py --top $(TOP)/3_place.def $(BAD_FLOORPLANS)/top
 	$(FLOORPLAN_CHECK) --lane $(LANE)/3_place.def --top $(BAD_FLOORPLANS)/top/operand_pin_shifted.def \
 	    --lane-lef $(LANE)/vdiv_lane.lef --expect-fail top.pins_over_lanes
+	$(FLOORPLAN_CHECK) --lane $(LANE)/3_place.def --top $(BAD_FLOORPLANS)/top/hold_cells_early.def \
+	    --lane-lef $(LANE)/vdiv_lane.lef --expect-fail top.cells
 
 check-floorplan-rejects: $(LANE)/3_1_global_place.odb
 	python3 tests/make_bad_floorplans.py $(LANE)/3_1_global_place.def $(BAD_FLOORPLANS)

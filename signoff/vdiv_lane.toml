@@ -96,8 +96,8 @@ plusargs = ["+seed=1", "+seed=6"]
 
 [[allow]]
 what   = "latch"
-names  = ["g_chain*"]
-reason = "each scan chain ends in a low-transparent lockup latch at the lane's scan output"
+names  = ["g_chain*", "scan_chain*"]
+reason = "low-transparent lockup latches of the scan chains: at each chain's end before the lane's scan output, at each change of clock branch, and where the tree leaves two flops of one branch too far apart"
 
 # The workload run keeps all dividers busy; its steady window excludes the
 # ramp at the start and the drain at the end.

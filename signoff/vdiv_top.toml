@@ -127,7 +127,7 @@ reason = "trst_n clears the TAP asynchronously, as IEEE 1149.1 provides; the TAP
 [[allow]]
 what   = "latch"
 names  = ["g_chain*", "scan_chain*"]
-reason = "lockup latches of the scan chains: at the entry and exit of the top, at each lane entry, at each change between clk and reg_clk and at the change of clock branch"
+reason = "low-transparent lockup latches of the scan chains: at the entry and exit of the top, at each lane entry, at each change of clock or clock branch, and where the tree leaves two flops of one branch too far apart"
 
 [[allow]]
 what   = "unread_input"

@@ -44,15 +44,18 @@ MACROS_PER_LANE    = 3
 # buffers, without fill, decap or macros. The estimates before synthesis
 # are kept for the reports. A quarter either way bounds a placement, and a
 # routed level may not grow past its plan by more than 5%. The top's plan
-# rose with revision 3.0's gated writeback buffer, whose scan links need
-# more hold cells.
+# of revision 3.1 is derived from its parts, and the part that stands at
+# placement (logic, spares, clock gates and lockup latches, without taps,
+# clock tree or hold cells) is held within 5%.
 LANE_INSTANCES     = 30000
-TOP_INSTANCES      = 27500
+TOP_INSTANCES      = 26000
+TOP_PLACED_CELLS   = 19900
 UNIT_INSTANCES     = 265000
 LANE_ESTIMATE      = 25000
 TOP_ESTIMATE       = 12000
 UNIT_ESTIMATE      = 212000
 SIZE_TOLERANCE     = 0.25
+PLACED_TOLERANCE   = 0.05
 SIZE_GROWTH        = 0.05
 
 BANK_MASTER        = "fakeregfile_128x64"
@@ -1218,8 +1221,11 @@ def lane_lockup_latches(context):
     latches = [component for component in lane.components.values() if LATCH.match(component["master"])]
     lockups = [latch for latch in latches if "lockup" in latch["name"]]
     low = [latch for latch in lockups if LOW_LATCH.match(latch["master"])]
-    figure = f"{len(lockups)} lockup latches, {len(low)} low-transparent, {len(latches)} latches in all"
-    return len(lockups) == len(low) == LOCKUP_LATCHES, figure, f"{LOCKUP_LATCHES} low-transparent"
+    ends = [latch for latch in lockups if latch["name"].startswith("g_chain")]
+    figure = (f"{len(lockups)} lockup latches, {len(low)} low-transparent, {len(latches)} latches in all, "
+              f"{len(ends)} at the chains' ends")
+    passed = len(lockups) == len(low) == len(latches) and len(ends) == LOCKUP_LATCHES
+    return passed, figure, f"every latch a low-transparent lockup latch, {LOCKUP_LATCHES} at the chains' ends"
 
 
 # -----------------------------------------------------------------------------
@@ -1418,7 +1424,8 @@ def top_cells(context):
     name, _ = context.lane_master()
     cells, taps, fill, _ = count_instances(context.top(), skip_masters=(name,))
     figure = f"{cells:,} without lanes, taps or fill"
-    return near(cells, TOP_INSTANCES), figure, size_target(TOP_INSTANCES)
+    target = f"{TOP_PLACED_CELLS:,} within {100 * PLACED_TOLERANCE:.0f} %"
+    return abs(cells / TOP_PLACED_CELLS - 1.0) <= PLACED_TOLERANCE, figure, target
 
 
 @check("top.instances", "top")
@@ -1472,6 +1479,7 @@ def main():
     context = Context(arguments)
     levels = {"lane"} | ({"top"} if arguments.top else set())
     results = {}
+    figures = {}
     for key, level, function in CHECKS:
         if level not in levels:
             continue
@@ -1482,6 +1490,7 @@ def main():
         except Exception as error:
             passed, figure, target = False, f"cannot be evaluated: {type(error).__name__} {error}", ""
         results[key] = passed
+        figures[key] = figure
         line = f"{'PASS' if passed else 'FAIL'}  {key:<22} {figure}"
         print(line + (f"  [target: {target}]" if target else ""), flush=True)
 
@@ -1490,7 +1499,10 @@ def main():
     if arguments.expect_fail:
         status = 0
         for key in arguments.expect_fail:
-            rejected = key in results and not results[key]
+            # A check that could not read the copy has not rejected it,
+            # except the reading checks themselves.
+            unread = figures.get(key, "").startswith("cannot be evaluated") and not key.endswith(".def")
+            rejected = key in results and not results[key] and not unread
             print(f"{'rejected as expected' if rejected else 'NOT REJECTED'}: {key}")
             if not rejected:
                 status = 1

@@ -108,6 +108,23 @@ def operand_pin_shifted(text):
     raise EditError("no operand pin behind an input buffer")
 
 
+def hold_cells_early(text):
+    """1,500 buffers more at placement, as hold cells put in before the
+    tree would be."""
+    start, end = section(text, "COMPONENTS")
+    header = re.match(r"COMPONENTS (\d+) ;", text[start:end])
+    line = re.search(r"^    - \S+ (BUFx2_ASAP7_75t_L) (?:\+ SOURCE \w+ )?\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;$",
+                     text[start:end], re.MULTILINE)
+    if not header or not line:
+        raise EditError("no placed BUFx2 in the COMPONENTS section")
+    added = "".join(f"    - early_hold{index} {line.group(1)} + PLACED ( {line.group(2)} {line.group(3)} ) {line.group(4)} ;\n"
+                    for index in range(1500))
+    count = int(header.group(1)) + 1500
+    body_end = text.rindex("\nEND COMPONENTS", start, end) + 1
+    return (text[:start] + f"COMPONENTS {count} ;" + text[start + header.end():body_end] + added +
+            text[body_end:])
+
+
 EDITS = {
     "pin_east":        pin_east,
     "bank_unmirrored": bank_unmirrored,
@@ -120,6 +137,7 @@ EDITS = {
 # Edits of a placed top DEF, written with --top
 TOP_EDITS = {
     "operand_pin_shifted": operand_pin_shifted,
+    "hold_cells_early":    hold_cells_early,
 }
 
 
