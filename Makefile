@@ -213,7 +213,14 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sum
 	done; \
 	cp $$input $@
 
-$(TOP)/6_final.sum: $(TOP)/5_3_eco.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
+# SLVT cells that the routed paths no longer need go back to LVT.
+$(TOP)/5_4_vt.sum: $(TOP)/5_3_eco.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_vt.tcl $(TOP_CORNERS) \
+                   constraints/vdiv_top_func.sdc constraints/vdiv_top.sdc constraints/grade.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/5_4_vt.odb: $(TOP)/5_4_vt.sum
+	$(call layout,flow/top_vt.tcl,SDC_FILE=constraints/vdiv_top_func.sdc LANE_DIR=$(LANE))
+
+$(TOP)/6_final.sum: $(TOP)/5_4_vt.odb $(LANE_VIEWS) $(LANE_TIMING) flow/top_final.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(COMMON) FORCE
 	$(stamp)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
 	$(call layout,flow/top_final.tcl,SDC_FILE=$(TOP_SDC) REPORT_SDC_FILE=$(TOP_REPORT_SDC) LANE_DIR=$(LANE))
@@ -309,7 +316,7 @@ lane-picture:      $(LANE)/3_place.png $(LANE)/6_final.png $(LANE)/6_final_spare
 lane:              lane-final lane-timing lane-gds lane-views
 
 .PHONY: top-floorplan top-scan top-global-place top-stitch top-place top-cts top-global-route
-.PHONY: top-route top-eco top-final top-gds top-picture top-final-picture top
+.PHONY: top-route top-eco top-vt top-final top-gds top-picture top-final-picture top
 top-floorplan:     $(TOP)/1_floorplan.odb
 top-scan:          $(TOP)/2_scan.odb
 top-global-place:  $(TOP)/3_1_global_place.odb
@@ -319,6 +326,7 @@ top-cts:           $(TOP)/4_cts.odb
 top-global-route:  $(TOP)/5_1_global_route.odb
 top-route:         $(TOP)/5_2_route.odb
 top-eco:           $(TOP)/5_3_eco.odb
+top-vt:            $(TOP)/5_4_vt.odb
 top-final:         $(TOP)/6_final.odb
 top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png

@@ -206,3 +206,76 @@ proc recover_lvt {min_slack} {
     puts "vt: [llength $candidates] of $slvt SLVT cells with $min_slack ps or more back to LVT"
 }
 
+# ----------------------------------------------------------------------------
+# Threshold recovery on the routed top
+# ----------------------------------------------------------------------------
+
+# Detailed routing leaves setup 20 to 45 ps better than the global routes
+# that decided the threshold swaps, so many SLVT cells are no longer needed
+# there. Each SLVT cell whose outputs still keep min_slack ps of setup slack,
+# with the swaps before it in place, goes back to LVT on its own footprint
+# and wires, the cells with most slack first. Then, round by round, the
+# swapped cells on any path that falls under guard ps go back to SLVT.
+proc output_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc recover_lvt_routed {min_slack guard} {
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem] || [regexp {^(FILLER|DECAP|TAP)} $stem] ||
+            [$inst isDoNotTouch] || [$db findMaster ${stem}_ASAP7_75t_L] eq "NULL"} {
+            continue
+        }
+        set slack [output_setup_slack $inst]
+        if {$slack < 1e8 && $slack >= $min_slack} {
+            lappend candidates [list $slack $inst $master ${stem}_ASAP7_75t_L]
+        }
+    }
+    set before [sta::worst_slack -max]
+    set swapped [dict create]
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack inst master lvt
+        if {[output_setup_slack $inst] >= $min_slack} {
+            replace_cell [$inst getName] $lvt
+            dict set swapped [$inst getName] $master
+        }
+    }
+    set tried [dict size $swapped]
+    for {set round 0} {$round < 20} {incr round} {
+        set back 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $guard] {
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $swapped $name]} {
+                    replace_cell $name [dict get $swapped $name]
+                    dict unset swapped $name
+                    incr back
+                }
+            }
+        }
+        if {$back == 0} {
+            break
+        }
+    }
+    puts [format "vt: %d of %d SLVT cells with %s ps or more back to LVT (%d swapped, %d of them again SLVT), worst setup %.1f ps before, %.1f after" \
+        [dict size $swapped] [llength $candidates] $min_slack $tried [expr {$tried - [dict size $swapped]}] \
+        $before [sta::worst_slack -max]]
+}

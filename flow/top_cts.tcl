@@ -139,33 +139,63 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Entry latches ahead of the registers
+# Entry latches
 # ----------------------------------------------------------------------------
 
 # scan_in is budgeted from the registers' mean arrival, with no time at all
-# for hold. An entry latch on a leaf of the tree closes with the registers
-# and needed hold cells on scan_in, which then reached the latch after it had
-# opened, so that it borrowed. Each entry latch takes its clock from the
-# tree's net that arrives entry_lead ps ahead of the registers' mean at SS,
-# on the way back from its own leaf: scan_in then needs no hold cell, and
-# arrives well before the latch opens half a cycle later.
-set entry_lead 80.0
-set entry_target [expr {[mean_late_arrival clk] - $entry_lead}]
-for {set chain 0} {$chain < 8} {incr chain} {
-    set latch [$block findInst "g_chain\[$chain\].u_entry_latch.u_latch"]
-    set clock_pin [$latch findITerm CLK]
-    set net [$clock_pin getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        if {[get_property $pin arrival_max_rise] <= $entry_target} {
-            break
+# for hold, and an entry latch opens on the falling edge, which the tree
+# carries some 40 to 60 ps faster than the rising one at SS. On an early
+# leaf the latch needs no hold cell but opens too soon; on a late one hold
+# cells on scan_in delay the data past the opening. In both cases it borrowed.
+# Each entry latch takes the clock net, among those of the 40 registers
+# nearest to it, whose rising edge reaches its register closest to the
+# registers' mean at FF. scan_in then needs about 25 ps of hold cells at FF,
+# and reaches the latch at SS about 50 ps before it opens.
+proc mean_early_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match {u_lane[0-7]/*} [get_full_name $pin]]} {
+            continue
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set total [expr {$total + [get_property $pin arrival_min_rise]}]
+        incr count
     }
+    return [expr {$total / $count}]
+}
+
+proc latch_net_choice {latch target} {
+    set block [ord::get_db_block]
+    set place [box_center [$latch getBBox]]
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] ||
+            [clock_root [$inst findITerm CLK]] ne "clk"} {
+            continue
+        }
+        lappend near [list [manhattan $place [box_center [$inst getBBox]]] $inst]
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $near] 0 39] {
+        set register [lindex $entry 1]
+        set arrival [get_property [sta::find_pin "[$register getName]/CLK"] arrival_min_rise]
+        set gap [expr {abs($arrival - $target)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $register $arrival]
+        }
+    }
+    lassign $best gap register arrival
+    set net [[$register findITerm CLK] getNet]
+    set clock_pin [$latch findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $net
-    puts [format "cts: %s clocked from %s" [$latch getName] [$net getName]]
+    puts [format "cts: %s clocked from %s, the net of %s, %.1f ps at FF against %.1f" \
+        [$latch getName] [$net getName] [$register getName] $arrival $target]
+}
+
+set entry_target [expr {[mean_early_arrival clk] - 5.0}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    latch_net_choice [$block findInst "g_chain\[$chain\].u_entry_latch.u_latch"] $entry_target
 }
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] top_chains.tcl]
 
-read_db $::env(BUILD_DIR)/5_3_eco.odb
+read_db $::env(BUILD_DIR)/5_4_vt.odb
 set_top_wires
 set_routing_layers -signal M2-M7 -clock M2-M7
 set ::clock_tree_built 1
