@@ -230,9 +230,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Scan runs by clock leaf, latest first. A link that the tree still leaves
-# over scan_run_threshold ps apart at SS, about 7 ps at FF, where the scan
-# check allows 10, gets a lockup latch.
-set scan_run_threshold 12.0
+# over scan_run_threshold ps apart at SS, about 4 ps at FF, where the scan
+# check allows 7, gets a lockup latch.
+set scan_run_threshold 8.0
 order_scan_runs 8
 latch_wide_links 8 $scan_run_threshold
 estimate_parasitics -placement

@@ -110,6 +110,35 @@ proc scan_run_distance {a b} {
                   [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# The scan element that drives a net, back through buffers and inverters:
+# an instance, or the port
+proc scan_run_driver {net} {
+    for {set step 0} {$step < 20} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return $bterm
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan runs: [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan runs: no element drives [$net getName]"
+}
+
+# Distance in um from a scan element's pin (an instance pin or a port) to a
+# flop
+proc scan_run_point_distance {object flop} {
+    set box_a [$object getBBox]
+    set box_b [$flop getBBox]
+    return [expr {double(abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])) /
+                  [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # Stitches every run of the chains again leaf by leaf. A run keeps its order
 # where the new one would take a link, or the run's ends, further than
 # max_link um. Returns the number of runs whose order changed.
@@ -144,8 +173,12 @@ proc order_scan_runs {chain_count {max_link 1e9}} {
             if {$order eq $run} {
                 continue
             }
-            set too_long [expr {[scan_run_distance [lindex $run 0] [lindex $order 0]] > $max_link ||
-                                [scan_run_distance [lindex $run end] [lindex $order end]] > $max_link}]
+            # The elements before and after the run, found through the buffers
+            # on its links, stay within reach of its new ends.
+            set before [scan_run_driver [[[lindex $run 0] findITerm SI] getNet]]
+            set after [lindex [scan_run_loads [[[lindex $run end] findITerm QN] getNet]] 0 0]
+            set too_long [expr {[scan_run_point_distance $before [lindex $order 0]] > $max_link ||
+                                [scan_run_point_distance $after [lindex $order end]] > $max_link}]
             for {set index 1} {$index < [llength $order] && !$too_long} {incr index} {
                 if {[scan_run_distance [lindex $order $index-1] [lindex $order $index]] > $max_link} {
                     set too_long 1
@@ -200,8 +233,31 @@ proc order_scan_runs {chain_count {max_link 1e9}} {
 # A link inside a run whose capturing flop the tree clocks more than
 # threshold ps after the launching one, at SS, gets a lockup latch on the
 # launching flop's clock, put on that flop for the legalizer to settle.
-# Returns the number of latches added.
-proc latch_wide_links {chain_count threshold} {
+# With ungated_leaves set, so does every link between two ungated flops on
+# different leaves, since the estimates of a deep tree's leaves are too
+# rough to judge them. Returns the number of latches added.
+# Master of the first clock gate, buffer or port on a flop's way back to its
+# clock port that is not a buffer or inverter: an ICG name for a gated flop
+proc ungated_driver_master {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return $master
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return none
+}
+
+proc latch_wide_links {chain_count threshold {ungated_leaves 0}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
     set added 0
@@ -210,8 +266,13 @@ proc latch_wide_links {chain_count threshold} {
             for {set index 1} {$index < [llength $run]} {incr index} {
                 set launch  [lindex $run $index-1]
                 set capture [lindex $run $index]
-                set skew [expr {[lindex [scan_run_leaf $capture] 1] - [lindex [scan_run_leaf $launch] 1]}]
-                if {$skew <= $threshold} {
+                lassign [scan_run_leaf $launch] launch_leaf launch_time
+                lassign [scan_run_leaf $capture] capture_leaf capture_time
+                set skew [expr {$capture_time - $launch_time}]
+                set ungated [expr {[llength [[[$launch findITerm CLK] getNet] getBTerms]] > 0 ||
+                                   ![string match ICG* [ungated_driver_master $launch]]}]
+                set leaf_change [expr {$ungated_leaves && $ungated && $launch_leaf ne $capture_leaf}]
+                if {$skew <= $threshold && !$leaf_change} {
                     continue
                 }
                 set latch [odb::dbInst_create $block $master "scan_chain${chain}_skew_lockup[incr added]"]

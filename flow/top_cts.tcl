@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     incr gates_moved
 }
+hold_scan_places 1
 detailed_placement
+hold_scan_places 0
 puts "cts: $gates_moved clock gates moved to their registers' centre"
 
 # The trunk runs on M5 and M6 along the strip, far below the platform's
@@ -134,7 +136,9 @@ for {set delay 1} {$gap > 20.0 && $delay <= 40} {incr delay} {
     set gap [expr {[mean_late_arrival clk] - [mean_late_arrival reg_clk]}]
 }
 puts [format "cts: %d delay cells on reg_clk, which now arrives %.1f ps before clk" [expr {$delay - 1}] $gap]
+hold_scan_places 1
 detailed_placement
+hold_scan_places 0
 global_connect
 estimate_parasitics -placement
 
@@ -147,9 +151,10 @@ estimate_parasitics -placement
 # carries some 40 to 60 ps faster than the rising one at SS. On an early
 # leaf the latch needs no hold cell but opens too soon; on a late one hold
 # cells on scan_in delay the data past the opening. In both cases it borrowed.
-# Each entry latch takes the clock net, among those of the 40 registers
-# nearest to it, whose rising edge reaches its register closest to the
-# registers' mean at FF. scan_in then needs about 25 ps of hold cells at FF,
+# Each entry latch takes the clock net, among those of the 40 ungated
+# registers nearest to it, whose rising edge reaches its register closest to
+# the registers' mean at FF. A gated net would change the latch's function
+# outside scan. scan_in then needs about 25 ps of hold cells at FF,
 # and reaches the latch at SS about 50 ps before it opens.
 proc mean_early_arrival {clock} {
     set total 0.0
@@ -170,7 +175,7 @@ proc latch_net_choice {latch target} {
     set near {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]] ||
-            [clock_root [$inst findITerm CLK]] ne "clk"} {
+            [clock_branch [$inst findITerm CLK]] ne "clk"} {
             continue
         }
         lappend near [list [manhattan $place [box_center [$inst getBBox]]] $inst]
@@ -201,11 +206,19 @@ estimate_parasitics -placement
 
 # Scan runs by clock leaf, latest first, where the links stay short. A link
 # that the tree still leaves over scan_run_threshold ps apart at SS, about
-# 7 ps at FF, where the scan check allows 10, gets a lockup latch.
-set scan_run_threshold 12.0
+# 4 ps at FF, where the scan check allows 7, gets a lockup latch, and so
+# does every link between leaves of the ungated tree, 10 to 15 levels deep.
+set scan_run_threshold 8.0
 order_scan_runs 8 26.0
-latch_wide_links 8 $scan_run_threshold
+latch_wide_links 8 $scan_run_threshold 1
+hold_scan_places 1
+foreach inst [$block getInsts] {
+    if {[string match *_skew_lockup* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
+hold_scan_places 0
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency -digits 1 > $reports/4_cts_latency.rpt

@@ -502,9 +502,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set front [concat [list [list entry {} {*}$entry_point clk clk]] $climb \
                       [list [list lane {} {*}$lane_point clk lane]]]
+    set descent [links_of descend $plan($chain,descend)]
     set back  [concat [list [list lane_out {} {*}$lane_out clk lane]] \
                       [links_of strip $plan($chain,strip)] \
-                      [links_of descend $plan($chain,descend)] \
+                      $descent \
                       [list [list exit {} {*}$exit_point clk exit]]]
     lassign [fill_gaps $front $link_limit] front moved_front
     lassign [fill_gaps $back $link_limit] back moved_back
@@ -657,10 +658,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous_link $link
     }
     hook [list latch $exit_latch] $net ${stem}_exit
-
-    # The exit latch, too, takes the clock of the register before it.
-    [$exit_latch findITerm CLK] disconnect
-    [$exit_latch findITerm CLK] connect [clock_net_of $previous_link]
 }
 
 global_connect
