@@ -144,17 +144,22 @@ foreach line [split [string range $eco_text $start end] \n] {
 }
 eval $body
 
-set settings [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) \$lane_fed$} $eco_text]
+set settings [regexp -all -inline -line {^\s*set_clock_uncertainty -hold (\S+) \$lane_fed$} $eco_text]
 if {[llength $settings] != 2 || ![string is double -strict [lindex $settings 1]]} {
     error "hold compare: $eco_script sets the lane-fed hold uncertainty [expr {[llength $settings] / 2}] times"
 }
 set lane_fed_ps [lindex $settings 1]
 
+# The ECO sets the lane-fed extra outside shift only.
+set shift_skip [regexp {if \{\$mode ne "shift"\} \{\s*\n\s*set lane_fed} $eco_text]
+
 set lane_fed [lane_fed_clock_pins]
 if {![llength $lane_fed]} {
     error "hold compare: no register takes a lane output"
 }
-set_clock_uncertainty -hold $lane_fed_ps $lane_fed
+if {!($shift_skip && $::env(MODE) eq "shift")} {
+    set_clock_uncertainty -hold $lane_fed_ps $lane_fed
+}
 set lane_fed_cells [dict create]
 foreach pin $lane_fed {
     dict set lane_fed_cells [plain [get_full_name [$pin instance]]] 1

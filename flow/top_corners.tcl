@@ -58,19 +58,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # Every repair closes to these margins (ps), so that the small differences
 # between the flow's extraction and sign-off's, and between the flow's
-# constraints and the modes', never decide a verdict. Extraction differed by
-# 4.6 ps in setup and 1.2 ps in hold (top_route_2 against signoff_top_1),
-# and the functional mode's case analysis moves the port budgets' reference
-# by some 5 ps. Hold repair pads only the ends that miss the guard, since
-# padding the ends that just meet it took 2,400 cells on the routed top.
-# Revision 3.0 holds setup at flip-flops, macros, outputs and gate enables
-# to +30 ps and hold to +5 ps, in flat timing too. Behind its entries' clock
-# gates the writeback buffer took the grant wb_gnt to +14.7 ps at sign-off
-# with a band of 20 ps, and to +30.3 ps in flat timing with 40 ps; the
-# scan links between the gated entries read 5.7 ps less hold at sign-off
-# than here (+4.4 ps against +10.1 ps).
+# constraints and the modes', never decide a verdict. Hold repair pads only
+# the ends that miss the guard, since padding the ends that just meet it
+# took 2,400 cells on the routed top. The hold guard is that of the scan
+# links inside one clock branch, which read at most 3.1 ps more here than in
+# flat timing on revision 3.0's layout, above the floor of 5 ps; links
+# between branches all pass a lockup latch. Functional paths read up to
+# 7.3 ps more near the floor, so the ECO modes other than shift repair them
+# to a guard of their own (top_eco.tcl). Setup is held to +30 ps at
+# sign-off.
 set setup_guard 50
-set hold_guard  12
+set hold_guard  9
+set functional_hold_guard 13
 
 # Options of the hold repair that the tool set adds for that rule
 set hold_repair_args {}
@@ -169,6 +168,16 @@ proc keep_grant_cone {keep} {
 # mends what the swaps cost with LVT cells alone.
 proc recover_lvt {min_slack} {
     set db [ord::get_db]
+    # The grant's paths read some 30 ps worse in flat timing than here, so
+    # the cells that drive its cone keep their threshold.
+    set grant_drivers [dict create]
+    foreach net [grant_cone_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set grant_drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
     set candidates {}
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -236,11 +245,22 @@ proc output_setup_slack {inst} {
 
 proc recover_lvt_routed {min_slack guard} {
     set db [ord::get_db]
+    # The grant's paths read some 30 ps worse in flat timing than here, so
+    # the cells that drive its cone keep their threshold.
+    set grant_drivers [dict create]
+    foreach net [grant_cone_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set grant_drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem] || [regexp {^(FILLER|DECAP|TAP)} $stem] ||
-            [$inst isDoNotTouch] || [$db findMaster ${stem}_ASAP7_75t_L] eq "NULL"} {
+            [$inst isDoNotTouch] || [$db findMaster ${stem}_ASAP7_75t_L] eq "NULL" ||
+            [dict exists $grant_drivers [$inst getName]]} {
             continue
         }
         set slack [output_setup_slack $inst]

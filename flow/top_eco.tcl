@@ -22,11 +22,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Flat timing reads a lane output's hold into the top a few ps worse than
-# the lane's view does (lane 2's cmpl_ptr into u_drain.cmpl_q read +4.5 ps
-# flat against +7.1 ps here), so the registers that take a lane output,
-# through at most three gates, get 6 ps more hold uncertainty in this
-# repair.
+# The repair's guard bands, class by class, come from the difference between
+# the hold that this repair reads and flat timing's at FF on revision 3.0's
+# layout (runs/measure_3_0.rst, flow/compare_hold.py), above the floor of
+# 5 ps: scan links inside one branch read at most 3.1 ps more here, lane
+# inputs 5.8 ps, functional paths inside the top 7.3 ps near the floor, and
+# paths from a lane output 9.3 ps. Shift repairs every end to the scan
+# links' guard. The other modes leave the scan inputs, which carry no data
+# there, to the shift mode, and repair the rest to the functional guard,
+# with 2 ps more hold uncertainty on the registers that take a lane output
+# through up to three gates.
 proc lane_fed_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -38,9 +43,14 @@ proc lane_fed_clock_pins {} {
                 continue
             }
             set nets [list [list [$iterm getNet] 0]]
+            set seen [dict create]
             while {[llength $nets] > 0} {
                 lassign [lindex $nets 0] net depth
                 set nets [lrange $nets 1 end]
+                if {[dict exists $seen [$net getName]]} {
+                    continue
+                }
+                dict set seen [$net getName] 1
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} {
                         continue
@@ -48,7 +58,9 @@ proc lane_fed_clock_pins {} {
                     set load_inst [$load getInst]
                     set master [[$load_inst getMaster] getName]
                     if {[string match SDF* $master]} {
-                        lappend pins [sta::find_pin "[$load_inst getName]/CLK"]
+                        if {[[$load getMTerm] getName] ne "SI"} {
+                            lappend pins [sta::find_pin "[$load_inst getName]/CLK"]
+                        }
                     } elseif {$depth < 3 && ![regexp {^(DLL|DHL|ICG)} $master] && ![[$load_inst getMaster] isBlock]} {
                         foreach output [$load_inst getITerms] {
                             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -62,9 +74,23 @@ proc lane_fed_clock_pins {} {
     }
     return [lsort -unique $pins]
 }
-set lane_fed [lane_fed_clock_pins]
-set_clock_uncertainty -hold 16 $lane_fed
-puts "eco: [llength $lane_fed] registers take a lane output, hold uncertainty 16 ps"
+if {$mode ne "shift"} {
+    set lane_fed [lane_fed_clock_pins]
+    set_clock_uncertainty -hold 12 $lane_fed
+    puts "eco: [llength $lane_fed] registers take a lane output, hold uncertainty 12 ps"
+
+    # The scan inputs carry no data outside shift, where the shift mode's
+    # repair has closed them to their guard; left timed here, they would
+    # take the functional guard on every scan link.
+    set scan_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend scan_inputs [sta::find_pin "[$inst getName]/SI"]
+        }
+    }
+    set_false_path -hold -to $scan_inputs
+    puts "eco: [llength $scan_inputs] scan inputs left to the shift mode"
+}
 
 # ============================================================================
 # Repair in the mode's own constraints
@@ -80,7 +106,7 @@ puts "eco: [llength $lane_fed] registers take a lane output, hold uncertainty 16
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_rounds       2
 set repair_setup_margin $setup_guard
-set repair_hold_margin  $hold_guard
+set repair_hold_margin  [expr {$mode eq "shift" ? $hold_guard : $functional_hold_guard}]
 set repair_hold_args    $hold_repair_args
 set repair_rc_rules     $platform/rcx_patterns.rules
 set repair_top_layer    M7

@@ -15,7 +15,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-recover_lvt_routed [expr {$setup_guard + 5}] $setup_guard
+# The routed wires read within 5 ps of sign-off's in setup, so 40 ps here
+# keeps the +30 ps floor.
+recover_lvt_routed [expr {$setup_guard - 9}] [expr {$setup_guard - 10}]
 
 set summary [open $::env(BUILD_DIR)/reports/5_4_vt.rpt w]
 puts $summary [format "%-28s %8.1f ps" "worst setup slack, SS" [sta::worst_slack -max]]
