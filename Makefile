@@ -635,7 +635,7 @@ check-handoff:
 # SCAN_SKEW_BOUND_PS later than it launches, at FF (specification, section
 # 8.1). Both levels are read with the FF parasitics of their sign-off runs.
 SCAN_BRANCHES      ?= $(BUILD)/scan_branches
-SCAN_SKEW_BOUND_PS ?= 10
+SCAN_SKEW_BOUND_PS ?= 7
 CLOCK_BRANCHES     ?= $(BUILD)/clock_branches
 
 scan_branches = LEVEL=$(1) DATABASE=$(2) SPEF=$(SIGNOFF_OUT)/vdiv_$(1)/parasitics/FF.spef \
@@ -700,6 +700,40 @@ top-measures: $(TOP)/6_final.odb $(TOP)/6_final.def flow/report_hold_cells.tcl f
 	python3 flow/report_top_cells.py --top $(TOP)/6_final.def --lane-lef $(LANE)/vdiv_lane.lef \
 	    > $(TOP)/reports/top_cells.rpt
 	cat $(TOP)/reports/hold_cells.rpt $(TOP)/reports/latch_timing.rpt $(TOP)/reports/top_cells.rpt
+
+# The top's hold at FF as the ECO repairs it against flat timing's, by
+# class. Each ECO mode extracts before it repairs, so a mode's database is
+# read with the next mode's parasitics.
+HOLD_COMPARE       ?= $(BUILD)/hold_compare
+HOLD_COMPARE_PAIRS ?= shift:func func:capture
+
+.PHONY: hold-compare hold-compare-rejects
+hold-compare: flow/compare_hold_flow.tcl flow/compare_hold_flat.tcl flow/compare_hold.py
+	@mkdir -p $(HOLD_COMPARE)
+	for pair in $(HOLD_COMPARE_PAIRS); do \
+	    mode=$${pair%:*}; next=$${pair#*:}; \
+	    MODE=$$mode DATABASE=$(TOP)/5_3_eco_$$mode.odb SPEF=$(TOP)/5_3_eco_$$next.spef LANE_DIR=$(LANE) \
+	    OUT=$(HOLD_COMPARE)/flow_$$mode.tsv $(PNR) flow/compare_hold_flow.tcl \
+	        > $(HOLD_COMPARE)/flow_$$mode.log 2>&1 || { tail -5 $(HOLD_COMPARE)/flow_$$mode.log; exit 1; }; \
+	    MODE=$$mode OUT=$(HOLD_COMPARE)/flat_$$mode.tsv \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_PARASITICS)/FF.spef \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_PARASITICS)/FF.spef \
+	        $(FLAT_STA) flow/compare_hold_flat.tcl > $(HOLD_COMPARE)/flat_$$mode.log 2>&1 \
+	        || { tail -5 $(HOLD_COMPARE)/flat_$$mode.log; exit 1; }; \
+	    python3 flow/compare_hold.py --flow $(HOLD_COMPARE)/flow_$$mode.tsv --flat $(HOLD_COMPARE)/flat_$$mode.tsv \
+	        --out $(HOLD_COMPARE)/hold_compare_$$mode.rpt || exit 1; \
+	done
+
+hold-compare-rejects:
+	@mkdir -p $(HOLD_COMPARE)/rejects
+	! python3 flow/compare_hold.py --flow tests/cases/hold_compare_flow.tsv --flat tests/cases/hold_compare_flat.tsv \
+	    > $(HOLD_COMPARE)/rejects/tables.log 2>&1
+	grep "flow endpoints are not in" $(HOLD_COMPARE)/rejects/tables.log
+	grep "no endpoint compared in class lane_input" $(HOLD_COMPARE)/rejects/tables.log
+	! MODE=func DATABASE=$(TOP)/5_3_eco_func.odb SPEF=$(FLAT_LANE_PARASITICS)/FF.spef LANE_DIR=$(LANE) \
+	    OUT=$(HOLD_COMPARE)/rejects/flow_func.tsv $(PNR) flow/compare_hold_flow.tcl \
+	    > $(HOLD_COMPARE)/rejects/flow_func.log 2>&1
+	grep "does not fit" $(HOLD_COMPARE)/rejects/flow_func.log
 
 MEASURE_REJECT := $(BUILD)/measure_reject
 

@@ -694,7 +694,60 @@ figures as read, and the banks' clocks behind gates.
      - None in this revision, which keeps the function. Test patterns must
        mask the collars' fail bits in capture.
      - Open.
+   * - 57
+     - A latch only where arrivals are not balanced lets a tree that puts
+       every gate inside a wide window add none, so the chain check passes
+       on any layout. Revision 3.0's chains changed branch about 1,360
+       times with 55 latches, and the stitch runs before the tree.
+     - High
+     - No two clock branches count as balanced together for the chains.
+       The stitch, before the tree, puts a latch on the launching
+       branch's clock at every change of branch at both levels. After the
+       tree the scan branch check reads every link's branches and skew at
+       FF and fails on a link without a latch over 7 ps, or on a latch
+       off its launching branch.
+     - ``make check-scan-branches`` and its reject copies at both levels
+       (``measure_3_0``, ``release_3_1``).
+   * - 58
+     - A balancing window that takes in the lanes' clock pins is met while
+       the skew stays, since the pins arrive some 90 ps before the top's
+       registers at FF and the lanes add their own insertion.
+     - High
+     - A lane counts as its pin's arrival plus its own registers'
+       insertion, measured in its own layout at the same corner, in the
+       arrival table by branch.
+     - ``make clock-branches`` (``measure_3_0``, ``release_3_1``) and flat
+       timing's hold at FF.
+   * - 59
+     - The SLVT floor was a share of an instance count that the revision
+       shrinks, so meeting the instance target alone would break it.
+     - Medium
+     - The floor is revision 3.0's count, 1,223 SLVT cells at the top.
+     - ``flow/report_top_cells.py`` in ``make top-measures``
+       (``release_3_1``).
+   * - 60
+     - The lane's identity was a SHA-256 of its DEF and GDS in the record
+       only, which a new GDS merge breaks, and it left out the LEF and
+       Liberty views that the top reads.
+     - Medium
+     - A step comparing the views by SHA-256 and the GDS by layer was
+       planned while the lane stayed. Revision 3.0's lane fails the scan
+       branch check (15 links over 10 ps, 6 latches off their branch), so
+       the lane takes the same rule, is laid out again and is signed off
+       again, and the step does not apply.
+     - ``measure_3_0`` and the lane's sign-off in ``release_3_1``.
+   * - 61
+     - Taking the plan's sizes from what the design measures lets the
+       floorplan check pass without any change.
+     - Medium
+     - The specification derives the top's plan of 26,000 from its parts
+       before the run (section 1.1), 19,900 cells of it at placement, and
+       ``top.cells`` holds the placed count to that part within 5%.
+     - ``make check-floorplan-top`` and its reject copy with 1,500 more
+       cells, both in ``make signoff`` (``release_3_1``).
 
-Row 56 is older than revision 3.0. The second review worked its cases by
+Row 56 is older than revision 3.0. Rows 57 to 61 come from a review of the
+plan for revision 3.1 by a reviewer who had no part in it and worked its
+cases by reading. The second review worked its cases by
 reading and ran no flow. It did not read the Interface Description, the
 bench or most of the top's RTL.

@@ -115,6 +115,34 @@ then pads the scan links between the entries' gated trees with about 1,900
 more delay cells, while each lane loses about 1,500 instances to its gates,
 so from revision 3.0 the top's plan is 27,500 and the unit's stays 265,000.
 
+Revision 3.1 plans the top from its parts before its run, as listed below
+(section 17). Logic is revision 3.0's as placed and routed: the synthesized
+cells with a buffer at each port bit, and the buffers that placement and
+repair add. The clock gates are 54 for the writeback entries and 28 others.
+The stitch puts a lockup latch at every change of clock branch, some 40 a
+chain, besides the 16 latches at the chains' entries and exits. Hold cells
+are budgeted at the revision's target.
+
+=====================================  ============  ===========
+Part of the top                        At placement  Planned
+=====================================  ============  ===========
+Logic, port and repair buffers         18,880        20,800
+Spare modules                          588           588
+Clock gates                            82            82
+Lockup latches                         350           350
+Clock tree cells                       --            500
+Hold cells                             --            1,200
+Cells without taps                     19,900        23,520
+Taps and end caps                      2,395         2,395
+Total                                  22,295        25,915
+=====================================  ============  ===========
+
+The top's plan is therefore 26,000 from revision 3.1, and the part that
+exists at placement is 19,900 cells without taps. The floorplan check holds
+the placed top's cells without taps to within 5% of that part
+(``top.cells``), and its cells with taps to within 25% of the plan
+(``top.instances``).
+
 The instance count holds each level to at most 5% over its plan, which is
 31,500 for the lane, 28,875 for the top and 278,250 for the unit. Revision
 3.0 also holds the unit to at most 269,792, 1% over revision 2.0's 267,121. Sign-off's
@@ -652,12 +680,29 @@ The top stitches 8 chains. Chain k enters at ``scan_in[k]`` on the south edge
 and climbs the west column through top flops. It then passes lanes 0 to 7
 eastward, returns westward through the top flops of the north strip, and
 descends the west column through at least four top flops to ``scan_out[k]``.
-Lockup latches stand at every lane boundary and at every change of clock
-domain or top-level clock branch. The lane's end latch serves its exit. The
-RTL holds the lane's end latches (``g_chain[k].u_lockup``) and a latch at
-each chain's entry to and exit from the top (``g_chain[k].u_entry_latch``
-and ``g_chain[k].u_exit_latch``). The others are placed when the chains are
-stitched.
+A clock branch is the set of registers behind one clock gate, or the
+registers of one clock that stand behind no gate. Chains keep each branch's
+registers together in runs, and at both levels a low-transparent lockup
+latch stands at every change of clock branch, clocked by the launching
+register's clock net behind its gate, and at every lane boundary. The lane's
+end latch serves its exit and takes the clock of the flop before it, as the
+top's exit latch does. The RTL holds the lane's end latches
+(``g_chain[k].u_lockup``) and a latch at each chain's entry to and exit from
+the top (``g_chain[k].u_entry_latch`` and ``g_chain[k].u_exit_latch``). The
+others are placed when the chains are stitched. After the clock tree is
+built, each run is stitched again leaf by leaf from the leaf that the clock
+reaches last, where its links stay short, and a link that the tree leaves
+more than 8 ps apart at SS gets a latch as well.
+
+No two clock branches are treated as balanced together for the chains, so
+every link without a latch joins two registers of one branch. Such a link
+may capture at most 7 ps later than it launches at FF (nominal arrivals
+with the derates at 1.0, each midway between early and late), or 14 ps at
+SS, which lies below the top's hold guard of 9 ps for scan links (section
+17). The project's scan branch check reads every link's two
+branches and its skew from the sign-off parasitics at FF, and fails on a
+link without a latch over the bound and on a latch clocked from another
+branch than the register that launches into it.
 
 The following rules hold at both levels.
 
