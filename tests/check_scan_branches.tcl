@@ -569,8 +569,10 @@ proc latch_rows {latches} {
         if {[dict exists $element_info $to]} {
             set to_branch [lindex [dict get $element_info $to] 2]
         }
+        # A latch between a port and a register, at a chain's entry or exit,
+        # joins no two branches and is only listed.
         set verdict port
-        if {$from_branch ne "--"} {
+        if {$from_branch ne "--" && $to_branch ne "--"} {
             set verdict [expr {$clock_branch eq $from_branch ? "ok" : "FAULT"}]
         }
         lappend rows [list $chain [plain $latch] [plain $clock_branch] [plain $from] [plain $from_branch] \
@@ -736,7 +738,7 @@ proc check_level {level} {
         }
     }
     say "A link without a latch fails above +$bound ps. A latch fails when its clock branch is not that"
-    say "of its launching element. A latch fed by a scan input port has no launching branch and is listed."
+    say "of its launching element. A latch between a scan port and a register joins no two branches and is listed."
     say ""
 
     say "1 Summary"
