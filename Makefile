@@ -295,6 +295,16 @@ $(TOP)/6_final_gates.png: $(TOP)/6_final.def $(LANE)/vdiv_lane.lef flow/marked_p
                           flow/picture_palette.py
 	$(call gate_picture,$(TOP)/6_final.def,BLOCK_LEF=$(LANE)/vdiv_lane.lef)
 
+# The final top with its clock gates in red and its lockup latches in blue
+$(TOP)/6_final_latches.png: $(TOP)/6_final_gates.png $(TOP)/6_final.def $(LANE)/vdiv_lane.lef \
+                            flow/marked_picture.tcl flow/picture_marks.py
+	grep -E '^ *- [^ ]+ DLLx1_' $(TOP)/6_final.def | awk '{print $$2}' > $(@D)/reports/latch_names.txt
+	DEF_FILE=$(TOP)/6_final.def MARK_LIST=$(@D)/reports/latch_names.txt MARKS=$(@D)/reports/latch_marks.txt \
+	    PICTURE=$(@D)/6_final_latch_layer.png BLOCK_LEF=$(LANE)/vdiv_lane.lef QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/marked_picture.tcl 2>&1 | tee $(@D)/logs/picture_latches.log
+	cp $(TOP)/6_final_gates.png $@
+	klayout -zz -r flow/picture_marks.py -rd picture_file=$@ -rd marks_file=$(@D)/reports/latch_marks.txt -rd colour='#2060ff' -rd size=3
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -330,7 +340,7 @@ top-vt:            $(TOP)/5_4_vt.odb
 top-final:         $(TOP)/6_final.odb
 top-gds:           $(TOP)/6_final.gds
 top-picture:       $(TOP)/3_place.png
-top-final-picture: $(TOP)/6_final.png $(TOP)/6_final_spares.png $(TOP)/6_final_gates.png
+top-final-picture: $(TOP)/6_final.png $(TOP)/6_final_spares.png $(TOP)/6_final_gates.png $(TOP)/6_final_latches.png
 top:               top-gds top-final-picture
 
 # Hold cells of the routed top by start and end group
