@@ -142,67 +142,6 @@ hold_scan_places 0
 global_connect
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Entry latches
-# ----------------------------------------------------------------------------
-
-# scan_in is budgeted from the registers' mean arrival, with no time at all
-# for hold, and an entry latch opens on the falling edge, which the tree
-# carries some 40 to 60 ps faster than the rising one at SS. On an early
-# leaf the latch needs no hold cell but opens too soon; on a late one hold
-# cells on scan_in delay the data past the opening. In both cases it borrowed.
-# Each entry latch takes the clock net, among those of the 40 ungated
-# registers nearest to it, whose rising edge reaches its register closest to
-# the registers' mean at FF. A gated net would change the latch's function
-# outside scan. scan_in then needs about 25 ps of hold cells at FF,
-# and reaches the latch at SS about 50 ps before it opens.
-proc mean_early_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match {u_lane[0-7]/*} [get_full_name $pin]]} {
-            continue
-        }
-        set total [expr {$total + [get_property $pin arrival_min_rise]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-proc latch_net_choice {latch target} {
-    set block [ord::get_db_block]
-    set place [box_center [$latch getBBox]]
-    set near {}
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]] ||
-            [clock_branch [$inst findITerm CLK]] ne "clk"} {
-            continue
-        }
-        lappend near [list [manhattan $place [box_center [$inst getBBox]]] $inst]
-    }
-    set best ""
-    foreach entry [lrange [lsort -real -index 0 $near] 0 39] {
-        set register [lindex $entry 1]
-        set arrival [get_property [sta::find_pin "[$register getName]/CLK"] arrival_min_rise]
-        set gap [expr {abs($arrival - $target)}]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $register $arrival]
-        }
-    }
-    lassign $best gap register arrival
-    set net [[$register findITerm CLK] getNet]
-    set clock_pin [$latch findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    puts [format "cts: %s clocked from %s, the net of %s, %.1f ps at FF against %.1f" \
-        [$latch getName] [$net getName] [$register getName] $arrival $target]
-}
-
-set entry_target [expr {[mean_early_arrival clk] - 5.0}]
-for {set chain 0} {$chain < 8} {incr chain} {
-    latch_net_choice [$block findInst "g_chain\[$chain\].u_entry_latch.u_latch"] $entry_target
-}
-estimate_parasitics -placement
 
 # Scan runs by clock leaf, latest first, where the links stay short. A link
 # that the tree still leaves over scan_run_threshold ps apart at SS, about
