@@ -22,7 +22,7 @@ made in metal only (section 13). Revision 2.0 keeps the outlines, pins,
 bumps and grid of releases 1.0 and 1.1 and adds spare cells for such changes
 (section 9). Each figure names the run that made it, and most are of release
 1.0. The figures of revisions 2.0 and 2.1 are recorded in their run records
-and the README.
+and in the release notes (``doc/release_notes.rst``).
 
 The outlines are listed below.
 

@@ -2102,8 +2102,103 @@ Each lane has 28,766 instances (30,305 in revision 2.0) and the top 28,539
 between the writeback entries' gated trees, since the tree builder hangs
 each entry's gate near the root with a deep tree below it (section 1.1).
 
-17 References
-=============
+17 Clock Structure and Hold Cells, Revision 3.1
+===============================================
+
+Revision 3.1 lays out both levels again to take out the causes of revision
+3.0's hold cells at the top: clock gates whose deep trees clocked the
+registers of neighbouring writeback entries far apart, and scan chains that
+changed clock branch about 1,360 times without a lockup latch. It is an
+area recovery. The function, the cycle counts and the power stay.
+
+17.1 Function
+-------------
+
+The one change to the function is the IDCODE version field, which reads 5
+(0x5000_1001), since both levels have new placement and chains. ``ID``
+stays 0x0003. The bench is revision 3.0's with that constant, and it is
+locked for the revision. Each writeback entry has one clock gate for each
+lane's 64 data bits, which lie above that lane, and one for its control
+fields, 54 gates in place of 6, on the same enables. Throughput stays 992
+results per 1,000 cycles and latency 44 cycles.
+
+17.2 Revision 3.0 measured
+--------------------------
+
+Revision 3.0's layouts were measured with the project's own scripts before
+any change (``runs/measure_3_0.rst``). The top's 4,210 hold buffers were
+2,058 on scan links between clock branches, 996 on links inside one branch,
+438 from lane outputs, 315 into lane inputs and 403 on functional paths.
+The scan branch check failed at both levels: the lane's chains changed
+branch 1,953 times and the top's 1,567 times without a latch, with up to
+14.2 and 15.7 ps of skew at FF. The entry latches borrowed 43 to 46 ps at SS
+behind three hold buffers on each ``scan_in``. The top had 1,223 SLVT cells.
+
+17.3 Changes
+------------
+
+The clock structure, the chains and the repair margins changed as listed
+below.
+
+=====================================  ===============================================
+Change                                 As built
+=====================================  ===============================================
+Gates by lane slice                    54 writeback gates, each among its registers
+Gates placed by their registers        Every clock gate moves to its registers' centre
+                                       before the tree
+Latch rule                             A latch at every change of clock branch, at both
+                                       levels (section 8.1)
+Runs by clock leaf                     After the tree, each run of one branch from the
+                                       latest leaf to the earliest
+Latches on wide links                  Links over 8 ps apart at SS, and at the top
+                                       every link between ungated leaves
+Hold guards by class                   9 ps for scan links and in shift, 13 ps on
+                                       functional paths outside shift, 15 ps from a
+                                       lane output
+Entry latches                          On the ungated net near each latch whose
+                                       arrival at FF is nearest the registers' mean
+Threshold recovery                     SLVT cells back to LVT on the routed top where
+                                       40 ps of setup stays, the grant's cone kept
+=====================================  ===============================================
+
+No two clock branches count as balanced together for the chains. The tree
+still balances every branch against the others for the functional paths,
+and ``make clock-branches`` gives each branch's arrival at SS and FF, with a
+lane counted as its clock pin's arrival plus its own registers' insertion.
+The bound on a link without a latch is 7 ps at FF and 14 ps at SS, below the
+scan links' hold guard of 9 ps.
+
+The hold guards come from the difference between the hold that the ECO
+reads and flat timing's at FF on revision 3.0's layout, above the floor of
+5 ps, as listed below (``flow/compare_hold.py``).
+
+=====================  ==================  ============  ===========
+Class                  Largest difference  Guard needed  Guard set
+=====================  ==================  ============  ===========
+Scan link in a branch  +3.1 ps             8.1 ps        9 ps
+Into a lane input      +5.8 ps             10.8 ps       13 ps
+Functional             +7.3 ps             12.3 ps       13 ps
+From a lane output     +9.3 ps             14.3 ps       15 ps
+=====================  ==================  ============  ===========
+
+The functional difference is that of the endpoints whose flat slack lies
+below 40 ps at the floor's end. One endpoint far from the floor
+(``u_regs_core.enable``) read 10.3 ps more, and is not repaired to it.
+
+17.4 Results
+------------
+
+Revision 3.1 is not signed off. The candidate run of ``fea14e7``
+(``runs/release_3_1.rst``) signed the lane off and failed the top's clock
+check on the entry latches' re-clocked nets, which ``d16f3b5`` takes out.
+The top's hold cells fell from 4,275 to 427 and its own instances from
+28,539 to 25,793, and the scan branch check passed at both levels. Flat
+setup (+24.9 ps), the top's setup floor (+19.9 ps), the SLVT count (1,676)
+and the top's own logic power (2.280 mW) missed their floors, and the entry
+latches still borrow. These stand open in tb/pending.
+
+18 References
+==============
 
 * "SRT division", encyclopedia article. The sections "Saved-carry addition"
   and "Both together" describe the carry-save residual and the correction of a

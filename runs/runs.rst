@@ -55,6 +55,8 @@ power_work_3_0 10  top    sign-off     0.000       0           +0.005    0      
 release_3_0        lane   release      +0.096      0           +0.007    0         0      10,008
 release_3_0        top    release      0.000       0           +0.005    0         0      114,111
 measure_3_0        both   measure      0.000       --          --        --        --     --
+release_3_1        lane   candidate    +0.071      0           +0.009    0         0      10,008
+release_3_1        top    candidate    0.000       0           +0.005    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 ``power_idle_3_0`` reads idle power on the layouts of ``release_3_0`` and
