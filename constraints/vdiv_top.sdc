@@ -116,9 +116,10 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# rst_n and reg_rst_n reach only their two-stage synchronizers, and trst_n
-# the asynchronous clear of the TAP. Each is bounded to one core cycle, and
-# hold has no meaning against an asynchronous source.
+# rst_n and reg_rst_n reach only two-stage synchronizers, reg_rst_n also the
+# core's request synchronizer through the mask of the request level, and
+# trst_n the asynchronous clear of the TAP. Each is bounded to one core cycle,
+# and hold has no meaning against an asynchronous source.
 set reset_inputs [get_ports {rst_n reg_rst_n trst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

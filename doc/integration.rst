@@ -290,11 +290,12 @@ following rules.
   be issued in the first cycle in which it is high. A register request waits during the reset
   and is served after it, and a BIST run in progress is aborted.
 * ``reg_rst_n`` must be held low for at least three ``reg_clk`` cycles. A
-  request in progress is lost on the ``reg_clk`` side. The port needs five
+  request in progress is lost on the ``reg_clk`` side, and the core serves it
+  only within three ``clk`` cycles of the fall. The port needs five
   ``reg_clk`` cycles after the reset rises before it takes a request, and a
   request presented earlier waits and is then served.
 * ``trst_n`` clears ``test_mode`` and ``bist_mode``, which aborts a BIST run
-  in progress or waiting. The TAP leaves reset at the first rising ``tck``
+  in progress or waiting. It must be low at power-up. The TAP leaves reset at the first rising ``tck``
   edge after ``trst_n`` rises.
 
 The cycle-exact rules are given in the VDIV Interface Description, section 6

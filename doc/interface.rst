@@ -410,9 +410,11 @@ affected, except that a BIST run in progress is aborted (section 7.3).
 register port's ``reg_clk`` side only. It must be held low for at least three
 ``reg_clk`` cycles. ``reg_ack`` is 0 during the reset and
 requests are not taken. A request that was in progress when the reset began
-is lost on the ``reg_clk`` side. A write that had already reached the core
-takes effect, and so does a ``WB_STALLS`` read that reaches the core,
-which clears the counter (section 5). After ``reg_rst_n`` rises, the port
+is lost on the ``reg_clk`` side, and the core stops seeing it as soon as
+``reg_rst_n`` falls. If the core serves it within three ``clk`` cycles of the
+fall, a write takes effect, and so does a ``WB_STALLS`` read, which clears the
+counter (section 5). Otherwise it is never served, also when the core is in
+reset itself and leaves it before the ``reg_clk`` side has cleared. After ``reg_rst_n`` rises, the port
 needs five ``reg_clk`` cycles to leave reset and to let any late acknowledge
 pass its synchronizer.
 A request presented earlier waits and is then served as usual. The core and
@@ -422,7 +424,9 @@ the TAP keep working.
 ---------------------------
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, as does five
-cycles of ``tms`` high. The reset clears ``test_mode`` and ``bist_mode`` and
+cycles of ``tms`` high. ``trst_n`` must be low at power-up, because the TAP
+has no power-on reset and a ``bist_mode`` left at its power-up value would
+request a BIST run. The reset clears ``test_mode`` and ``bist_mode`` and
 loads IDCODE into the instruction register. Clearing ``bist_mode`` aborts a
 BIST run in progress or waiting (section 7.3). The core and the register port
 keep working. The TAP is out of reset at the first rising ``tck`` edge after

@@ -284,6 +284,18 @@ from the ``clk`` side can rise and fall first. The first request after
 ``reg_rst_n`` is therefore taken at the earliest at the fifth ``reg_clk``
 edge after the one that first samples ``reg_rst_n`` high.
 
+The ``reg_clk`` side's registers clear only at the third ``reg_clk`` edge
+after ``reg_rst_n`` falls, and until then hold their power-up or earlier
+values. The request level therefore leaves the ``reg_clk`` side ANDed with the
+raw ``reg_rst_n``, so that it reads 0 from the moment the reset falls, and
+the address and data that it qualifies are never read while the port is in
+reset. Once the core's request synchronizer has taken the 0, two ``clk`` edges
+later, no request made before the reset is served. The acknowledge level
+needs no mask: it falls in the ``clk`` cycle after the core sees the request
+level low, which is before the ``reg_clk`` side can leave its reset. Nor does
+``bist_mode`` (section 2.7), which ``trst_n`` clears asynchronously from
+power-up.
+
 Address, write data and read data are held stable while the level that
 announces them crosses, so they cross without synchronizers. These paths are
 bounded with ``set_max_delay -ignore_clock_latency`` at one core clock
@@ -355,7 +367,8 @@ register and registers it once more at its input, so a lane enters and leaves
 reset 2 cycles after the top. The wake-up register, the acknowledge level of
 the register port and the BIST request detector are not cleared by the core
 reset, as sections 2.4, 2.5 and 2.7 state. ``reg_rst_n`` is sampled by two
-``reg_clk`` flops, whose output resets the register port's ``reg_clk`` side.
+``reg_clk`` flops, whose output resets the register port's ``reg_clk`` side,
+and masks the request level at once (section 2.5).
 ``trst_n`` resets the TAP asynchronously. What each reset does alone is
 specified in the Interface Description, section 6.
 

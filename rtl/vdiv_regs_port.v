@@ -14,7 +14,7 @@ module vdiv_regs_port (
     output reg         reg_ack,
     output reg  [31:0] reg_rdata,
 
-    output reg         req_level,
+    output wire        req_level_masked,
     output reg         req_we,
     output reg  [4:0]  req_addr,
     output reg  [31:0] req_wdata,
@@ -68,6 +68,8 @@ module vdiv_regs_port (
     // Four-phase handshake
     // ------------------------------------------------------------------------
 
+    reg  req_level;
+
     wire start;
     wire finish;
 
@@ -87,6 +89,12 @@ module vdiv_regs_port (
             end
         end
     end
+
+    // The registers here clear only at the third reg_clk edge after reg_rst_n
+    // falls, and until then hold their power-up or earlier values. The raw
+    // reset masks the level, so that nothing the requester did not make
+    // reaches the clk side while the port is held in reset.
+    assign req_level_masked = req_level & reg_rst_n;
 
     // Read data
     wire rdata_clk;

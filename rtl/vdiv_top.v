@@ -214,21 +214,21 @@ module vdiv_top (
     wire [NUM_LANES-1:0] opnd_accept;
 
     vdiv_regs_port u_regs_port (
-        .reg_clk   (reg_clk),
-        .reg_rst_n (reg_rst_n),
-        .scan_en   (scan_en),
-        .reg_req   (reg_req),
-        .reg_we    (reg_we),
-        .reg_addr  (reg_addr),
-        .reg_wdata (reg_wdata),
-        .reg_ack   (reg_ack),
-        .reg_rdata (reg_rdata),
-        .req_level (req_level),
-        .req_we    (req_we),
-        .req_addr  (req_addr),
-        .req_wdata (req_wdata),
-        .ack_level (ack_level),
-        .ack_rdata (ack_rdata)
+        .reg_clk          (reg_clk),
+        .reg_rst_n        (reg_rst_n),
+        .scan_en          (scan_en),
+        .reg_req          (reg_req),
+        .reg_we           (reg_we),
+        .reg_addr         (reg_addr),
+        .reg_wdata        (reg_wdata),
+        .reg_ack          (reg_ack),
+        .reg_rdata        (reg_rdata),
+        .req_level_masked (req_level),
+        .req_we           (req_we),
+        .req_addr         (req_addr),
+        .req_wdata        (req_wdata),
+        .ack_level        (ack_level),
+        .ack_rdata        (ack_rdata)
     );
 
     vdiv_regs_core u_regs_core (

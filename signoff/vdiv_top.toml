@@ -95,8 +95,8 @@ reason = "the core reset passes a two-stage synchronizer into clk"
 [[crossing]]
 scheme = "reset"
 from   = ["reg_rst_n"]
-to     = ["u_regs_port.u_reset_sync.u_sync.meta"]
-reason = "the register-port reset passes a two-stage synchronizer into reg_clk"
+to     = ["u_regs_port.u_reset_sync.u_sync.meta", "u_regs_core.u_req_sync.meta"]
+reason = "the register-port reset passes a two-stage synchronizer into reg_clk, and masks the request level ahead of the core's request synchronizer, so that no request crosses while the port is held in reset"
 
 [[crossing]]
 scheme = "qualified"
