@@ -17,12 +17,13 @@ out at 900 MHz, and the same layout serves the chip's 800 MHz bin (section
 Release 1.0 signed off both levels (``signoff_lane_3``, ``signoff_top_2``)
 and repeated both runs from a fresh clone (``release_1``).
 
-This datasheet describes release 2.1, which is revision 2.0 with a change
-made in metal only (section 13). Revision 2.0 keeps the outlines, pins,
-bumps and grid of releases 1.0 and 1.1 and adds spare cells for such changes
-(section 9). Each figure names the run that made it, and most are of release
-1.0. The figures of revisions 2.0 and 2.1 are recorded in their run records
-and in the release notes (``doc/release_notes.rst``).
+This datasheet describes revision 3.1, IDCODE 0x5000_1001 (section 13).
+It keeps the outlines, pins, bumps and grid of releases 1.0 and 1.1, the
+spare cells of revision 2.0 (section 9) and the registers of release 2.1.
+Each figure names the run that made it, and most are of release 1.0. The
+figures of revisions 2.0 to 3.1 are recorded in their run records and in the
+release notes (``doc/release_notes.rst``), and the README says which
+revision is signed off.
 
 The outlines are listed below.
 
@@ -387,8 +388,8 @@ select BYPASS.
 ======  ============  ======  ==============================================
 Code    Instruction   Length  Data register
 ======  ============  ======  ==============================================
-0b0001  IDCODE        32      0x3000_1001 in release 2.1 (section 13),
-                              the instruction after reset
+0b0001  IDCODE        32      The release's IDCODE (section 13), the
+                              instruction after reset
 0b0010  SCAN_CFG      1       ``test_mode``
 0b0011  BIST_RUN      1       ``bist_mode``
 0b0100  BIST_STATUS   26      ``{fail[23:0], active, done}``, read only
@@ -426,9 +427,7 @@ reads in flight (rtl/vdiv_bist.v) and then sets ``done``. A run therefore
 takes 3,712 + 16 = 3,728 ``clk`` cycles from its start to ``done``, or
 4.66 us at 1.25 ns, and ``issue_ready`` may rise 8 cycles after ``done``.
 These figures follow from the VDIV Design Specification, section 2.7 (BIST
-controller and broadcast), and the controller's RTL. The testbench's BIST
-run on an idle unit held ``issue_ready`` low for 3,723 cycles, counted from
-the end of the BIST_RUN scan (``signoff_lane_2``).
+controller and broadcast), and the controller's RTL.
 
 8.5 Fail Map
 ------------
@@ -579,9 +578,8 @@ flat, SS
 ================================  ======================  ======================  ======================
 
 The chains follow each layout's placement, so every layout has its own
-chain orders. handoff/900 holds those of revision 2.0, which release 2.1
-keeps, and release 1.0.1's
-are in handoff/ at its own commit. The pin orders and BIST maps are the
+chain orders. handoff/900 holds those of the layout that its files name, and
+release 1.0.1's are in handoff/ at its own commit. The pin orders and BIST maps are the
 same in every release.
 
 13 Revisions
@@ -605,8 +603,9 @@ sections 5 and 7.1). The releases are listed below.
                                    metal only with six spare gates      access
 0x0003    0x4000_1001  3.0         900 MHz, both levels laid out        Same, cleared by any
                                    again with clock gates for power     access
-0x0003    0x5000_1001  3.1         900 MHz, the top laid out again      Same, cleared by any
-                                   with a balanced clock tree           access
+0x0003    0x5000_1001  3.1         900 MHz, both levels laid out        Same, cleared by any
+                                   again with lockup latches between    access
+                                   clock branches
 ========  ===========  ==========  ===================================  ====================
 
 Release 1.2 added ``WB_STALLS`` by a functional ECO on the routed top of
@@ -636,5 +635,12 @@ enable (VDIV Design Specification, section 16). Its placement and chains
 are new, so it has its own IDCODE and pattern set. The lane's power at the
 workload falls from 31.5 to 15.8 mW, which the top's floorplan and grid
 carry with room to spare, and the drop split between the levels stays.
-handoff/900 holds the tables of release 2.1, which differ from those of
-revision 2.0 only in the spare table's ``used`` and ``drives`` columns.
+
+Revision 3.1 lays out both levels again with a lockup latch at every change
+of clock branch in the chains and with the top's clock gates split by lane
+slice (VDIV Design Specification, section 17). The register port's request
+level is masked by ``reg_rst_n`` before it crosses into ``clk``, so a request
+left on the ``reg_clk`` side from power-up or from a cut-off request is not
+served (VDIV Interface Description, section 6.2). No port, register or cycle
+count changes. Its placement and chains are new, so it has its own IDCODE
+and pattern set.

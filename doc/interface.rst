@@ -128,6 +128,7 @@ Port               Dir  Width  Description
 
 ``tdo`` is driven at all times. Outside the Shift-DR and Shift-IR states it
 holds 0, so a chip-level TAP multiplexer may select it without an enable.
+``trst_n`` forces it to 0 at once.
 
 3 Micro-ops and Element Layout
 ==============================
@@ -224,8 +225,8 @@ assertions.
   file discards such beats. Tags are reused after a reset, so the unit cannot
   tell such a beat from a beat of the new micro-op.
 
-A beat presented while the core is in reset is dropped and not counted,
-because ``BEATS_DROPPED`` is held at zero during reset.
+A beat presented while the core is in reset, up to the edge after the one
+that first samples ``rst_n`` high, is dropped and not counted.
 
 4.3 Writeback
 -------------
@@ -280,9 +281,9 @@ high. ``reg_ack`` is high for one ``reg_clk`` cycle per request, and
 ``reg_rdata`` is valid in that cycle (0 for a write). The requester lowers
 ``reg_req`` in the cycle after ``reg_ack`` and keeps it low for at least one
 cycle before the next request. ``reg_ack`` rises at most eight ``reg_clk``
-cycles after an idle port first samples ``reg_req`` high, with ``clk`` at
-1.25 ns, since the request and the acknowledge each pass a two-stage
-synchronizer.
+cycles after the port first samples ``reg_req`` high, also for a request that
+follows the previous one as closely as this section allows, with ``clk`` at
+1.25 ns.
 
 A write takes effect in the core before ``reg_ack`` rises. A read returns the
 register as it was in one ``clk`` cycle between the request and
@@ -408,17 +409,18 @@ affected, except that a BIST run in progress is aborted (section 7.3).
 
 ``reg_rst_n`` passes a two-stage synchronizer into ``reg_clk`` and clears the
 register port's ``reg_clk`` side only. It must be held low for at least three
-``reg_clk`` cycles. ``reg_ack`` is 0 during the reset and
-requests are not taken. A request that was in progress when the reset began
-is lost on the ``reg_clk`` side, and the core stops seeing it as soon as
-``reg_rst_n`` falls. If the core serves it within three ``clk`` cycles of the
-fall, a write takes effect, and so does a ``WB_STALLS`` read, which clears the
-counter (section 5). Otherwise it is never served, also when the core is in
-reset itself and leaves it before the ``reg_clk`` side has cleared. After ``reg_rst_n`` rises, the port
-needs five ``reg_clk`` cycles to leave reset and to let any late acknowledge
-pass its synchronizer.
-A request presented earlier waits and is then served as usual. The core and
-the TAP keep working.
+``reg_clk`` cycles. If ``reg_rst_n`` is first sampled low at edge r,
+``reg_ack`` can still pulse up to cycle r+2, and it is 0 from cycle r+3 until
+the port has left reset. Requests are not taken during the reset. A request
+that was in progress when the reset began is lost on the ``reg_clk`` side, and
+the core stops seeing it as soon as ``reg_rst_n`` falls. If the core serves it
+within three ``clk`` cycles of the fall, a write takes effect, and so does a
+``WB_STALLS`` read, which clears the counter (section 5). Otherwise it is
+never served, also when the core is in reset itself and leaves it before the
+``reg_clk`` side has cleared. After ``reg_rst_n`` rises, the port needs five
+``reg_clk`` cycles to leave reset and to let any late acknowledge pass its
+synchronizer. A request presented earlier waits and is then served as usual.
+The core and the TAP keep working.
 
 6.3 Test reset (``trst_n``)
 ---------------------------
@@ -454,12 +456,15 @@ Code     Instruction      Length  Data register
 0b1111   BYPASS           1       Bypass register, captures 0
 =======  ===============  ======  ==========================================
 
-IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until
-it is set for the chip, bits [27:12] hold the part number 0x0001, and bits
-[31:28] the version, which is 4 in revision 3.0. The IDCODE of every release
-is listed in section 5. SCAN_CFG and BIST_RUN capture the present value of
-their register and load the shifted value at Update-DR. BIST_STATUS captures
-the values synchronized into ``tck``, with ``done`` in bit 0.
+IDCODE bit 0 is 1, bits [11:1] hold the manufacturer code, which is 0 until it
+is set for the chip, bits [27:12] hold the part number 0x0001, and bits
+[31:28] the version. The IDCODE of every release is listed in section 5.
+SCAN_CFG and BIST_RUN capture the present value of their register and load the
+shifted value at Update-DR. BIST_STATUS captures the values synchronized into
+``tck``, with ``done`` in bit 0. ``active`` and ``done`` cross separately, so
+one capture at the start of a run can read both with the previous result, and
+one at its end neither. A run's result is the first capture with ``done`` = 1
+after one with ``done`` = 0.
 
 7.2 Scan
 --------
@@ -495,7 +500,9 @@ accepts micro-ops again. Clearing ``bist_mode`` after a run has finished
 keeps its result. A core reset aborts a run in the same way, and a run so
 aborted is not started again while ``bist_mode`` stays 1. A request that
 arrives during a core reset is served once the reset has ended, if
-``bist_mode`` is still 1.
+``bist_mode`` is still 1. If the aborted run was still waiting,
+``issue_ready`` may rise within 8 ``clk`` cycles of the clearing of
+``bist_mode``.
 
 7.4 BIST map
 ------------
