@@ -266,6 +266,12 @@ proc latch_wide_links {chain_count threshold {ungated_leaves 0}} {
             for {set index 1} {$index < [llength $run]} {incr index} {
                 set launch  [lindex $run $index-1]
                 set capture [lindex $run $index]
+
+                # A synchronizer's first stage may feed its second stage only.
+                if {[regexp {^(.*sync[^.]*\.)meta(.*)$} [$launch getName] -> head tail] &&
+                    [$capture getName] eq "${head}stable$tail"} {
+                    continue
+                }
                 lassign [scan_run_leaf $launch] launch_leaf launch_time
                 lassign [scan_run_leaf $capture] capture_leaf capture_time
                 set skew [expr {$capture_time - $launch_time}]

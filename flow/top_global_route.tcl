@@ -77,6 +77,13 @@ foreach register [crossing_registers] {
 }
 puts "grt: $delayed crossing registers delayed"
 
+# Hold at the lanes' operand pins is left to the routed repair. The
+# estimates lengthen the long drops to the lanes' clock pins more than the
+# top's own tree (about 60 ps against 44 at FF), so they overstate that
+# hold, and the repairs here, setup repair's own hold pass included,
+# buffered some 1,100 operand bits that extraction put 15 to 20 ps clear.
+set_false_path -hold -to [get_pins u_lane*/opnd_*]
+
 keep_grant_root
 estimate_parasitics -global_routing
 hold_scan_places 1
@@ -101,6 +108,7 @@ repair_timing -hold -hold_margin 0 -setup_margin $setup_guard {*}$hold_repair_ar
 keep_grant_cone 0
 keep_grant_root
 hold_scan_places 0
+unset_path_exceptions -hold -to [get_pins u_lane*/opnd_*]
 set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 

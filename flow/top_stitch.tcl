@@ -365,6 +365,9 @@ proc fill_gaps {links limit} {
         for {set index 0} {$index < [llength $links] - 1} {incr index} {
             set here  [lindex $links $index]
             set there [lindex $links [expr {$index + 1}]]
+            if {[lindex $here 0] eq "lane" && [lindex $there 0] eq "lane_out"} {
+                continue
+            }
             set span [manhattan [lrange $here 2 3] [lrange $there 2 3]]
             set allowed $limit
             if {$span > $allowed} {
@@ -507,8 +510,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
                       [links_of strip $plan($chain,strip)] \
                       $descent \
                       [list [list exit {} {*}$exit_point clk exit]]]
-    lassign [fill_gaps $front $link_limit] front moved_front
-    lassign [fill_gaps $back $link_limit] back moved_back
+    # The two halves are filled together, so that a climb far from the
+    # register port's flops can take donors from the strip.
+    lassign [fill_gaps [concat $front $back] $link_limit] links moved
+    set split [lsearch -exact -index 0 $links lane_out]
+    set front [lrange $links 0 [expr {$split - 1}]]
+    set back  [lrange $links $split end]
     set descent [llength [lsearch -all -index 0 $back descend]]
     if {$descent < 4} {
         error "stitch: chain $chain descends through $descent flops"
@@ -516,7 +523,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set order($chain,front) $front
     set order($chain,back)  $back
     foreach link [concat $front $back] {
-        if {[lindex $link 1] in [concat $moved_front $moved_back]} {
+        if {[lindex $link 1] in $moved} {
             lappend moves [list [lindex $link 1] {*}[lrange $link 2 3]]
         }
     }
