@@ -1247,8 +1247,11 @@ Run                   Content
                       and shorter quotients. Prints the latency of section
                       10.2
 ``+test=stream``      16 one-group SEW 64 micro-ops in 16 cycles, 16 waiting
-                      groups drained one a cycle once ``wb_gnt`` rises, and a
-                      long stream of short micro-ops
+                      groups drained one a cycle once ``wb_gnt`` rises, a
+                      long stream of short micro-ops, a slow lane 6 element
+                      in slot 96 while lane 6 finishes the slots around it,
+                      and 24 micro-ops sharing one tag with the bus held
+                      while ``opnd_valid`` is low
 ``+test=fullpool``    All 128 slots in use with ``wb_gnt`` low, drained one
                       group a cycle, then the full ring with lane 0 slow and
                       the other lanes fast
@@ -1266,7 +1269,8 @@ Run                   Content
                       ``rst_n``, an issue in the first cycle after it, stale
                       beats, tags reused, a register request and a BIST
                       request during a core reset, traffic after a run with
-                      ``bist_mode`` left at 1
+                      ``bist_mode`` left at 1, a CTRL write left pending in
+                      the port as every reset falls
 ``+test=scan``        Shift with ``test_mode`` set and ``reg_clk`` in phase
                       with ``clk``: each ``scan_out`` repeats its
                       ``scan_in`` after the chain's flops, inverted when
