@@ -251,16 +251,24 @@ The layouts they build equal the release's, and ``make signoff`` of
 ``adf1fb2`` on them ended with both SIGNOFF PASS verdicts and "signoff: 15
 passed, 0 failed" (``power_idle_3_0``, ``checks_3_0``).
 
-Revision 3.1, not released
-==========================
+Revision 3.1, not signed off
+============================
 
 Revision 3.1 lays out both levels again with a lockup latch at every change
 of clock branch, the writeback entries' gates split by lane slice, and hold
 guards set by class (specification, section 17). Its IDCODE reads
 0x5000_1001. Revision 3.0's layouts were measured first
 (``measure_3_0``). The candidate run of ``fea14e7`` (``release_3_1``) gave
-SIGNOFF PASS for the lane and SIGNOFF FAIL for the top on its clock check,
-and 16 of the project's 19 steps passed. The top's hold cells fell from
-4,275 to 427 and its own instances from 28,539 to 25,793. The open items
-are listed in tb/pending and the README.
+SIGNOFF PASS for the lane and SIGNOFF FAIL for the top on its clock check.
+
+The run of ``16f8075`` (``release_3_1_2``) adds the register port's reset
+mask, which keeps a request left on the ``reg_clk`` side from power-up or
+from a cut-off request from reaching the core (Interface Description,
+section 6.2), and bench cases for it and for two mutants that had been
+taken as invisible at the ports. Both levels gave SIGNOFF PASS. The top's
+hold cells fell from 4,275 in revision 3.0 to 644, its SLVT cells from 1,223
+to 919 and its own instances from 28,539 to 26,378. Flat timing and the
+setup-floor step miss the floor of +30 ps on operand paths into the lanes
+(+15.7 and +25.3 ps), so the revision is not signed off as a whole. The
+open items are listed in tb/pending and the README.
 

@@ -2205,13 +2205,14 @@ below 40 ps at the floor's end. One endpoint far from the floor
 17.4 Results
 ------------
 
-Revision 3.1 is not signed off. The candidate run of ``fea14e7``
-(``runs/release_3_1.rst``) signed the lane off and failed the top's clock
-check on the entry latches' re-clocked nets, which ``d16f3b5`` takes out.
-The top's hold cells fell from 4,275 to 427 and its own instances from
-28,539 to 25,793, and the scan branch check passed at both levels. Flat
-setup (+24.9 ps), the top's setup floor (+19.9 ps), the SLVT count (1,676)
-and the top's own logic power (2.280 mW) missed their floors, and the entry
+Both levels of revision 3.1 pass sign-off in the run of ``16f8075``
+(``runs/release_3_1_2.rst``), which also carries the register port's reset
+mask (section 2.5). The top has 644 hold cells against 4,275 in revision
+3.0, 919 SLVT cells against 1,223, and 26,378 own instances against 28,539,
+and the scan branch check passes at both levels. Two of the project's steps
+fail the setup floor of +30 ps on operand paths into the lanes, at +25.3 ps
+at the top and +15.7 ps in flat timing. The top's own instances (target
+26,000) and logic power (2.176 mW against 1.95 mW) miss, and the entry
 latches still borrow. These stand open in tb/pending.
 
 18 References

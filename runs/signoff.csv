@@ -23,18 +23,18 @@ vdiv_lane-900,bench_latency_cycles,44
 vdiv_lane-900,bench_results_per_kcycle,992
 vdiv_lane-900,bench_window_end_ns,3785
 vdiv_lane-900,bench_window_start_ns,449
-vdiv_lane-900,cell_area_um2,4298.24
+vdiv_lane-900,cell_area_um2,4418.34
 vdiv_lane-900,core_area_um2,9554.57
 vdiv_lane-900,die_area_um2,10008.3
 vdiv_lane-900,excepted_endpoints,0
 vdiv_lane-900,exceptions,8
-vdiv_lane-900,hold_slack_ns,0.006942
+vdiv_lane-900,hold_slack_ns,0.008887
 vdiv_lane-900,period_ns,1.111
-vdiv_lane-900,power_mw,15.7754
-vdiv_lane-900,setup_slack_ns,0.096092
+vdiv_lane-900,power_mw,15.9565
+vdiv_lane-900,setup_slack_ns,0.070508
 vdiv_lane-900,synth_cells,23229
-vdiv_lane-900,timed_endpoints,47300
-vdiv_lane-900,wire_length_um,175039
+vdiv_lane-900,timed_endpoints,50520
+vdiv_lane-900,wire_length_um,188007
 vdiv_top-800,bench_bist_cycles,3723
 vdiv_top-800,bench_cycles,3779
 vdiv_top-800,bench_latency_cycles,44
@@ -60,19 +60,19 @@ vdiv_top-900,bench_latency_cycles,44
 vdiv_top-900,bench_results_per_kcycle,992
 vdiv_top-900,bench_window_end_ns,3785
 vdiv_top-900,bench_window_start_ns,449
-vdiv_top-900,cell_area_um2,3575.89
+vdiv_top-900,cell_area_um2,3511.11
 vdiv_top-900,core_area_um2,110443
 vdiv_top-900,die_area_um2,114110
-vdiv_top-900,excepted_endpoints,2142
+vdiv_top-900,excepted_endpoints,2090
 vdiv_top-900,exceptions,20
-vdiv_top-900,hold_slack_ns,0.005391
+vdiv_top-900,hold_slack_ns,0.008579
 vdiv_top-900,max_delays_ns,1.111
 vdiv_top-900,period_ns,1.111
-vdiv_top-900,power_mw,127.978
+vdiv_top-900,power_mw,129.828
 vdiv_top-900,setup_slack_ns,0
-vdiv_top-900,synth_cells,15185
-vdiv_top-900,timed_endpoints,44510
-vdiv_top-900,wire_length_um,262127
+vdiv_top-900,synth_cells,15276
+vdiv_top-900,timed_endpoints,45814
+vdiv_top-900,wire_length_um,265294
 vdiv_top_eco-900,bench_bist_cycles,3721
 vdiv_top_eco-900,bench_cycles,3790
 vdiv_top_eco-900,bench_latency_cycles,44
