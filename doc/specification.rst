@@ -935,6 +935,16 @@ South  M5     96     ``scan_in``,            In this order from west to
 The shared ports, ``wb_gnt`` among them, sit at the centre of the north edge
 so that the grant's buffer tree to the eight buffer slices is balanced.
 
+The shared operand fields (``opnd_valid``, ``opnd_tag``, ``opnd_group``) reach
+all eight lanes from the centre, up to 302 um away, and have the least setup
+margin of the lanes' inputs. Each is driven by a ``BUFx16f`` beside its port
+and by two repeater chains along the strip, one each way, with a
+``BUFx12f`` above the pin of every lane from lanes 4 and 3 outward. The last
+repeater of each chain drives the two outer lanes. The chains' nets are
+routed at twice the width and spacing and are kept from later repair, which
+may still size their cells. A load of such a field inside the top takes a
+buffer of its own beside the port.
+
 9.7 Clock trees
 ---------------
 
@@ -2175,7 +2185,7 @@ Hold guards by class                   9 ps for scan links and in shift, 13 ps o
 Entry latches                          On the ungated net near each latch whose
                                        arrival at FF is nearest the registers' mean
 Threshold recovery                     SLVT cells back to LVT on the routed top where
-                                       40 ps of setup stays, the grant's cone kept
+                                       40 ps of setup stays
 =====================================  ===============================================
 
 No two clock branches count as balanced together for the chains. The tree

@@ -168,16 +168,6 @@ proc keep_grant_cone {keep} {
 # mends what the swaps cost with LVT cells alone.
 proc recover_lvt {min_slack} {
     set db [ord::get_db]
-    # The grant's paths read some 30 ps worse in flat timing than here, so
-    # the cells that drive its cone keep their threshold.
-    set grant_drivers [dict create]
-    foreach net [grant_cone_nets] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set grant_drivers [[$iterm getInst] getName] 1
-            }
-        }
-    }
     set candidates {}
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -245,22 +235,11 @@ proc output_setup_slack {inst} {
 
 proc recover_lvt_routed {min_slack guard} {
     set db [ord::get_db]
-    # The grant's paths read some 30 ps worse in flat timing than here, so
-    # the cells that drive its cone keep their threshold.
-    set grant_drivers [dict create]
-    foreach net [grant_cone_nets] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set grant_drivers [[$iterm getInst] getName] 1
-            }
-        }
-    }
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem] || [regexp {^(FILLER|DECAP|TAP)} $stem] ||
-            [$inst isDoNotTouch] || [$db findMaster ${stem}_ASAP7_75t_L] eq "NULL" ||
-            [dict exists $grant_drivers [$inst getName]]} {
+            [$inst isDoNotTouch] || [$db findMaster ${stem}_ASAP7_75t_L] eq "NULL"} {
             continue
         }
         set slack [output_setup_slack $inst]
