@@ -269,6 +269,14 @@ taken as invisible at the ports. Both levels gave SIGNOFF PASS. The top's
 hold cells fell from 4,275 in revision 3.0 to 644, its SLVT cells from 1,223
 to 919 and its own instances from 28,539 to 26,378. Flat timing and the
 setup-floor step miss the floor of +30 ps on operand paths into the lanes
-(+15.7 and +25.3 ps), so the revision is not signed off as a whole. The
-open items are listed in tb/pending and the README.
+(+15.7 and +25.3 ps), so that run is not signed off as a whole.
+
+Release 3.1 is the run of ``5227f9e`` (``release_3_1_3``). The shared
+operand fields now reach the lanes over fixed repeater chains, and the
+routed threshold recovery treats the grant's cone like every other cell
+(specification, section 9.6). Both levels gave SIGNOFF PASS and all 19 of
+the project's steps passed: flat setup +39.9 ps, the top's setup floor
++32.4 ps, 25,999 own instances, 520 hold cells and 745 SLVT cells at the
+top. The entry latches' borrowing and the top's own power (2.160 mW
+against 1.95 mW) stay open in tb/pending and the README.
 

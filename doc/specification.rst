@@ -2215,15 +2215,16 @@ below 40 ps at the floor's end. One endpoint far from the floor
 17.4 Results
 ------------
 
-Both levels of revision 3.1 pass sign-off in the run of ``16f8075``
-(``runs/release_3_1_2.rst``), which also carries the register port's reset
-mask (section 2.5). The top has 644 hold cells against 4,275 in revision
-3.0, 919 SLVT cells against 1,223, and 26,378 own instances against 28,539,
-and the scan branch check passes at both levels. Two of the project's steps
-fail the setup floor of +30 ps on operand paths into the lanes, at +25.3 ps
-at the top and +15.7 ps in flat timing. The top's own instances (target
-26,000) and logic power (2.176 mW against 1.95 mW) miss, and the entry
-latches still borrow. These stand open in tb/pending.
+Release 3.1 is the run of ``5227f9e`` (``runs/release_3_1_3.rst``), which
+carries the register port's reset mask (section 2.5) and the shared operand
+fields' repeater chains (section 9.6). Both levels pass sign-off and every
+one of the project's steps passes, flat timing at +39.9 ps of setup and the
+top's setup floor at +32.4 ps among them. The top has 520 hold cells against
+4,275 in revision 3.0, 745 SLVT cells against 1,223, and 25,999 own
+instances against 28,539, and the scan branch check passes at both levels.
+The entry latches still borrow 29 to 39 ps, so the top's setup slack is
+0.000 ns, and the top's own logic draws 2.160 mW against 1.95 mW. These two
+targets stand open in tb/pending.
 
 18 References
 ==============

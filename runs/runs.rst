@@ -59,6 +59,8 @@ release_3_1        lane   candidate    +0.071      0           +0.009    0      
 release_3_1        top    candidate    0.000       0           +0.005    0         0      114,111
 release_3_1_2      lane   sign-off     +0.071      0           +0.009    0         0      10,008
 release_3_1_2      top    sign-off     0.000       0           +0.009    0         0      114,111
+release_3_1_3      lane   sign-off     +0.071      0           +0.009    0         0      10,008
+release_3_1_3      top    sign-off     0.000       0           +0.008    0         0      114,111
 =================  =====  ===========  ==========  ==========  ========  ========  =====  ===========
 
 ``power_idle_3_0`` reads idle power on the layouts of ``release_3_0`` and

@@ -60,19 +60,19 @@ vdiv_top-900,bench_latency_cycles,44
 vdiv_top-900,bench_results_per_kcycle,992
 vdiv_top-900,bench_window_end_ns,3785
 vdiv_top-900,bench_window_start_ns,449
-vdiv_top-900,cell_area_um2,3511.11
+vdiv_top-900,cell_area_um2,3430.34
 vdiv_top-900,core_area_um2,110443
 vdiv_top-900,die_area_um2,114110
 vdiv_top-900,excepted_endpoints,2090
 vdiv_top-900,exceptions,20
-vdiv_top-900,hold_slack_ns,0.008579
+vdiv_top-900,hold_slack_ns,0.00845
 vdiv_top-900,max_delays_ns,1.111
 vdiv_top-900,period_ns,1.111
-vdiv_top-900,power_mw,129.828
+vdiv_top-900,power_mw,129.812
 vdiv_top-900,setup_slack_ns,0
 vdiv_top-900,synth_cells,15276
-vdiv_top-900,timed_endpoints,45814
-vdiv_top-900,wire_length_um,265294
+vdiv_top-900,timed_endpoints,45830
+vdiv_top-900,wire_length_um,270172
 vdiv_top_eco-900,bench_bist_cycles,3721
 vdiv_top_eco-900,bench_cycles,3790
 vdiv_top_eco-900,bench_latency_cycles,44
