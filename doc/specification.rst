@@ -943,7 +943,10 @@ and by two repeater chains along the strip, one each way, with a
 repeater of each chain drives the two outer lanes. The chains' nets are
 routed at twice the width and spacing and are kept from later repair, which
 may still size their cells. A load of such a field inside the top takes a
-buffer of its own beside the port.
+buffer of its own beside the port. The chain to the far lane takes 143.5 ps
+at SS (``release_3_1_3``), more than the 125 ps that the lanes' operand
+budget leaves the top (section 10.4), and flat timing, which governs, reads
++39.9 ps of setup on these paths.
 
 9.7 Clock trees
 ---------------
